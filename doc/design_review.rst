@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. Each
+finding was shown on a failing case, and the design carries all the fixes. A
+second review of the ordering, busy and reset rules followed the first fixes.
+Testbench runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Headers used the payload slot credits. At 2:1 a north encoder's header
+       waited for a free slot buffer and two more arbitration turns, and its AW
+       issued 20 to 38 cycles after the last payload response.
+     - serious
+     - Headers have their own ``hdr_`` link into a header register per encoder
+       outside the credits, and take the next AW slot.
+     - ``+test=workload`` (``order_latency_cycles`` at most 12),
+       ``+test=raw_one``
+   * - O2
+     - An encoder with raw data needed 65 link cycles a superblock (16 slots and
+       the header), and two slot buffers turned over only every 10 to 11 cycles.
+       Slice 0 was throttled to 73 to 80% while the port had room.
+     - serious
+     - Headers off the payload link, and three slot buffers per encoder.
+     - ``+test=raw_one`` (slice 0 raw at full input rate, slices 1 to 3 at 4:1)
+   * - O3
+     - One superblock flushed twice, 1,000 cycles apart. The first flush's
+       responses took 3,000 cycles and the second's 300. The old header was
+       written last and won.
+     - serious
+     - All headers of an encoder share one AXI ID. At allocation an open entry
+       of the same superblock is superseded and writes no header.
+     - ``+test=reflush`` (first flush's responses delayed, memory holds the
+       second header)
+   * - O4, B1
+     - With ``m_axi_awready`` and ``m_axi_wready`` captured in registers, the
+       port moved one beat every second cycle or sent a beat twice.
+     - serious
+     - The two readies drive the load enables of their channel's output
+       registers directly, within the 507 ps that the 355 ps budget leaves.
+     - ``+test=workload`` (port use), ``+test=stalls``, sign-off timing of the
+       ready paths
+   * - L1
+     - A core reset with bursts and responses open. The memory kept a half-sent
+       burst that the first W beat after the reset completed, and a stale
+       response ended a reused entry's count early. The spine also left reset
+       three cycles before the partitions, and ``bready`` took responses into
+       logic still in reset.
+     - serious
+     - ``rst_n`` resets the whole write path, the memory's write port included.
+       Every core flop leaves reset in the same cycle, and no port accepts a
+       transfer before that.
+     - ``+test=core_reset``, ``+test=reset_min``
+   * - L2
+     - A core reset alone cleared the core's surface records while the APB
+       registers kept theirs. The next superblock on surface 2 saw a ring size
+       of 0 and wrote 1 KB at address 0.
+     - serious
+     - After a core reset the core reloads all eight records over the crossing
+       before the ``ev`` ready outputs rise.
+     - ``+test=core_reset`` (traffic on every surface afterwards, every address
+       checked)
+   * - L3
+     - Clock gates opened only on a functional enable. Gated flops saw no clock
+       during the synchronous reset and kept a random state, for example a
+       tracker entry that wrote a random header.
+     - serious
+     - The clock-gate wrapper opens its gate while its domain's reset is
+       asserted.
+     - ``scripts/reset_xcheck.sh``, sign-off gatesim from random starts
+   * - L4
+     - A ring of 8 slots took a raw superblock's 16 slots and wrote 512 bytes
+       past its end. A ring of 32 slots with the pointer at 10 let the second
+       superblock overwrite the first.
+     - serious
+     - A ring size below 16 answers ``pslverr`` and is not taken. The ring must
+       hold the payload in use plus 15 slots.
+     - ``+test=wrap`` (ring sizes 0, 1, 8 and 15 written, smallest legal ring)
+   * - L5
+     - A ring base changed while traffic ran. Its two words crossed separately
+       and a grant in between went to address 0. A header base changed between a
+       grant and its header and sent the header to the new table.
+     - serious
+     - Shadowed surface registers commit the whole record in one crossing. A
+       busy count per surface is visible, and a record is applied only when its
+       surface is idle.
+     - ``+test=reprogram`` (every address checked against the record in force at
+       the grant)
+   * - L6
+     - A repeated subblock made the line count reach 16 with one subblock
+       missing, and stale staging rows were encoded.
+     - minor
+     - A 16-bit received mask. A repeat is a protocol error.
+     - ``+test=proto``
+   * - B2
+     - At 2:1 counted on payload bytes alone, four encoders needed 68 beats in
+       64 cycles, 33 bytes a cycle on a 32-byte port.
+     - serious
+     - The ratio counts slots and header. At 2:1 or better a superblock takes at
+       most seven slots (15 beats). The specification states the 94% rate at
+       eight slots.
+     - ``+test=workload`` (input rate at seven and at eight slots)
+   * - B3
+     - With two slot buffers a north encoder issued one burst every 9 to 10
+       cycles. Slice 0 with raw data ran at 80 to 89% while the port was less
+       than half busy.
+     - serious
+     - Three slot buffers per encoder.
+     - ``+test=raw_one``
+   * - B4
+     - Bumps modelled as single feed points 50 um apart gave about 2.7% static
+       drop from the SRAMs alone, against a top share of 1.5%.
+     - serious
+     - Each bump is modelled as source points along the M9 straps under its 16
+       um pad. The pitch is derived from a power estimate that includes the
+       logic.
+     - sign-off ir at the top and at each partition
+   * - B5
+     - About 640 pins on the spine's 50 um north edge, and 292 on the notch's 30
+       um top face, needed more slots than one layer has at the pin placer's
+       spacing, and the floorplan stage stopped.
+     - serious
+     - Pins alternate between M5 and M7 on both edges.
+     - the top's floorplan stage, ``scripts/check_floorplan.py``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A partial flush wrapped the ring onto payload written by the previous
+       whole-surface flush, which the live headers of the other superblocks
+       still pointed to.
+     - serious
+     - The ring must hold all payload written since the last whole-surface flush
+       began, plus 15 slots. This is a rule for software, stated in the
+       specification, section Rings and surface records.
+     - none, a rule for software
+   * - R2
+     - A grant reused ring slots whose older writes were still open under
+       another AXI ID, and the memory could complete the old write last.
+     - serious
+     - An open-write count per ring half. A grant that enters a half waits until
+       its count is zero.
+     - ``+test=reflush`` with a memory that reorders across IDs
+   * - R3
+     - A superseded superblock wrote no header, so its surface's busy count
+       never fell to zero and the surface stayed busy.
+     - serious
+     - The drop notice (``sts_drop``) subtracts one from the busy count.
+     - ``+test=reflush``
+   * - R4
+     - ``BUSY`` read idle while a surface's lines were still in an encoder or
+       its writes on their way to memory, and a new record could take effect
+       under them.
+     - serious
+     - The busy count runs from the superblock's first accepted line
+       (``sts_open``) until its header's write response or its drop notice.
+     - ``+test=reprogram``
+   * - R5
+     - A core reset in the middle of a line left the stream misaligned, so the
+       beats after the reset were taken as the wrong pixel rows.
+     - serious
+     - ``rst_n`` also makes each slice abandon its transfer and send its open
+       superblock again from beat 0 of its first line.
+     - ``+test=core_reset``, with the reset after each beat of a line
+   * - R6
+     - An entry superseded after its header had left was freed once by the
+       supersede and again at ``hdr_done``.
+     - serious
+     - Only entries whose header has not been sent are superseded. An entry
+       whose header was sent stays open until ``hdr_done``.
+     - ``+test=reflush``, the tracker model

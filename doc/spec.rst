@@ -1,0 +1,1009 @@
+Thyme-FBC specification
+=======================
+
+Thyme-FBC is the writeback encoder that compresses render targets on their way
+from a GPU's four L2 slices to memory. During a render-target flush each slice
+sends evicted 64-byte lines of RGBA8 pixels to its own encoder partition
+(``fbc_enc``). The encoder gathers 1 KB superblocks of 16x16 pixels, codes each
+of the sixteen 4x4 subblocks losslessly, and writes the result as a payload of
+64-byte slots in a ring per surface, followed by a 16-byte header. The top level
+(``thyme_fbc``) holds the spine, which contains the eviction stations, the slot
+allocator, the write combiner onto one AXI4 write port, the response router and
+the APB register block.
+
+The design is built in ASAP7 for 1.125 GHz (889 ps) at the slow corner (SS, 0.63
+V, 100 C) and is also signed off at TT and FF. It contains about 111,000 placed
+cells and 28 SRAM macros: four instances of one partition netlist (about 24,000
+cells and seven macros each) and a spine of about 15,000 cells.
+
+The ports, pins, link protocols and registers are given in the interface
+specification.
+
+Function
+--------
+
+A slice sends each line as four 128-bit beats with its line index and surface
+number. The encoder stores a superblock's sixteen lines in staging SRAM, then
+reads it back one pixel row a cycle. For each subblock it finds the minimum and
+maximum of each channel and chooses the shortest code that applies (constant,
+residual or raw). A funnel packer joins the sixteen codes into 64-byte slots.
+
+When a superblock's code is complete, the encoder asks the spine's allocator for
+the number of slots it needs. The allocator returns the first slot's index in
+the surface's ring and its address. The encoder then writes the slots and counts
+their write responses. The header, which holds the payload pointer and the
+sixteen size codes, is written only after all payload responses of that
+superblock have returned. A reader that finds a header therefore always finds
+its payload in memory.
+
+Eight surfaces are supported. Each has a record (ring base, ring size and header
+table base) that software programs over APB.
+
+Data format
+-----------
+
+Pixels and lines
+~~~~~~~~~~~~~~~~
+
+A pixel has 32 bits, with R in bits [7:0], G in [15:8], B in [23:16] and A in
+[31:24]. A 64-byte line holds one 4x4 subblock as four 128-bit beats. Beat b (0
+to 3) carries pixel row b, and pixel p (0 to 3) of the row is in bits
+[32p+31:32p]. The pixel index within the subblock is j = 4b + p.
+
+The 24-bit line index (the line address in 64-byte units, relative to the
+surface) is {superblock index [23:4], subblock [3:0]}. Subblocks are numbered in
+raster order within the superblock.
+
+Subblock codes
+~~~~~~~~~~~~~~
+
+For each channel c (R, G, B, A in that order) the coder takes the minimum and
+maximum over the subblock's 16 pixels. The channel width W_c is the bit length
+of (max - min), from 0 to 8, and W is the sum of the four widths. The code is
+chosen as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 52 14
+
+   * - form
+     - condition
+     - bytes
+     - length
+   * - constant
+     - all W_c are 0
+     - the colour in the order R, G, B, A
+     - 4
+   * - residual
+     - 6 + 2W < 64 (W at most 28)
+     - bytes 0 to 3 hold the minima of R, G, B and A. Byte 4 is W_R | W_G << 4
+       and byte 5 is W_B | W_A << 4. Then follow the channel blocks of R, G, B
+       and A, each 2W_c bytes long.
+     - 6 + 2W
+   * - raw
+     - otherwise
+     - pixel j in bytes 4j to 4j+3, little-endian
+     - 64
+
+In a channel block the residual of pixel j (pixel value minus the channel
+minimum) occupies block bits [j*W_c +: W_c]. Block bit i is bit i%8 of block
+byte i/8 (LSB first). The size code of a subblock is its length in bytes minus
+one (3 for constant, 5 + 2W for residual, 63 for raw).
+
+When ``FORCE_RAW`` is set (the interface specification, section Register map),
+all subblocks are coded raw.
+
+Payload and header
+~~~~~~~~~~~~~~~~~~
+
+A superblock's payload is its sixteen codes in subblock order 0 to 15, packed
+byte-contiguous and padded with zero bytes to a whole number of 64-byte slots.
+It takes 1 to 16 slots and is never larger than the input.
+
+The header has 128 bits. Bits [31:0] hold the payload pointer, which is the
+first slot's index within the surface's ring (24 bits, zero-extended). Bits
+[37+6k:32+6k] hold the size code of subblock k.
+
+Memory layout
+~~~~~~~~~~~~~
+
+Slot s of a payload is written to ring_base + (pointer + s) * 64. Byte i of a
+slot is carried in AXI beat i/32 on byte lane i%32. The header of superblock n
+is written to header_base + 16n as a single AXI beat, in the lane half selected
+by address bit 4.
+
+Ingest
+------
+
+A slice sends the 16 lines of a superblock back to back, in any order. The first
+line accepted while no superblock is open opens one, identified by its surface
+and superblock index. A 16-bit mask records the subblocks received, and the
+superblock closes normally when the mask is full.
+
+A line whose surface or superblock index differs from the open superblock's, or
+whose subblock is already in the mask, is a protocol error. The open superblock
+is closed, one protocol error is counted, and the line opens a new superblock.
+Each missing subblock of the closed superblock is coded as 16 zero pixels (the
+constant code 00 00 00 00, size code 3). A superblock closed by a protocol error
+is encoded and written like any other, header included.
+
+A superblock stays open until its sixteenth line or until a line of another
+superblock arrives. Note that a superblock left open holds its surface busy
+(section Busy count and records).
+
+Partition
+---------
+
+Each partition pin is captured in a register inside the partition or driven from
+one. The partition never sees the surface records. The allocator returns the
+address of each grant's first slot, and the combiner forms the header address
+from the superblock index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - line ingest
+     - pin registers with a two-entry skid buffer, beat counter, received mask,
+       protocol-error detection, writes into the filling staging pair
+   * - staging
+     - four 64x64 macros as two pairs of 128-bit rows, one superblock a pair,
+       row = subblock * 4 + pixel row. One pair fills while the other is read.
+   * - subblock analyzer
+     - reads one row a cycle from the encoding pair, minimum and maximum per
+       channel, channel widths. Rows of subblocks missing from the mask read as
+       zero.
+   * - residual coder
+     - form choice, residuals and the code bytes, at most 16 bytes a cycle
+   * - funnel packer
+     - byte funnel into 128-bit words, with the byte rotate split over two
+       stages, writing the payload buffer
+   * - payload buffer
+     - two 128x64 macros side by side, 128 bits by 128 rows, two superblocks of
+       64 rows
+   * - write former
+     - allocation request once a superblock's slot count is known, then one slot
+       (four link beats) whenever a credit is free
+   * - header builder and tracker
+     - 64 entries in flops (valid, surface, superblock index, outstanding count,
+       all issued, superseded, header sent, ring halves). Headers are kept in
+       one 128x64 macro, entry e in rows 2e and 2e+1.
+
+Macro outputs are captured in registers before any logic. The macros have only a
+typical timing view and carry a 10% derate at all corners. Logic is kept to
+about 20 gate levels a stage.
+
+The tracker marks a header ready once all its slots are issued and all their
+responses have returned, provided the entry is neither superseded nor already
+sent. Ready headers leave in any order, one at a time, because the header link
+has a single credit. An allocation needs a free entry, and it waits if none is
+free.
+
+Spine
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - eviction stations
+     - ``ev`` input registers and registered ``ev`` ready at the north edge
+       (skid buffers), with a repeater stage for the two south streams
+   * - slot allocator
+     - per surface the ring base, ring size, header base, write pointer and two
+       open-write counts. One grant a cycle, round robin over encoders.
+   * - write combiner
+     - three 64-byte slot buffers for each encoder (the ``wr_`` credits), one
+       header register for each encoder outside the credits, header address,
+       arbitration of whole bursts with a waiting header first on AW, AXI
+       registers at the notch
+   * - response router
+     - B capture at the notch, decode of the ID, a repeater stage for the north
+       partitions, payload responses to the partitions and header responses to
+       the busy counts
+   * - APB block
+     - registers on ``pclk``, surface records crossed to ``clk`` by a request
+       and acknowledge handshake, status crossed back continuously
+
+The links to the north partitions (``u_enc0``, ``u_enc1``) run the length of the
+spine from the notch and carry one repeater register in each direction. The
+links to the south partitions have none. Because the eviction streams enter at
+the north edge, the repeater on their path serves the two south partitions
+instead.
+
+``m_axi_awready`` and ``m_axi_wready`` drive the load enables of their channel's
+output registers directly, because a registered ready would allow only one beat
+every second cycle. They are the only top inputs not captured in a register.
+
+Throughput
+----------
+
+The encoder handles ``LANES`` pixels a cycle (a parameter of the package that
+the testbench also reads). The planned value is 4, and 2 to 4 are accepted. A
+superblock then takes 256 / ``LANES`` cycles, which is 64 cycles at four lanes,
+the same time that the slice needs to send its 64 beats.
+
+Four encoders take 64 bytes a cycle and the AXI port carries 32. The compression
+ratio of a superblock is its 1,024 bytes over what it occupies in memory, which
+is its payload slots and its 16-byte header::
+
+    ratio = 1024 / (64 * slots + 16)
+
+On the port a superblock takes two beats a slot and one beat for the header, so
+four encoders need 4 * (2 * slots + 1) of the port's 64 beats in 64 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slots
+     - ratio
+     - port beats (four encoders)
+     - input rate
+   * - 1
+     - 12.8
+     - 12
+     - full
+   * - 7
+     - 2.21
+     - 60
+     - full
+   * - 8
+     - 1.94
+     - 68
+     - 64/68 = 94%
+   * - 16
+     - 0.98
+     - 132
+     - 64/132 = 48%
+
+A ratio of 2:1 or better therefore means at most seven slots, and the input rate
+is full there. At eight slots the payload alone would pass as 2:1, but 17 beats
+a superblock cannot pass a 32-byte port, and the encoders run at 94% of the
+input rate. At a worse ratio the port throttles the encoders, which pass the
+back-pressure to the slices through the ``ev`` ready outputs.
+
+The combiner issues W beats back to back across bursts of different encoders. A
+north encoder's credit loop (slot out, AW and W issued, credit back) takes about
+10 cycles and three slot buffers cover 12 link cycles. One encoder alone can
+therefore write a slot every four cycles (16 slots in 64 cycles). Because
+headers do not use the slot credits, one encoder writing raw data (33 beats a
+superblock) keeps its full input rate while the other three run at 4:1 (three
+slots, seven beats each), 54 beats in all.
+
+The sustained workload run prints ``FIGURE superblock_cycles`` (steady-state
+cycles between accepted superblocks of one encoder, the mean over encoders),
+``FIGURE lanes`` and ``FIGURE order_latency_cycles``. The limits hold the first
+to 256 / ``LANES`` and the last to 12.
+
+.. list-table:: Measured throughput
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured
+   * - superblock cycles at seven slots
+     - 64
+     - see runs
+   * - input rate at eight slots
+     - 94%
+     - see runs
+   * - input rate of one raw encoder, others at 4:1
+     - full
+     - see runs
+
+Ordering latency
+----------------
+
+The ordering latency runs from the B handshake of a superblock's last payload
+response at the port to its header's ``m_axi_awvalid``. The limit is 12 cycles.
+Without contention the path takes 10 cycles for a north partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - B port register
+     - 1
+   * - repeater in the spine
+     - 1
+   * - partition ``rsp_`` register
+     - 1
+   * - tracker count update and ready select
+     - 1
+   * - header macro, two rows
+     - 2
+   * - partition ``hdr_`` register
+     - 1
+   * - repeater in the spine
+     - 1
+   * - combiner header register
+     - 1
+   * - arbitration and AW port register
+     - 1
+   * - total
+     - 10
+
+A south partition has no repeaters and takes 8 cycles. Because a header bypasses
+the slot credits and wins the next AW slot, payload traffic adds at most one
+cycle. Its W beat follows the beats already committed, which AXI allows. The
+workload run reports the largest latency less the cycles in which
+``m_axi_awready`` was low or the AW channel carried another burst.
+
+Tracker depth
+-------------
+
+A superblock holds a tracker entry from its allocation until the spine has
+issued its header. At seven slots and without contention the entry is held for
+about 50 cycles plus the memory's response latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - allocation request and grant, through both repeaters
+     - 5
+   * - seven slots on the ``wr_`` link, four beats each
+     - 28
+   * - last slot to the port and its two W beats
+     - 5
+   * - memory response latency
+     - L
+   * - ordering latency
+     - 10
+   * - header AW and W issued, ``hdr_done`` back
+     - 3
+   * - total
+     - 51 + L
+
+An encoder allocates one entry every 64 cycles at full rate, and 64 entries last
+64 * 64 = 4,096 cycles. The tracker therefore covers a response latency of about
+4,000 cycles (3.6 us) at full rate. Longer latencies, or superseded entries
+waiting for their responses, make an allocation wait for a free entry, which
+throttles the encoder through its ready output and loses no data.
+
+Rings and surface records
+-------------------------
+
+Ring size
+~~~~~~~~~
+
+Each surface's payload goes into a ring of 64-byte slots. The allocator hands
+out contiguous slots and never splits a superblock over the end of the ring. A
+superblock that does not fit before the end starts at slot 0. A wrap therefore
+skips at most 15 slots. A ring size below 16 slots is refused by the register
+block, and a ring size of 0 means that the surface is not programmed. The
+allocator grants nothing on it.
+
+Software must size each ring so that it holds all payload written since the last
+whole-surface flush of that surface began, plus 15 slots. The headers that are
+live in memory point to payload written in that time, and a partial flush adds
+payload without freeing any.
+
+Applying a surface record sets the write pointer to 0, and so does the record
+reload after a core reset. Payload written before that point is then no longer
+protected. A surface is reprogrammed (or the core reset) only before a
+whole-surface flush, or else the new ring must not overlap the old one.
+
+Open writes in each ring half
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Payload writes of different tracker entries use different AXI IDs, and memory
+may complete them in any order. To avoid a new write to a slot overtaking an
+older write to the same slot, the allocator keeps for each surface an open-write
+count for each half of the ring. The lower half is slots 0 to size/2 - 1 and the
+upper half the rest (size/2 rounded down).
+
+A grant proceeds only if each half whose first slot lies inside the granted
+range has a count of zero. The grant adds one to the count of each half it
+touches (``alloc_half``). When the entry has issued all its slots and all their
+responses have returned, ``sts_retire`` subtracts one from each half in
+``sts_retire_half``. A request that must wait does not hold up requests of other
+encoders.
+
+Superseding
+~~~~~~~~~~~
+
+A superblock can be flushed twice. At allocation, the tracker marks as
+superseded any open entry of the same surface and superblock whose header has
+not yet been sent. A superseded entry writes no header. It is freed once its
+payload responses have returned, and ``sts_drop`` reports it.
+
+An entry whose header has already been sent is left alone. It stays open until
+the spine has issued the header (``hdr_done``), and only then is its entry
+freed. All headers of one encoder use one AXI ID and the header link holds one
+header at a time. The newer header is therefore issued after the older one and
+lands last. This holds for a superblock that both flushes send through the same
+slice.
+
+Busy count and records
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spine keeps a busy count for each surface. The count rises by one when a
+superblock opens (``sts_open``, its first line accepted) and falls by one at the
+write response of its header or at its drop notice (``sts_drop``). The spine
+keeps a queue of header surfaces for each encoder, which finds the surface of
+each header response, because an encoder's headers share one ID and complete in
+issue order.
+
+A surface's records are shadowed in the register block. A write to the last
+register of a surface commits the whole record, which crosses to ``clk`` in one
+transfer. The core applies a committed record only when the surface's busy count
+is zero, and then sets its write pointer to 0. A surface whose record in force
+has a ring size of 0 has nothing granted, and a record committed to it is
+applied at once. Until a committed record is applied, its surface shows a
+pending bit.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional period
+     - shift period
+     - relation
+   * - ``clk``
+     - ``clk`` (top and partition)
+     - 0.889 ns
+     - 10 ns
+     - core
+   * - ``pclk``
+     - ``pclk`` (top only)
+     - 10 ns
+     - 10 ns
+     - asynchronous to ``clk``
+
+The uncertainty is 27 ps for setup and 8 ps for hold in both modes. The sign-off
+modes are ``func`` and ``shift``. In ``func``, ``scan_en`` and ``test_mode`` are
+held at 0. In ``shift`` both are held at 1 by case analysis, and both clocks run
+at 100 MHz.
+
+Clock gates are instances of the kit's integrated clock gate behind a wrapper,
+with the test enable on ``scan_en``. A gate is open while its domain's reset is
+asserted, because flops behind a gate must see clock edges to take their
+synchronous reset. The only signals between the two clock domains are the record
+requests and transfers, the status counts and bits, ``FORCE_RAW`` and the two
+resets. Single bits cross through a two-stage synchronizer. Records and counts
+cross by a request and acknowledge handshake, which never samples a value while
+it changes.
+
+Resets
+------
+
+Structure
+~~~~~~~~~
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active
+low, asserted asynchronously and released through a two-stage synchronizer in
+their own domain. Because ASAP7 scan flops have no asynchronous reset, all other
+flops reset synchronously.
+
+The spine registers its synchronized core reset once more for each partition,
+and each partition synchronizes it again at its ``rst_n`` pin (two stages). The
+spine's own logic takes its reset through the same number of stages (2 + 1 + 2),
+so all core flops leave reset in the same cycle. In ``test_mode`` the
+synchronizer outputs are held inactive.
+
+The record crossing has logic on both sides. Each side is held in reset by
+either domain's reset, each reset being synchronized into the other domain. A
+reset of one domain alone therefore leaves no half-done handshake. A record is
+applied only when its transfer is complete.
+
+While a domain is in reset, no port of that domain accepts a transfer. The
+``ev`` ready outputs, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready``
+are low during a core reset, and ``apb_pready`` is low during an APB reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_n`` is the reset of the whole write path. It clears the four partitions,
+the open superblocks and tracker entries, the slot buffers, the busy and
+open-write counts, the protocol and write error counters, and the core's copies
+of the surface records. The memory interface's write port must reset with
+``rst_n`` too. With bursts or responses open it would otherwise keep a half-sent
+burst, complete it with the first W beat after the reset, and deliver stale
+responses to reused tracker entries.
+
+After a core reset each slice abandons any transfer in progress and sends its
+open superblock again from beat 0 of the superblock's first line. The partition
+counts beats from reset, and a stream that resumed in the middle of a line would
+be misaligned.
+
+The APB registers keep their values. After the reset the core requests all eight
+committed records over the crossing, and the ``ev`` ready outputs rise only when
+all eight have arrived. ``STATUS.READY`` shows this. A commit made while the
+core is in reset completes without wait states, and the core takes the record
+with the reload. Payload written before the reset without its header is left
+unreferenced in the ring.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+``presetn`` clears the APB registers, the shadow and committed records, the
+``pclk`` side of the status crossing, and both sides of the record crossing. A
+record transfer in progress is abandoned, and the core keeps the record it had.
+The core's records in force and its pending records are not affected, and
+traffic continues. Surface registers then read 0 until software programs them
+again. ``STATUS`` and the counters are crossed again within a few ``pclk``
+cycles.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Each reset must stay asserted until each synchronizer and pipeline stage that it
+must clear has seen it, including the other domain's side of the crossing.
+
+.. list-table:: ``rst_n``
+   :header-rows: 1
+   :widths: 70 30
+
+   * - stage
+     - ``clk`` cycles
+   * - spine synchronizer asserts (asynchronously)
+     - 0
+   * - the spine's three further stages (a partition sees it after the first)
+     - 3
+   * - clock gates open (enable captured in the low phase)
+     - 1
+   * - core flops take their reset
+     - 1
+   * - core flops, in all
+     - 5
+   * - ``pclk`` side of the crossing samples the core reset (one ``pclk`` period
+       plus setup and hold, 10.2 ns)
+     - 12
+   * - required, the longer of the two
+     - 12
+
+``rst_n`` must be asserted for at least 16 ``clk`` cycles (14.2 ns). The
+crossing sets the length, and 4 cycles are margin.
+
+.. list-table:: ``presetn``
+   :header-rows: 1
+   :widths: 70 30
+
+   * - stage
+     - ``pclk`` cycles
+   * - ``pclk`` synchronizer asserts (asynchronously)
+     - 0
+   * - clock gates open
+     - 1
+   * - ``pclk`` flops take their reset
+     - 1
+   * - ``clk`` side of the crossing samples the reset, two stages, and resets
+       (under 4 ns)
+     - 1
+   * - required
+     - 3
+
+``presetn`` must be asserted for at least 4 ``pclk`` cycles (40 ns), one cycle
+of which is margin. The two resets may overlap in any way.
+
+Port budgets
+------------
+
+Top ports
+~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers. What the top
+keeps inside is the period less the budget and the 27 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+     - inside (in, out)
+   * - ``ev*``
+     - 490 ps
+     - 445 ps
+     - 372 ps, 417 ps
+   * - ``m_axi_*``
+     - 355 ps
+     - 355 ps
+     - 507 ps, 507 ps
+   * - ``apb_*``
+     - 4.0 ns
+     - 4.0 ns
+     - 5.97 ns, 5.97 ns
+
+Top inputs are captured in registers at their edge, except ``m_axi_awready`` and
+``m_axi_wready``, which have the 507 ps to the load enables of their channel's
+output registers. Top outputs come from registers.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Each link between the spine and a partition runs from a register on one side to
+a register on the other, and each hop has 889 - 27 = 862 ps. The partition
+registers each pin next to the pin, and its share is only the pin-to-register
+path. The rest belongs to the spine, which carries the launching register's
+clock-to-output time, the spine wire with its buffers, and the clock difference
+between the spine's tap and the partition's tap.
+
+The repeater registers bound each hop to about 150 um (for example from the
+mid-spine repeater to the far end of a north partition's pin edge). With an
+allowance of 1 ps a micrometre for buffered wire at the slow corner, 70 ps of
+clock-to-output and 55 ps for the tap spread (20 ps) and 5% OCV on the clock
+paths after the bar (about 35 ps), the spine needs about 280 ps. The partition
+pins are therefore given the budgets of the eviction ports, whose source is also
+far away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - pin group
+     - input delay
+     - output delay
+     - inside the partition
+   * - ``in_valid``, ``in_data``, ``in_line``, ``in_surf``
+     - 490 ps
+     -
+     - 372 ps
+   * - ``in_ready``
+     -
+     - 445 ps
+     - 417 ps
+   * - ``alloc_req``, ``alloc_slots``, ``alloc_surf``
+     -
+     - 445 ps
+     - 417 ps
+   * - ``alloc_gnt``, ``alloc_ptr``, ``alloc_addr``, ``alloc_half``
+     - 490 ps
+     -
+     - 372 ps
+   * - ``wr_valid``, ``wr_beat``, ``wr_data``, ``wr_addr``, ``wr_entry``
+     -
+     - 445 ps
+     - 417 ps
+   * - ``wr_credit``
+     - 490 ps
+     -
+     - 372 ps
+   * - ``hdr_valid``, ``hdr_data``, ``hdr_surf``, ``hdr_sb``
+     -
+     - 445 ps
+     - 417 ps
+   * - ``hdr_done``, ``rsp_valid``, ``rsp_entry``, ``cfg_force_raw``
+     - 490 ps
+     -
+     - 372 ps
+   * - ``sts_*``
+     -
+     - 445 ps
+     - 417 ps
+   * - ``rst_n`` (recovery at the reset synchronizer)
+     - 490 ps
+     -
+     - 372 ps
+   * - ``scan_in``, ``scan_out`` (``shift`` only)
+     - 5.0 ns
+     - 5.0 ns
+     - 4.97 ns
+   * - ``scan_en``, ``test_mode``
+     - case analysis
+     -
+     -
+
+The minimum input and output delays are 0 on all pins. The spine gets the
+complement, 490 ps for a hop into a partition and 445 ps for a hop out of one,
+against the estimate of 280 ps. Hold across these hops is timed flat, with both
+taps and OCV.
+
+.. list-table:: Flat timing across both levels
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+   * - worst setup slack on a spine-partition hop, SS
+     - at least 0
+     - see runs
+   * - worst hold slack on a spine-partition hop, FF
+     - at least 0
+     - see runs
+
+Floorplan
+---------
+
+Outline and regions
+~~~~~~~~~~~~~~~~~~~
+
+The outline is a rectangle with a notch in the middle of its south edge, where
+the memory interface's write queue sits. The spine runs from the north edge down
+to the notch, and two partitions sit on each side of it. The east pair is
+mirrored, and each partition has its pins on the edge that faces the spine.
+
+The first outline below was planned before synthesis, for 53% partition
+utilization and a partition aspect of about 1:1.5.
+
+.. list-table:: First outline
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - orientation
+   * - ``u_enc2`` south-west
+     - 0 to 80
+     - 0 to 120
+     - R0, pins east
+   * - ``u_enc0`` north-west
+     - 0 to 80
+     - 130 to 250
+     - R0, pins east
+   * - ``u_enc3`` south-east
+     - 130 to 210
+     - 0 to 120
+     - MY, pins west
+   * - ``u_enc1`` north-east
+     - 130 to 210
+     - 130 to 250
+     - MY, pins west
+   * - spine
+     - 80 to 130
+     - 40 to 250, plus the legs beside the notch
+     -
+   * - notch
+     - 90 to 120
+     - 0 to 40
+     -
+
+The channel between the north and south partitions is 10 um, within the limit of
+12 um for plain channels.
+
+The outline is resized from the first synthesis so that the partitions reach 53%
+utilization at the same aspect and the spine keeps its width. The figures in the
+table below come from the synthesis run named in its last row, and the region
+coordinates above scale with them.
+
+.. list-table:: Resized outline (filled from the first synthesis)
+   :header-rows: 1
+
+   * - figure
+     - first outline
+     - resized
+   * - partition cells
+     - about 24,000 (estimate)
+     - see runs
+   * - partition cell area, macros excluded (um²)
+     - not known
+     - see runs
+   * - partition width x height (um)
+     - 80 x 120
+     - see runs
+   * - partition utilization
+     - 53% (planned)
+     - see runs
+   * - spine width (um)
+     - 50
+     - see runs
+   * - die width x height (um)
+     - 210 x 250
+     - see runs
+   * - notch width x depth (um)
+     - 30 x 40
+     - see runs
+   * - synthesis run
+     -
+     - see runs
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+Partitions route on M1 to M5. The top owns M6 and M7 over the whole die, and M8
+and M9 carry power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - pins
+     - place
+     - layers
+   * - ``ev*``, ``scan_*``, ``scan_en``, ``test_mode``
+     - north edge of the spine (about 640 pins on 50 um)
+     - M5 and M7, alternating
+   * - ``m_axi_w*`` and ``clk``
+     - top face of the notch (292 pins on 30 um)
+     - M5 and M7, alternating, with ``clk`` on M7
+   * - ``m_axi_aw*``, ``m_axi_b*`` and ``rst_n``
+     - side faces of the notch
+     - M4
+   * - ``apb_*``, ``pclk``, ``presetn``
+     - east edge at the channel, routed along the channel to the spine
+     - M4 and M6, alternating
+   * - partition pins
+     - the partition's spine-facing edge
+     - M4
+
+Within a partition the pins are ordered along the edge by link, with each group
+facing its spine unit. The ``in_`` pins lie toward the north end of the edge,
+where the eviction stations are, and the allocation, write, header and response
+pins toward the south end, nearest the notch. The order is the same in all four
+instances, which share one netlist.
+
+Macro columns
+~~~~~~~~~~~~~
+
+The seven macros of a partition stand in two columns. The four staging macros
+(64x64, 8.36 x 28.0 um each, 112 um in all) form a column against the outer
+edge. The two payload macros and the header macro (128x64, 8.36 x 33.6 um each,
+101 um in all) form a second column about midway across the partition. In the
+partition's own frame, with its pins on the east edge, the macros are placed MY
+so that their pins face the partition pins. Data flows from the ingest registers
+at the pin edge to the staging column, back through the analyzer, coder and
+packer to the payload column, and out through the write former to the pins.
+
+Clock tree
+----------
+
+The core clock is distributed by a scripted H-tree on M6 and M7. It starts at
+the ``clk`` pin on the notch's top face. A trunk on M7 runs up the spine to the
+centre of the channel, a bar on M6 spans the spine, and legs on M7 run north and
+south to the ``clk`` pins of the four partitions, at the middle of their
+spine-facing edges. A fifth tap feeds the spine's own tree. The notch puts the
+trunk's start off centre. The balance is made in the bar and legs, and the
+spine's tap is delayed to match the partition taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+   * - spread of tap arrivals
+     - 20 ps
+     - see runs
+   * - insertion delay (of which about 250 ps inside a partition)
+     - 595 ps
+     - see runs
+   * - skew between any two registers
+     - 100 ps
+     - see runs
+
+The tap report gives each tap's arrival at each corner. Hold between spine
+registers and partition port registers on different taps must close under 5% OCV
+at both corners. At 595 ps of insertion the OCV on the paths after the bar is
+several times the 8 ps hold uncertainty and sets the hold margin of these hops.
+
+``pclk`` drives only the APB block, the ``pclk`` side of the crossings and scan
+chain 4. It is built by the ordinary clock tree synthesis of the spine.
+
+Power
+-----
+
+Grid
+~~~~
+
+A partition has M1 and M2 rails and M5 straps, and its M5 straps are its power
+pins. The top owns M8 and M9 as a mesh over the whole die, connected to the
+partition and spine straps through stacked vias. Each net's M8 and M9 straps are
+2.0 um wide on a 10 um pitch, with the other net's straps interleaved.
+
+The static IR drop limit of 2% of the supply is shared between the levels,
+because their drops add: 0.5% inside a partition (from its M5 pins to the rails)
+and 1.5% at the top (from the bumps to the partition and spine straps). At the
+typical corner (0.7 V) these are 3.5 mV and 10.5 mV on each net.
+
+Each SRAM macro is counted with at least 3 mW. The macro Liberty files already
+carry clock-pin energy. The power report is read first, and only a macro that
+counts with less is given the difference.
+
+Bumps
+~~~~~
+
+Bumps are 16 um pads on a regular grid. Each is modelled as source points along
+the M9 straps under its pad and given to sign-off as power sources.
+
+The pitch follows from a power estimate that includes the logic. Its basis is
+the typical corner at 1.125 GHz with no clock gating:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - part
+     - power
+   * - 28 macros at 3 mW
+     - 84 mW
+   * - logic, 111,000 cells at 1.0 uW a cell
+     - 111 mW
+   * - total, rounded up
+     - 200 mW
+
+The logic allowance is about twice a bottom-up estimate, which takes about
+32,000 flops at 1 fJ a cycle (clock pin, internal clock power from the Liberty,
+and the tree's share) and the other 79,000 cells at 0.2 fJ a cycle (about 1.5 fF
+switched at 15% activity, with internal power). On the die of 51,300 um² the
+estimate gives 3.9 W/mm², 0.29 A, and a current density J of 5.6 uA/um².
+
+Each net's mesh acts as a sheet of R = 0.40 ohm/sq * 10 / 2 = 2.0 ohm/sq in each
+direction. Around a bump of pitch P, with the pad's source points taken as a
+disc of radius a = 5 um and the cell as a disc of radius b = P / sqrt(pi), the
+largest drop across the mesh is::
+
+    dV = (R * J / 2) * (b^2 * ln(b / a) - (b^2 - a^2) / 2)
+
+.. list-table::
+   :header-rows: 1
+
+   * - bump pitch of one net
+     - mesh drop
+     - with 20% for the macro columns
+   * - 40 um
+     - 2.9 mV
+     - 3.5 mV
+   * - 50 um
+     - 5.5 mV
+     - 6.6 mV
+   * - 60 um
+     - 9.1 mV
+     - 10.9 mV
+
+A 40 um cell that holds a staging column draws about 20% more than the average
+cell, hence the last column. The bumps of each net are placed on a 40 um grid,
+with the other net's grid offset by 20 um in both directions (about 30 bumps a
+net). The mesh then takes about a third of the top's 10.5 mV, and the rest is
+left for the stacked vias and the straps below M8. At 50 um the vias would be
+left about 4 mV, too little to plan on.
+
+.. list-table:: Measured power and IR drop
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+   * - power in the workload run
+     -
+     - see runs
+   * - static IR drop inside a partition
+     - 0.5%
+     - see runs
+   * - static IR drop at the top
+     - 1.5%
+     - see runs
+
+Test
+----
+
+The design uses full scan. Each partition has four chains (``scan_in[3:0]``,
+``scan_out[3:0]``). At the top, chain k (0 to 3) runs through a segment of the
+spine's ``clk`` flops and then through chain k of each partition in turn. Chain
+4 holds the ``pclk`` flops. No chain mixes the two clocks.
+
+Reset synchronizer flops stay off the chains, and ``test_mode`` holds their
+outputs inactive. The scan shift simulation shifts a pattern through all five
+chains.
+
+Protocol model check
+--------------------
+
+The ordering protocol is model-checked with two models, at the smallest size at
+which requests collide.
+
+The message model covers the allocator, the trackers, the header link, the
+response router and a memory that completes writes of different IDs in any
+order. It includes superseding, the busy counts and the open-write counts of the
+ring halves, and treats any message that a state does not expect as an error. It
+checks that a slot is never written while an older write to it is open, that the
+header in memory always points to the payload of the newest flush, that a
+surface record is applied only when no superblock of the surface is in flight,
+and that each superblock ends in a header or a drop notice, so no state
+deadlocks.
+
+The tracker model follows the tracker's pipeline cycle by cycle, with its entry
+table and header rows and only the stalls and bypasses that this specification
+states. Responses, allocations and ``hdr_done`` may arrive in the same cycle. It
+checks that each entry is freed once and only once, that a header leaves only
+after all its responses, and that a superseded entry writes no header.
