@@ -1,0 +1,57 @@
+# cell counts by kind, threshold flavour and area, taps and macros aside
+proc report_cell_summary {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set counts [dict create flops 0 buffers 0 inverters 0 logic 0 slvt 0]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [string match TAPCELL* $name]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {^(SDF|DFF|DHL|DLL)} $name]} {
+      dict incr counts flops
+    } elseif {[regexp {^(BUF|HB)} $name]} {
+      dict incr counts buffers
+    } elseif {[regexp {^INV} $name]} {
+      dict incr counts inverters
+    } else {
+      dict incr counts logic
+    }
+    if {[string match *_SL $name]} {
+      dict incr counts slvt
+    }
+  }
+  set cells [expr {[dict get $counts flops] + [dict get $counts buffers] + [dict get $counts inverters] + [dict get $counts logic]}]
+  puts [format "cells %d: flops %d, buffers %d, inverters %d, other logic %d" $cells \
+    [dict get $counts flops] [dict get $counts buffers] [dict get $counts inverters] [dict get $counts logic]]
+  puts [format "cell area %.1f um2" $area]
+  puts [format "slvt cells %d (%.1f%%)" [dict get $counts slvt] [expr {100.0 * [dict get $counts slvt] / max($cells, 1)}]]
+}
+
+# slack, logic depth (cells between the launching and the capturing register),
+# start and end of the worst paths to distinct endpoints
+proc report_worst_paths {count args} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [$clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  puts [format "%10s %6s  %s" "slack ps" "depth" "start -> end"]
+  foreach end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack {*}$args] {
+    set pins [[$end path] pins]
+    set depth 0
+    foreach pin $pins {
+      if {![$pin is_driver] || [$pin is_top_level_port]} continue
+      if {[regexp {^(SDF|DFF|fakeregfile)} [get_full_name [get_lib_cells -of_objects [$pin instance]]]]} continue
+      incr depth
+    }
+    set start [lindex $pins end]
+    if {[get_full_name $start] in $clock_ports && [llength $pins] > 2} {
+      set start [lindex $pins end-1]
+    }
+    puts [format "%10.1f %6d  %s -> %s" [sta::time_sta_ui [$end slack]] $depth \
+      [get_full_name $start] [get_full_name [$end pin]]]
+  }
+}
