@@ -4,9 +4,11 @@ Design review
 The plan was reviewed before any design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Each
-finding was shown on a failing case, and the design carries all the fixes. A
-second review of the ordering, busy and reset rules followed the first fixes.
-Testbench runs are named by their plusargs.
+finding was shown on a failing case, and the design carries all the fixes,
+though the fix of O2 is not yet sufficient, as its row says. A second review of
+the ordering, busy and reset rules followed the first fixes. The protocol model
+check later refined the fixes of R3 and R6, and the rows give the rules in
+force. Testbench runs are named by their plusargs.
 
 First review
 ------------
@@ -35,7 +37,11 @@ First review
        Slice 0 was throttled to 73 to 80% while the port had room.
      - serious
      - Headers off the payload link, and three slot buffers per encoder.
-     - ``+test=raw_one`` (slice 0 raw at full input rate, slices 1 to 3 at 4:1)
+     - ``+test=raw_one`` (slice 0 raw at full input rate, slices 1 to 3 at
+       4:1). This run is expected to fail until the payload buffer frees its
+       rows as the write former reads them. It now frees only whole halves, and
+       a raw stream falls short of the full rate (the specification, section
+       Throughput).
    * - O3
      - One superblock flushed twice, 1,000 cycles apart. The first flush's
        responses took 3,000 cycles and the second's 300. The old header was
@@ -119,7 +125,7 @@ First review
        than half busy.
      - serious
      - Three slot buffers per encoder.
-     - ``+test=raw_one``
+     - ``+test=raw_one``, expected to fail as for O2
    * - B4
      - Bumps modelled as single feed points 50 um apart gave about 2.7% static
        drop from the SRAMs alone, against a top share of 1.5%.
@@ -168,8 +174,13 @@ Second review
      - A superseded superblock wrote no header, so its surface's busy count
        never fell to zero and the surface stayed busy.
      - serious
-     - The drop notice (``sts_drop``) subtracts one from the busy count.
-     - ``+test=reflush``
+     - A superseded entry is dropped, with a drop notice (``sts_drop``) that
+       subtracts one from the busy count, in any cycle in which it is valid,
+       superseded and fully issued and its response count is zero. A drop taken
+       only at a response would never free an entry superseded after its last
+       response.
+     - ``+test=reflush`` (re-flush after all responses of the first flush), the
+       message model
    * - R4
      - ``BUSY`` read idle while a surface's lines were still in an encoder or
        its writes on their way to memory, and a new record could take effect
@@ -189,6 +200,10 @@ Second review
      - An entry superseded after its header had left was freed once by the
        supersede and again at ``hdr_done``.
      - serious
-     - Only entries whose header has not been sent are superseded. An entry
-       whose header was sent stays open until ``hdr_done``.
-     - ``+test=reflush``, the tracker model
+     - Only entries whose header has not been sent are superseded, and an entry
+       counts as sent from the cycle in which the ready select picks it. An
+       entry whose header was sent stays open until ``hdr_done``. In a cycle
+       with a grant, an entry that the supersede compare matches cannot be
+       picked by the ready select, so the two never meet on one entry.
+     - ``+test=reflush`` (last response in the grant cycle, re-flush with the
+       header in flight), the tracker model

@@ -582,8 +582,8 @@ Slot allocation (alloc\_)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition raises ``alloc_req`` for one cycle when a superblock's code is
-complete and a tracker entry is free. At most one request of a partition is
-outstanding. The next ``alloc_req`` comes only after the ``alloc_gnt`` of the
+complete and a tracker entry is free, and it takes the entry at the grant. At
+most one request of a partition is outstanding. The next ``alloc_req`` comes only after the ``alloc_gnt`` of the
 previous one. The allocator never refuses a request, but it may delay the grant
 for as long as the surface is not programmed or a ring half that the grant would
 enter has open writes.
@@ -615,7 +615,8 @@ superblock index. The combiner writes it to header_base(``hdr_surf``) + 16 *
 ``hdr_sb``, taking the header base from the record in force, with ``awlen`` 0
 and ``awid`` {encoder, 1'b1, 6'd0}. ``hdr_done`` pulses once the AW and the W
 beat have been issued. It frees the tracker entry and returns the credit, and
-the next ``hdr_valid`` comes only after it.
+the next ``hdr_valid`` comes only after it. The partition returns the credit from
+its register on ``hdr_done``, with no bypass from the pin.
 
 Responses (rsp\_)
 ~~~~~~~~~~~~~~~~~
@@ -634,7 +635,9 @@ from the open-write count of each ring half in ``sts_retire_half`` at
 ``sts_retire``, which pulses once for each entry, superseded entries included.
 ``sts_proto_err`` adds one to ``PROTOCOL_ERRORS`` of that encoder. A pulse may
 leave the partition some cycles after its event, because colliding pulses wait
-in the partition.
+in the partition. The response to an entry's header can therefore reach the
+spine before that entry's ``sts_retire``, and applying a record leaves the
+open-write counts as they are.
 
 Configuration (cfg\_)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -657,16 +660,25 @@ resource. Each gives the outcome, or states that the order is free.
      - outcome
    * - a superblock flushed twice, the first header not yet sent
      - At the second allocation the first entry is superseded. Its slots are
-       written but it writes no header, and it is freed with ``sts_drop`` once
-       its responses have returned. Memory ends with the second header, which
-       points to the second payload.
+       written but it writes no header, and it is freed with ``sts_drop`` as soon
+       as it has issued all its slots and all their responses have returned, at
+       once if they already have. Memory ends with the second header, which
+       points to the second payload. A header counts as sent from the cycle in
+       which the tracker's ready select picks it.
+   * - the last payload response of a superblock in the cycle of the grant for
+       its re-flush
+     - The ready select does not pick an entry that the grant supersedes in the
+       same cycle. The first entry is superseded and dropped, and memory ends
+       with the second header.
    * - a superblock flushed twice, the first header already sent
      - The first entry is not superseded and stays open until ``hdr_done``. The
        second header is sent after that, with the same AXI ID, so it completes
        after the first and memory ends with the second header. In between,
        memory holds the first header and its payload.
    * - one superblock flushed through two different slices
-     - The order is free. Memory holds whichever header completes last.
+     - The order is free, and memory holds whichever header completes last.
+       Software must therefore send every flush of one superblock through the
+       same slice.
    * - encoders asking for slots of one surface's ring
      - One grant a cycle, round robin over the encoders. Each grant is
        contiguous and grants never overlap within one pass of the ring. Which

@@ -12,9 +12,10 @@ allocator, the write combiner onto one AXI4 write port, the response router and
 the APB register block.
 
 The design is built in ASAP7 for 1.125 GHz (889 ps) at the slow corner (SS, 0.63
-V, 100 C) and is also signed off at TT and FF. It contains about 111,000 placed
-cells and 28 SRAM macros: four instances of one partition netlist (about 24,000
-cells and seven macros each) and a spine of about 15,000 cells.
+V, 100 C) and is also signed off at TT and FF. It contains 28 SRAM macros in
+four instances of one partition netlist (seven macros each) and a spine. The plan
+estimated about 111,000 placed cells, and the first placements are larger
+(section Floorplan).
 
 The ports, pins, link protocols and registers are given in the interface
 specification.
@@ -178,8 +179,17 @@ about 20 gate levels a stage.
 The tracker marks a header ready once all its slots are issued and all their
 responses have returned, provided the entry is neither superseded nor already
 sent. Ready headers leave in any order, one at a time, because the header link
-has a single credit. An allocation needs a free entry, and it waits if none is
-free.
+has a single credit. An entry counts as sent from the cycle in which the ready
+select picks it, not from ``hdr_valid``. The credit returns from the partition's
+register on ``hdr_done``, with no bypass from the pin.
+
+The write former raises ``alloc_req`` only while a tracker entry is free, and the
+entry is taken at the grant. In a cycle with a grant, an entry that the supersede
+compare matches (section Superseding) cannot be picked by the ready select.
+Without this mask, an entry picked in the cycle of its own re-flush's grant
+would become both sent and superseded. It would be dropped while its header rows
+were still being read, the header of a superseded flush would be written, and
+the entry would be freed twice.
 
 Spine
 -----
@@ -271,8 +281,17 @@ north encoder's credit loop (slot out, AW and W issued, credit back) takes about
 10 cycles and three slot buffers cover 12 link cycles. One encoder alone can
 therefore write a slot every four cycles (16 slots in 64 cycles). Because
 headers do not use the slot credits, one encoder writing raw data (33 beats a
-superblock) keeps its full input rate while the other three run at 4:1 (three
-slots, seven beats each), 54 beats in all.
+superblock) keeps its full input rate on the link while the other three run at
+4:1 (three slots, seven beats each), 54 beats in all.
+
+The payload buffer limits a raw stream more than the credits do. It holds two
+superblocks in two fixed halves of 64 rows, and a raw superblock (16 slots) fills
+a whole half. The packer cannot start refilling a half until the write former
+has read out its previous contents, so an all-raw stream takes more than 64
+cycles a superblock. Unit benches measured 66 to 72 cycles. This misses the
+design review's finding O2 and is an open item. The planned fix is row-level
+flow control, in which the payload buffer frees each row as the write former
+reads it and the staging read is paced by the number of free rows.
 
 The sustained workload run prints ``FIGURE superblock_cycles`` (steady-state
 cycles between accepted superblocks of one encoder, the mean over encoders),
@@ -293,7 +312,7 @@ to 256 / ``LANES`` and the last to 12.
      - see runs
    * - input rate of one raw encoder, others at 4:1
      - full
-     - see runs
+     - not met in unit benches (above)
 
 Ordering latency
 ----------------
@@ -376,7 +395,9 @@ Ring size
 Each surface's payload goes into a ring of 64-byte slots. The allocator hands
 out contiguous slots and never splits a superblock over the end of the ring. A
 superblock that does not fit before the end starts at slot 0. A wrap therefore
-skips at most 15 slots. A ring size below 16 slots is refused by the register
+skips at most 15 slots. A grant of n slots starts at the write pointer p, or at
+slot 0 if p + n is larger than the ring size, and the pointer then moves to the
+grant's first slot plus n. A ring size below 16 slots is refused by the register
 block, and a ring size of 0 means that the surface is not programmed. The
 allocator grants nothing on it.
 
@@ -396,8 +417,8 @@ Open writes in each ring half
 Payload writes of different tracker entries use different AXI IDs, and memory
 may complete them in any order. To avoid a new write to a slot overtaking an
 older write to the same slot, the allocator keeps for each surface an open-write
-count for each half of the ring. The lower half is slots 0 to size/2 - 1 and the
-upper half the rest (size/2 rounded down).
+count for each half of the ring. The upper half starts at slot size/2 (rounded
+down), and the lower half holds the slots below it.
 
 A grant proceeds only if each half whose first slot lies inside the granted
 range has a count of zero. The grant adds one to the count of each half it
@@ -406,20 +427,29 @@ responses have returned, ``sts_retire`` subtracts one from each half in
 ``sts_retire_half``. A request that must wait does not hold up requests of other
 encoders.
 
+The rule guarantees only that no two writes to one slot are open at once. It
+does not keep payload alive, and a superblock that is not flushed again loses its
+payload once the ring wraps over it. The ring size rule above prevents that for
+the payload that live headers point to.
+
 Superseding
 ~~~~~~~~~~~
 
 A superblock can be flushed twice. At allocation, the tracker marks as
 superseded any open entry of the same surface and superblock whose header has
-not yet been sent. A superseded entry writes no header. It is freed once its
-payload responses have returned, and ``sts_drop`` reports it.
+not yet been sent. A superseded entry writes no header. It is dropped, and
+``sts_drop`` reports it, in any cycle in which it is valid, superseded and fully
+issued and its count of outstanding responses is zero. The drop is taken from
+this state and not from the arrival of a response, because an entry superseded
+after its last response had returned would otherwise never be freed.
 
 An entry whose header has already been sent is left alone. It stays open until
 the spine has issued the header (``hdr_done``), and only then is its entry
 freed. All headers of one encoder use one AXI ID and the header link holds one
 header at a time. The newer header is therefore issued after the older one and
-lands last. This holds for a superblock that both flushes send through the same
-slice.
+lands last. This holds only within one encoder, so software must send every
+flush of one superblock through the same slice. Across slices the order of the
+headers is free.
 
 Busy count and records
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -438,6 +468,11 @@ is zero, and then sets its write pointer to 0. A surface whose record in force
 has a ring size of 0 has nothing granted, and a record committed to it is
 applied at once. Until a committed record is applied, its surface shows a
 pending bit.
+
+Applying a record leaves the open-write counts of the ring halves as they are.
+A header's write response can reach the spine before the same entry's
+``sts_retire``, so a surface can be idle while its last entry still counts in a
+half.
 
 Clocks and modes
 ----------------
@@ -463,8 +498,10 @@ Clocks and modes
 
 The uncertainty is 27 ps for setup and 8 ps for hold in both modes. The sign-off
 modes are ``func`` and ``shift``. In ``func``, ``scan_en`` and ``test_mode`` are
-held at 0. In ``shift`` both are held at 1 by case analysis, and both clocks run
-at 100 MHz.
+static. The top times them over four core cycles, because in test they change
+only between shift and capture, a whole shift period ahead of the next edge, and
+a partition times them at its pins like any other input. In ``shift`` both are
+held at 1 by case analysis, and both clocks run at 100 MHz.
 
 Clock gates are instances of the kit's integrated clock gate behind a wrapper,
 with the test enable on ``scan_en``. A gate is open while its domain's reset is
@@ -634,71 +671,43 @@ The repeater registers bound each hop to about 150 um (for example from the
 mid-spine repeater to the far end of a north partition's pin edge). With an
 allowance of 1 ps a micrometre for buffered wire at the slow corner, 70 ps of
 clock-to-output and 55 ps for the tap spread (20 ps) and 5% OCV on the clock
-paths after the bar (about 35 ps), the spine needs about 280 ps. The partition
-pins are therefore given the budgets of the eviction ports, whose source is also
-far away.
+paths after the bar (about 35 ps), the spine needs about 280 ps.
+
+The budget in force is 400 ps (45% of the period) as input and output delay on
+every partition pin, in both directions. The spine's share of each hop is then
+400 ps, 120 ps more than its estimate, and the partition keeps 462 ps for a path
+from the pin to its register, which needs far less. The plan first gave the
+partition pins the eviction ports' 490 ps and 445 ps, which would give the
+spine a further 90 ps and 45 ps that it does not need. One figure for every pin and both directions
+keeps the constraints the same for all links.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - pin group
+   * - pins
      - input delay
      - output delay
      - inside the partition
-   * - ``in_valid``, ``in_data``, ``in_line``, ``in_surf``
-     - 490 ps
+   * - every input in ``func`` (the links, ``rst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in``)
+     - 400 ps
      -
-     - 372 ps
-   * - ``in_ready``
+     - 462 ps
+   * - every output in ``func`` (the links, ``scan_out``)
      -
-     - 445 ps
-     - 417 ps
-   * - ``alloc_req``, ``alloc_slots``, ``alloc_surf``
-     -
-     - 445 ps
-     - 417 ps
-   * - ``alloc_gnt``, ``alloc_ptr``, ``alloc_addr``, ``alloc_half``
-     - 490 ps
-     -
-     - 372 ps
-   * - ``wr_valid``, ``wr_beat``, ``wr_data``, ``wr_addr``, ``wr_entry``
-     -
-     - 445 ps
-     - 417 ps
-   * - ``wr_credit``
-     - 490 ps
-     -
-     - 372 ps
-   * - ``hdr_valid``, ``hdr_data``, ``hdr_surf``, ``hdr_sb``
-     -
-     - 445 ps
-     - 417 ps
-   * - ``hdr_done``, ``rsp_valid``, ``rsp_entry``, ``cfg_force_raw``
-     - 490 ps
-     -
-     - 372 ps
-   * - ``sts_*``
-     -
-     - 445 ps
-     - 417 ps
-   * - ``rst_n`` (recovery at the reset synchronizer)
-     - 490 ps
-     -
-     - 372 ps
-   * - ``scan_in``, ``scan_out`` (``shift`` only)
-     - 5.0 ns
-     - 5.0 ns
-     - 4.97 ns
-   * - ``scan_en``, ``test_mode``
-     - case analysis
-     -
-     -
+     - 400 ps
+     - 462 ps
+   * - every pin in ``shift``
+     - 4.5 ns
+     - 4.5 ns
+     - 5.47 ns
 
-The minimum input and output delays are 0 on all pins. The spine gets the
-complement, 490 ps for a hop into a partition and 445 ps for a hop out of one,
-against the estimate of 280 ps. Hold across these hops is timed flat, with both
-taps and OCV.
+``rst_n`` is timed as recovery at the reset synchronizer. In ``shift``,
+``scan_en`` and ``test_mode`` are held at 1 by case analysis. The minimum input
+and output delays are 0 on all pins, inputs are driven by a BUFx4 cell and
+outputs carry 10 fF. Hold across these hops is timed flat, with both taps and
+OCV.
 
 .. list-table:: Flat timing across both levels
    :header-rows: 1
@@ -762,41 +771,73 @@ utilization and a partition aspect of about 1:1.5.
 The channel between the north and south partitions is 10 um, within the limit of
 12 um for plain channels.
 
-The outline is resized from the first synthesis so that the partitions reach 53%
-utilization at the same aspect and the spine keeps its width. The figures in the
-table below come from the synthesis run named in its last row, and the region
-coordinates above scale with them.
+The outline is resized from the first placement of the partition, at 53%
+utilization, the same aspect and the same spine width. The partition's floorplan
+stage takes its die from the cell and macro area of the netlist that it reads,
+with 1.5% added for the cells that placement adds. The top's floorplan stage
+builds its die from the partition's size, two partition widths and the spine
+across and two partition heights and the channel high, rounded up to whole sites
+and rows, with the notch cut out of the die polygon.
 
-.. list-table:: Resized outline (filled from the first synthesis)
+.. list-table:: Resized outline
    :header-rows: 1
+   :widths: 34 22 24 20
 
    * - figure
      - first outline
      - resized
+     - run
    * - partition cells
      - about 24,000 (estimate)
-     - see runs
+     - 35,716 synthesized, 35,227 placed
+     - p1-fbc_enc-place
    * - partition cell area, macros excluded (um²)
      - not known
-     - see runs
+     - 5,587
+     - p1-fbc_enc-place
    * - partition width x height (um)
      - 80 x 120
-     - see runs
-   * - partition utilization
+     - 98.928 x 146.880
+     - p1-fbc_enc-place
+   * - partition utilization (cells, taps and macros over the core)
      - 53% (planned)
-     - see runs
+     - 53.12%
+     - p1-fbc_enc-place
+   * - spine cells
+     - about 15,000 (estimate)
+     - 65,997 synthesized, 64,698 placed
+     - p1-thyme_fbc-place
    * - spine width (um)
      - 50
-     - see runs
-   * - die width x height (um)
+     - 50
+     - p1-thyme_fbc-place
+   * - channel (um)
+     - 10
+     - 10.2
+     - p1-thyme_fbc-place
+   * - die width x height, bounding box (um)
      - 210 x 250
-     - see runs
+     - 245.3 x 299.7
+     - p1-thyme_fbc-place
    * - notch width x depth (um)
      - 30 x 40
-     - see runs
-   * - synthesis run
-     -
-     - see runs
+     - 30 x 40
+     - p1-thyme_fbc-place
+
+The top outline follows from the partition's and is a first placement. The top
+was placed with partition views of 97.6 x 144.7 um from an earlier partition
+placement, and with the partition above its die grows by about 3 um in width and
+4 um in height. The channel stays within the limit.
+
+Both levels are larger than planned. A partition has about 35,000 cells against
+the plan's estimate of 24,000, and the spine has 58,717 logic cells (its
+synthesized cells less 7,280 buffers) against 15,000. The estimate did not count
+the spine's storage in full. Of its 15,415 flops, the combiner's slot buffers and
+header registers alone are 7,292, and the eviction stations (1,252), the busy
+queue (768), the north repeaters (768) and the two copies of the surface records
+(752 each) follow. Sign-off's size check at the top allows 1.5 times the
+planned 30,000 cells, which the spine's 65,997 synthesized cells do not meet.
+This is an open item.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -814,12 +855,16 @@ and M9 carry power.
    * - ``ev*``, ``scan_*``, ``scan_en``, ``test_mode``
      - north edge of the spine (about 640 pins on 50 um)
      - M5 and M7, alternating
-   * - ``m_axi_w*`` and ``clk``
-     - top face of the notch (292 pins on 30 um)
-     - M5 and M7, alternating, with ``clk`` on M7
-   * - ``m_axi_aw*``, ``m_axi_b*`` and ``rst_n``
-     - side faces of the notch
-     - M4
+   * - ``m_axi_w*``, ``clk`` and ``rst_n``
+     - top face of the notch, ``clk`` and ``rst_n`` in the middle (293 pins on
+       30 um)
+     - M5 and M7, alternating
+   * - ``m_axi_aw*``
+     - west face of the notch
+     - M4 and M6, alternating
+   * - ``m_axi_b*``
+     - east face of the notch
+     - M4 and M6, alternating
    * - ``apb_*``, ``pclk``, ``presetn``
      - east edge at the channel, routed along the channel to the spine
      - M4 and M6, alternating
@@ -839,7 +884,8 @@ Macro columns
 The seven macros of a partition stand in two columns. The four staging macros
 (64x64, 8.36 x 28.0 um each, 112 um in all) form a column against the outer
 edge. The two payload macros and the header macro (128x64, 8.36 x 33.6 um each,
-101 um in all) form a second column about midway across the partition. In the
+101 um in all) form a second column midway across the partition, with the header
+macro at the bottom. In the
 partition's own frame, with its pins on the east edge, the macros are placed MY
 so that their pins face the partition pins. Data flows from the ingest registers
 at the pin edge to the staging column, back through the analyzer, coder and
@@ -928,6 +974,11 @@ and the tree's share) and the other 79,000 cells at 0.2 fJ a cycle (about 1.5 fF
 switched at 15% activity, with internal power). On the die of 51,300 um² the
 estimate gives 3.9 W/mm², 0.29 A, and a current density J of 5.6 uA/um².
 
+The first placements have more cells than planned (section Floorplan). At their
+counts, 45,727 flops and about 160,000 other cells, the bottom-up estimate is
+about 87 mW, which the logic allowance still covers, and the larger die lowers
+the current density. The pitch derived below therefore stands.
+
 Each net's mesh acts as a sheet of R = 0.40 ohm/sq * 10 / 2 = 2.0 ohm/sq in each
 direction. Around a bump of pitch P, with the pad's source points taken as a
 disc of radius a = 5 um and the cell as a disc of radius b = P / sqrt(pi), the
@@ -989,21 +1040,202 @@ chains.
 Protocol model check
 --------------------
 
-The ordering protocol is model-checked with two models, at the smallest size at
-which requests collide.
+The ordering protocol is model-checked with two Murphi models, at the smallest
+size at which requests collide. ``make model`` translates both with rumur,
+compiles them with -O2 -mcx16 and runs them on four threads with a timeout of
+five minutes. A verifier that reports an error or a deadlock, or that runs past
+the timeout, fails the target. The models are not run in CI.
 
-The message model covers the allocator, the trackers, the header link, the
-response router and a memory that completes writes of different IDs in any
-order. It includes superseding, the busy counts and the open-write counts of the
-ring halves, and treats any message that a state does not expect as an error. It
-checks that a slot is never written while an older write to it is open, that the
-header in memory always points to the payload of the newest flush, that a
-surface record is applied only when no superblock of the surface is in flight,
-and that each superblock ends in a header or a drop notice, so no state
-deadlocks.
+Models
+~~~~~~
 
-The tracker model follows the tracker's pipeline cycle by cycle, with its entry
-table and header rows and only the stalls and bypasses that this specification
-states. Responses, allocations and ``hdr_done`` may arrive in the same cycle. It
-checks that each entry is freed once and only once, that a header leaves only
-after all its responses, and that a superseded entry writes no header.
+The message model (``model/murphi/messages.m``) covers the allocator, the
+trackers, the header link, the response router and a memory that completes
+writes of different IDs in any order. It includes superseding, the busy counts
+and the open-write counts of the ring halves, and treats any message that a
+state does not expect as an error. It checks that a slot is never written while
+an older write to it is open, that each slot holds its newest grant, that the
+header in memory always points to the payload of the newest flush, and that each
+superblock ends in a header or a drop notice, so no state deadlocks.
+
+The tracker model (``model/murphi/tracker.m``) follows the tracker's pipeline
+cycle by cycle, with its entry table and header rows and only the stalls and
+bypasses that this specification states. Responses, allocations and
+``hdr_done`` may arrive in the same cycle. It checks that each entry is freed
+once and only once, that a header leaves only after all its responses, that a
+superseded entry writes no header, and, as liveness, that every flush finishes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 13 11 8 16
+
+   * - model
+     - size
+     - states
+     - rules fired
+     - time
+     - result
+   * - messages
+     - two encoders with two entries each, a ring of 4 slots, superblocks of 1
+       or 2 slots, 2 credits. Encoder 0 flushes superblock 0 three times and
+       encoder 1 flushes superblock 1 once.
+     - 6,175,230
+     - 31.6 M
+     - 18 s
+     - no error
+   * - tracker
+     - one encoder, 3 entries, four flushes of superblocks 0, 1, 0 and 0
+     - 101,583
+     - 283,070
+     - 10 s
+     - no error
+
+Larger message models were stopped. With encoder 1 flushing twice the state
+count passed 175 million after 10 minutes, and with three flushes on both
+encoders it passed 230 million.
+
+What the models found
+~~~~~~~~~~~~~~~~~~~~~
+
+The tracker model found a collision between an allocation and the header ready
+select. The last response for entry A reaches the ``rsp_`` pins in the cycle of
+the ``alloc_gnt`` for the re-flush of A's superblock. In that cycle the ready
+select picks A while the allocation's supersede compare still sees A as unsent,
+so A becomes both sent and superseded. It is dropped while its header is still
+being read, the header of a superseded flush is written, and the entry is freed
+twice. The rule adopted is that in a cycle with a grant, an entry that the
+supersede compare matches cannot be picked by the ready select (section
+Partition).
+
+Writing the models forced the following rules, each of which is stated in its
+own section:
+
+- A superseded entry is dropped whenever it is valid, superseded, fully issued
+  and its count is zero (section Superseding). A drop tied to the arrival of a
+  response never frees an entry superseded after its last response, and the
+  tracker deadlocks.
+- "Header sent" is set at the ready select, not at ``hdr_valid``, and the header
+  credit returns at the registered ``hdr_done`` with no bypass (section
+  Partition).
+- The write former requests a grant only while an entry is free, and the entry
+  is taken at the grant (section Partition).
+- The upper ring half starts at slot size/2, a grant enters a half when its range
+  contains that half's first slot, ``alloc_half`` is the set of halves that the
+  grant touches, and the pointer becomes the grant's start plus its slots, with a
+  wrap only if pointer plus slots is larger than the ring size (section Rings and
+  surface records).
+- The ring-half rule guarantees only that no two writes to one slot are open at
+  once (section Open writes in each ring half).
+- Every flush of one superblock must come through the same encoder, and across
+  encoders the order of the headers is free (section Superseding).
+- Applying a record must not clear the open-write counts of the ring halves,
+  because a header's write response can reach the spine before the same entry's
+  ``sts_retire`` (section Busy count and records). This rule is not modelled.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message model has one surface only, with no record commit and no apply gated
+by the busy count. Arbitration and header priority are a free choice, a superset
+of the rule in force. AW and W are one message, and a write lands in memory at
+its B response. There are no ``bresp`` errors and no ingest, and ``sts_open``
+and ``sts_drop`` reach the busy count at once. It has 2 credits instead of 3, a
+ring of 4 slots and superblocks of 1 or 2 slots.
+
+The tracker model has one encoder, with the surface folded into the superblock
+compare. Its inputs may arrive in any cycle, a superset of the real latencies,
+and the select among ready entries is a free choice. The header macro is written
+at allocation, and its second row one cycle later.
+
+Broken rules
+~~~~~~~~~~~~
+
+Each check was shown to fail by a run with one rule broken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 38 16
+
+   * - broken rule
+     - model
+     - failure reported
+     - trace
+   * - supersede allowed for an entry whose header was sent
+     - tracker
+     - invariant "one ending a flush" (entry freed twice)
+     - 835 states, 13 cycles
+   * - supersede allowed for an entry whose header was sent
+     - messages
+     - assertion "entry freed twice"
+     - 17 steps
+   * - no select mask
+     - tracker
+     - header of a superseded flush
+     - 16 cycles
+   * - no ring-half rule
+     - messages
+     - slot granted while an earlier write to it is open
+     - 9 steps
+   * - no supersede at all
+     - messages
+     - older header lands over a newer one
+     - 30 steps
+   * - header sent before its responses
+     - messages
+     - header before its payload
+     - 6 steps
+   * - retire before all slots are issued
+     - messages
+     - slot granted while an earlier write to it is open
+     - 16 steps
+   * - drop only on a response
+     - messages
+     - deadlock
+     - 45 steps
+   * - one credit too many
+     - messages
+     - invariant "finished cleanly"
+     - 52 steps
+
+Counterexamples as tests
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample is a case of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - case
+     - run
+     - expected
+   * - the last payload response of a superblock's first flush reaches the
+       encoder in the cycle of the grant for its re-flush, with the response
+       delay swept across the grant cycle
+     - ``+test=reflush``
+     - the second header in memory, one drop, busy count back to 0
+   * - a re-flush while the first flush's header is in flight
+       (``m_axi_awready`` held low)
+     - ``+test=reflush``
+     - both headers in order, the second last, no drop, busy count 0
+   * - a re-flush after all responses of the first flush have returned but
+       before its header leaves (another header holds the credit)
+     - ``+test=reflush``
+     - an immediate drop and no hang
+   * - two encoders on one surface with a ring of 16 slots and a long response
+       delay on one encoder
+     - ``+test=wrap``
+     - the grant at the wrap waits until the half it enters has retired
+
+Open items
+----------
+
+The following are not yet met and stand open:
+
+- The spine exceeds the size check of sign-off at the top (section Floorplan,
+  Outline and regions).
+- An all-raw stream takes more than 64 cycles a superblock, because the payload
+  buffer frees only whole halves (section Throughput).
+- Neither level has been taken beyond placement. The top was placed with older
+  partition views and older RTL, and hold, the fast corner and routing have not
+  been run at either level.

@@ -1,0 +1,44 @@
+Runs
+====
+
+Each run of the flow that decided something is listed below, with a record of
+its own under its id.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 8 11 6 6 7 7 7 14 11
+
+   * - id
+     - date
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC count
+     - area
+     - note
+   * - p1-fbc_enc-place
+     - 2026-12-24
+     - ``fbc_enc``
+     - global placement with repair
+     - +11.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - cells 5,587 um², die 98.9 x 146.9 um
+     - first placement of the full partition
+   * - p1-thyme_fbc-place
+     - 2026-12-24
+     - ``thyme_fbc``
+     - global placement with repair
+     - -2.1
+     - -2.1
+     - not run
+     - not run
+     - not run
+     - spine cells 10,267 um², die 245.3 x 299.7 um
+     - partition views from an earlier partition placement, spine at 0.80
+       density
