@@ -68,7 +68,9 @@
       "+test=reprogram",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=registers",
+      "+test=mixed"
     ]
   },
   "spec": "doc/spec.rst",
