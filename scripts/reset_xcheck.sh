@@ -1,4 +1,6 @@
 #!/usr/bin/env bash
+set -euo pipefail
+
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=$(cd "${1:-$root/rtl}" && pwd)
 out=${2:-$root/build/reset_xcheck}
