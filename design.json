@@ -10,6 +10,7 @@
     "rtl/fbc_entry_search.sv",
     "rtl/fbc_error_counter.sv",
     "rtl/fbc_funnel_packer.sv",
+    "rtl/fbc_gated_register.sv",
     "rtl/fbc_header_tracker.sv",
     "rtl/fbc_line_ingest.sv",
     "rtl/fbc_payload_buffer.sv",

@@ -37,6 +37,7 @@
       "rtl/fbc_apb_regs.sv",
       "rtl/fbc_busy_counter.sv",
       "rtl/fbc_error_counter.sv",
+      "rtl/fbc_gated_register.sv",
       "rtl/fbc_record_crossing.sv",
       "rtl/fbc_repeater.sv",
       "rtl/fbc_reset_ctrl.sv",
