@@ -1,0 +1,85 @@
+THYME_FBC_FLOW := flow/thyme_fbc
+THYME_FBC_BUILD := build/thyme_fbc
+THYME_FBC_ORFS := $(abspath $(THYME_FBC_BUILD))/orfs
+THYME_FBC_THREADS ?= 4
+THYME_FBC_OPENROAD = openroad -no_init -threads $(THYME_FBC_THREADS) -exit
+
+# Every stage is redone when the content of its inputs changes. A digest file
+# is rewritten only when its text changes, so its date follows the content and
+# make compares that date with the stage's output.
+define thyme_fbc_digest
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: thyme_fbc-synth thyme_fbc-views thyme_fbc-floorplan thyme_fbc-place thyme_fbc-clean
+
+# synthesis
+THYME_FBC_RTL ?= rtl/fbc_pkg.sv $(filter-out %/fbc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+THYME_FBC_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+THYME_FBC_ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(THYME_FBC_FLOW)/config.mk) \
+	WORK_HOME=$(THYME_FBC_ORFS) NUM_CORES=$(THYME_FBC_THREADS) THYME_FBC_RTL="$(abspath $(THYME_FBC_RTL))" \
+	DONT_USE_CELLS="$(THYME_FBC_DONT_USE)"
+THYME_FBC_ORFS_RESULTS := $(THYME_FBC_ORFS)/results/asap7/thyme_fbc/base
+
+$(THYME_FBC_BUILD)/digest/synth: FORCE
+	$(call thyme_fbc_digest,$(THYME_FBC_RTL) $(THYME_FBC_FLOW)/config.mk,$(THYME_FBC_DONT_USE))
+
+$(THYME_FBC_BUILD)/1_synth.v: $(THYME_FBC_BUILD)/digest/synth
+	rm -rf $(THYME_FBC_ORFS)
+	$(THYME_FBC_ORFS_MAKE) $(THYME_FBC_ORFS_RESULTS)/1_2_yosys.v
+	cp $(THYME_FBC_ORFS)/reports/asap7/thyme_fbc/base/synth_stat.txt $(THYME_FBC_BUILD)/1_synth_stat.txt
+	cp $(THYME_FBC_ORFS_RESULTS)/1_2_yosys.v $@
+
+thyme_fbc-synth: $(THYME_FBC_BUILD)/1_synth.v
+
+# partition views, one corner a session
+THYME_FBC_PARTITION_DB ?= build/fbc_enc/3_place.odb
+THYME_FBC_VIEWS ?= $(THYME_FBC_BUILD)/views
+THYME_FBC_CORNERS := slow typical fast
+
+$(THYME_FBC_BUILD)/digest/views: FORCE
+	$(call thyme_fbc_digest,$(THYME_FBC_PARTITION_DB) $(THYME_FBC_FLOW)/partition_views.tcl $(THYME_FBC_FLOW)/fbc_enc_views.sdc $(THYME_FBC_FLOW)/load.tcl,)
+
+$(THYME_FBC_BUILD)/views/fbc_enc.lef: $(THYME_FBC_BUILD)/digest/views
+	@mkdir -p $(THYME_FBC_BUILD)/views $(THYME_FBC_BUILD)/logs
+	for corner in $(THYME_FBC_CORNERS); do \
+		THYME_FBC_CORNER=$$corner THYME_FBC_PARTITION_DB=$(THYME_FBC_PARTITION_DB) THYME_FBC_OUT=$(THYME_FBC_BUILD)/views \
+		$(THYME_FBC_OPENROAD) $(THYME_FBC_FLOW)/partition_views.tcl > $(THYME_FBC_BUILD)/logs/views_$$corner.log 2>&1 \
+		|| { tail -20 $(THYME_FBC_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+thyme_fbc-views: $(THYME_FBC_BUILD)/views/fbc_enc.lef
+
+# floorplan, pins, partitions and power grid
+THYME_FBC_STAGE_ENV = THYME_FBC_VIEWS=$(THYME_FBC_VIEWS) THYME_FBC_BUILD=$(THYME_FBC_BUILD) THYME_FBC_THREADS=$(THYME_FBC_THREADS)
+THYME_FBC_COMMON := $(THYME_FBC_FLOW)/load.tcl $(THYME_FBC_FLOW)/thyme_fbc.sdc $(THYME_FBC_VIEWS)/fbc_enc.lef \
+	$(foreach corner,$(THYME_FBC_CORNERS),$(THYME_FBC_VIEWS)/fbc_enc_$(corner).lib)
+
+$(THYME_FBC_BUILD)/digest/floorplan: $(THYME_FBC_BUILD)/1_synth.v $(THYME_FBC_VIEWS)/fbc_enc.lef FORCE
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/1_synth.v $(THYME_FBC_COMMON) $(THYME_FBC_FLOW)/floorplan.tcl $(THYME_FBC_FLOW)/pins.tcl $(THYME_FBC_FLOW)/pdn.tcl flow/common/scan_swap.tcl flow/common/checks.tcl,)
+
+$(THYME_FBC_BUILD)/2_floorplan.odb: $(THYME_FBC_BUILD)/digest/floorplan
+	@mkdir -p $(THYME_FBC_BUILD)/logs $(THYME_FBC_BUILD)/reports
+	$(THYME_FBC_STAGE_ENV) $(THYME_FBC_OPENROAD) $(THYME_FBC_FLOW)/floorplan.tcl 2>&1 | tee $(THYME_FBC_BUILD)/logs/2_floorplan.log
+
+thyme_fbc-floorplan: $(THYME_FBC_BUILD)/2_floorplan.odb
+
+# global placement and repair of the spine
+$(THYME_FBC_BUILD)/digest/place: $(THYME_FBC_BUILD)/2_floorplan.odb FORCE
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/2_floorplan.odb $(THYME_FBC_COMMON) $(THYME_FBC_FLOW)/place.tcl $(THYME_FBC_FLOW)/image.tcl flow/common/checks.tcl,)
+
+$(THYME_FBC_BUILD)/3_place.odb: $(THYME_FBC_BUILD)/digest/place
+	@mkdir -p $(THYME_FBC_BUILD)/logs $(THYME_FBC_BUILD)/reports
+	$(THYME_FBC_STAGE_ENV) $(THYME_FBC_OPENROAD) $(THYME_FBC_FLOW)/place.tcl 2>&1 | tee $(THYME_FBC_BUILD)/logs/3_place.log
+	$(THYME_FBC_STAGE_ENV) QT_QPA_PLATFORM=offscreen $(THYME_FBC_OPENROAD) -gui $(THYME_FBC_FLOW)/image.tcl \
+		> $(THYME_FBC_BUILD)/logs/3_place_image.log 2>&1
+
+thyme_fbc-place: $(THYME_FBC_BUILD)/3_place.odb
+
+thyme_fbc-clean:
+	rm -rf $(THYME_FBC_BUILD)/orfs $(THYME_FBC_BUILD)/digest $(THYME_FBC_BUILD)/*.odb $(THYME_FBC_BUILD)/1_synth.v
+
+.PHONY: FORCE
+FORCE:

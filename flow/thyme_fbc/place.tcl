@@ -1,0 +1,100 @@
+source flow/thyme_fbc/load.tcl
+source flow/common/checks.tcl
+set build $::env(THYME_FBC_BUILD)
+set views $::env(THYME_FBC_VIEWS)
+
+read_kit_liberty
+read_liberty $views/fbc_enc_$corner.lib
+read_db $build/2_floorplan.odb
+read_sdc_strictly flow/thyme_fbc/thyme_fbc.sdc
+check_constrained
+set_kit_rc
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
+# global placement
+# The target density sits ten points above the spine's utilization, which
+# leaves room for repair while keeping each unit near the pins it serves.
+set block [ord::get_db_block]
+set row_area 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set density [expr {min(0.95, $cell_area / $row_area + 0.10)}]
+puts [format "spine utilization %.1f%%, target density %.2f" [expr {100 * $cell_area / $row_area}] $density]
+
+# The scan enable reaches every flop. The placer's timing-driven rebuffering
+# fails on a net of that fanout, so the net is held out of it and buffered by
+# the repair below, under a fanout limit.
+set scan_enable [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set scan_enable_net [[$scan_enable findITerm Y] getNet]
+$scan_enable_net setDoNotTouch 1
+global_placement -timing_driven -routability_driven -density $density
+$scan_enable_net setDoNotTouch 0
+estimate_parasitics -placement
+
+# repair
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+set report [open $build/reports/3_place.txt w]
+puts $report [format "worst setup slack %.1f ps, total negative slack %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+
+set standard 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  incr standard
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+puts $report [format "spine cells %d, cell area %.1f um2" $standard $area]
+
+# worst paths
+# Paths are grouped by their start and end with bit indices taken out, and
+# each group shows its worst slack and the depth of that path in cells.
+set groups [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+  set slack [get_property $path slack]
+  if {$slack > 50} break
+  set depth 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]} { incr depth }
+  }
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  set key [regsub -all {\[\d+\]} "$start $end" {[*]}]
+  if {![dict exists $groups $key]} {
+    dict set groups $key [list $slack [expr {max($depth - 1, 0)}] 0]
+  }
+  dict set groups $key [lreplace [dict get $groups $key] 2 2 [expr {[lindex [dict get $groups $key] 2] + 1}]]
+}
+puts $report "\nworst_ps depth paths startpoint endpoint"
+dict for {key value} $groups {
+  lassign $value slack depth count
+  puts $report [format "%8.1f %5d %5d %s" $slack $depth $count $key]
+}
+close $report
+
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $build/reports/3_place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/3_place_electrical.txt
+check_setup -verbose > $build/reports/3_place_check_setup.txt
+
+write_db $build/3_place.odb

@@ -1,0 +1,111 @@
+include = "signoff/thyme_fbc.limits.toml"
+design = "design.json"
+
+# partition views, or another set by -D views=DIR
+[vars]
+views = "build/thyme_fbc/views"
+
+[files]
+synth = "build/thyme_fbc/1_synth.v"
+odb = "build/thyme_fbc/6_final.odb"
+gds = "build/thyme_fbc/6_final.gds"
+
+# drivers and loads at every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# test enables, free in functional mode
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+# every port in shift mode
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[mode]]
+name = "func"
+sdc = ["flow/thyme_fbc/thyme_fbc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/thyme_fbc/thyme_fbc_shift.sdc"]
+
+# partitions
+[[macro]]
+name = "fbc_enc"
+lef = "$views/fbc_enc.lef"
+gds = "build/fbc_enc/6_final.gds"
+lib = { slow = "$views/fbc_enc_slow.lib", typical = "$views/fbc_enc_typical.lib", fast = "$views/fbc_enc_fast.lib" }
+
+# register files inside the partitions
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["sram/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["sram/fakeregfile_128x64.v"]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn", "u_reset.u_apb_sync.stage2*", "u_reset.u_core_local_sync.stage2*"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn", "u_reset.u_apb_sync.stage2*", "u_reset.u_core_local_sync.stage2*"]
+modes = ["shift"]
+reason = "test_mode holds every reset synchronizer output inactive while the chains shift"
+
+# apb to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_record_crossing.request*", "u_status_crossing.acknowledge*", "u_apb.force_raw*"]
+reason = "record request, status acknowledge and the quasi-static force-raw bit, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_record_crossing.transfer_record*", "u_record_crossing.transfer_surf*"]
+reason = "the record is held from the request until its acknowledge returns and is sampled only on the synchronized request"
+
+# core to apb
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_record_crossing.acknowledge*", "u_status_crossing.request*", "u_allocator.missing*"]
+reason = "record acknowledge, status request and the per-surface reload flags, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.snapshot*"]
+reason = "the status snapshot is held from the request until its acknowledge returns and is sampled only on the synchronized request"
+
+# test inputs
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "held for the whole of a test and never changed in functional operation"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops at the floorplan and the chains are stitched after placement"
