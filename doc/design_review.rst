@@ -4,11 +4,10 @@ Design review
 The plan was reviewed before any design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Each
-finding was shown on a failing case, and the design carries all the fixes,
-though the fix of O2 is not yet sufficient, as its row says. A second review of
-the ordering, busy and reset rules followed the first fixes. The protocol model
-check later refined the fixes of R3 and R6, and the rows give the rules in
-force. Testbench runs are named by their plusargs.
+finding was shown on a failing case, and the design carries all the fixes. A
+second review of the ordering, busy and reset rules followed the first fixes.
+The protocol model check later refined the fixes of R3 and R6, and the rows give
+the rules in force. Testbench runs are named by their plusargs.
 
 First review
 ------------
@@ -36,12 +35,11 @@ First review
        the header), and two slot buffers turned over only every 10 to 11 cycles.
        Slice 0 was throttled to 73 to 80% while the port had room.
      - serious
-     - Headers off the payload link, and three slot buffers per encoder.
-     - ``+test=raw_one`` (slice 0 raw at full input rate, slices 1 to 3 at
-       4:1). This run is expected to fail until the payload buffer frees its
-       rows as the write former reads them. It now frees only whole halves, and
-       a raw stream falls short of the full rate (the specification, section
-       Throughput).
+     - Headers off the payload link, three slot buffers per encoder, and a
+       staging read paced by the payload rows already read out, so a half
+       refills while the write former is still reading it.
+     - ``+test=raw_one`` (slice 0 raw, slices 1 to 3 at 4:1): 64.00 cycles a
+       superblock on encoder 0, 77.5 before the row pacing
    * - O3
      - One superblock flushed twice, 1,000 cycles apart. The first flush's
        responses took 3,000 cycles and the second's 300. The old header was
@@ -86,7 +84,10 @@ First review
      - serious
      - The clock-gate wrapper opens its gate while its domain's reset is
        asserted.
-     - ``scripts/reset_xcheck.sh``, sign-off gatesim from random starts
+     - ``scripts/reset_xcheck.sh`` (Icarus): no control output unknown in
+       2000 cycles after both resets, XCHECK PASS. With one reset removed from
+       a copy of the RTL it exits 1 on ``m_axi_wvalid`` unknown. Sign-off
+       gatesim from random starts.
    * - L4
      - A ring of 8 slots took a raw superblock's 16 slots and wrote 512 bytes
        past its end. A ring of 32 slots with the pointer at 10 let the second
@@ -124,8 +125,11 @@ First review
        cycles. Slice 0 with raw data ran at 80 to 89% while the port was less
        than half busy.
      - serious
-     - Three slot buffers per encoder.
-     - ``+test=raw_one``, expected to fail as for O2
+     - Three slot buffers per encoder. The AW issues once link beat 1 is in,
+       the north credit skips the combiner's register and beat 0 of the next
+       slot waits in the payload buffer's output register, so the loop takes 8
+       cycles.
+     - ``+test=raw_one``, as for O2
    * - B4
      - Bumps modelled as single feed points 50 um apart gave about 2.7% static
        drop from the SRAMs alone, against a top share of 1.5%.

@@ -230,10 +230,11 @@ first beat transferred after a reset is row 0 of a line. The 16 lines of a
 superblock are sent one after another, in any order, with no line of another
 superblock between them.
 
-``ev<i>_ready`` is low while the core is in reset and until the eight surface
-records have been reloaded after it (``STATUS.READY``). After that it falls
-whenever the encoder cannot take a beat, for example when the AXI port throttles
-the encoders.
+``ev<i>_ready`` falls within 2 ``clk`` cycles of ``rst_n`` asserting. It stays
+low while the core is in reset and until the eight surface records have been
+reloaded after it (``STATUS.READY``), about 8 x 7 ``pclk`` cycles after the
+reset ends. After that it falls whenever the encoder cannot take a beat, for
+example when the AXI port throttles the encoders.
 
 AXI usage
 ---------
@@ -289,10 +290,12 @@ completes them in issue order, as AXI4 requires for one ID.
 Responses
 ~~~~~~~~~
 
-``m_axi_bready`` is high whenever the core is out of reset and low during a core
-reset. Responses are never back-pressured. A response with ``bresp`` other than
-OKAY adds one to ``WRITE_ERRORS`` and otherwise completes the write like OKAY.
-Nothing is retried.
+``m_axi_bready`` is high whenever the core is out of reset. It falls within 2
+``clk`` cycles of ``rst_n`` asserting, as do ``m_axi_awvalid`` and
+``m_axi_wvalid``, and all three stay low during a core reset. Responses are
+never back-pressured. A response with ``bresp`` other than OKAY adds one to
+``WRITE_ERRORS`` and otherwise completes the write like OKAY. Nothing is
+retried.
 
 The memory interface's write port must reset with ``rst_n`` and drop all open
 bursts and responses with it (the specification, section Resets).
@@ -328,9 +331,9 @@ read 0 and ignore writes.
      - ``STATUS``
      - RO
      - 0
-     - [7:0] ``BUSY`` per surface (busy count non-zero), [15:8] ``PENDING`` per
-       surface (committed record not yet applied), [16] ``READY`` (the core has
-       loaded all eight records)
+     - [7:0] ``BUSY`` per surface (the surface is not idle), [15:8] ``PENDING``
+       per surface (from the commit until the record is applied), [16]
+       ``READY`` (the core has loaded all eight records)
    * - 0x010 + 4e
      - ``PROTOCOL_ERRORS`` e
      - RO
@@ -374,15 +377,21 @@ write has no effect and such a read returns 0.
 
 The five surface registers are shadows, and reads return the shadow. The commit
 copies the shadow into a committed copy on the ``pclk`` side and sends it across
-to the core in one transfer. The core applies it when the surface is idle (the
-specification, section Busy count and records). A ring size of 0 means that the
-surface is not programmed, and since a write below 16 is refused, a surface
-returns to that state only through ``presetn``.
+to the core in one transfer. The core applies it when the surface is idle, or
+at once if the surface's ring size in force is 0 (the specification, section
+Busy count and records). A ring size of 0 means that the surface is not
+programmed, and since a write below 16 is refused, a surface returns to that
+state only after ``presetn``, when a commit or the reload after a core reset
+carries the size of 0 to the core.
 
-``apb_pready`` is high in the access phase except for a commit that arrives
-while the previous record transfer is still crossing. That commit gets wait
-states until its own transfer can start. ``apb_pready`` is low while the APB
-domain is in reset.
+``PENDING`` of a surface rises with the commit and stays set until a status
+snapshot has confirmed that the record reached the core and the core has
+applied it. ``presetn`` alone leaves the core's records in force, while the
+surface registers read 0.
+
+``apb_pready`` is high while the port is idle, so an access takes no wait
+states. It is low while the APB domain is in reset, and low while a commit waits
+for the previous record transfer (a commit or a reload) to finish crossing.
 
 ``STATUS`` and the counters are kept on ``clk`` and crossed to ``pclk``
 continuously. A read may lag the core by a few ``pclk`` cycles.
@@ -600,11 +609,14 @@ The partition holds three credits after reset, one for each slot buffer of its
 encoder in the combiner. It sends a slot only with a credit, as four beats in
 consecutive cycles with ``wr_beat`` 0, 1, 2 and 3 and with ``wr_addr`` and
 ``wr_entry`` unchanged. ``wr_credit`` pulses once the combiner has issued that
-slot's AW and both W beats, and returns one credit.
+slot's AW and both W beats, and returns one credit. For ``u_enc0`` and
+``u_enc1`` the pulse goes from the combiner straight into the repeater register,
+and for ``u_enc2`` and ``u_enc3`` it leaves from the combiner's register.
 
 The combiner writes the slot to {``wr_addr``, 6'b0} with ``awlen`` 1 and
 ``awid`` {encoder, 1'b0, ``wr_entry``}. Link beats 0 and 1 form AXI beat 0, and
-link beats 2 and 3 form AXI beat 1.
+link beats 2 and 3 form AXI beat 1. The AW may issue once link beat 1 has
+arrived, which relies on the four beats being sent back to back.
 
 Headers (hdr\_)
 ~~~~~~~~~~~~~~~
@@ -630,8 +642,9 @@ Status (sts\_)
 ~~~~~~~~~~~~~~
 
 The spine adds one to a surface's busy count at ``sts_open``, subtracts one at
-``sts_drop`` and subtracts one at the response of each header. It subtracts one
-from the open-write count of each ring half in ``sts_retire_half`` at
+``sts_drop`` and subtracts one when a header's AW issues. The surface stays busy
+until each encoder's latest header for it has its write response. It subtracts
+one from the open-write count of each ring half in ``sts_retire_half`` at
 ``sts_retire``, which pulses once for each entry, superseded entries included.
 ``sts_proto_err`` adds one to ``PROTOCOL_ERRORS`` of that encoder. A pulse may
 leave the partition some cycles after its event, because colliding pulses wait
@@ -691,7 +704,12 @@ resource. Each gives the outcome, or states that the order is free.
      - The order between encoders is free. A burst's W beats are never split.
    * - a header and payload waiting on AW
      - The header goes first. Its W beat follows the W beats of bursts already
-       issued.
+       issued. The write-order queue holds four bursts and keeps its last entry
+       for a header, so a header can issue while three payload bursts wait for
+       their W beats.
+   * - a header of an encoder with 62 header writes unanswered
+     - The encoder's header issue stalls until a header response returns.
+       Payload and other encoders' headers go on.
    * - payload responses reordered across IDs
      - Free. Each response counts down its own entry, and a header leaves only
        when its entry's count reaches zero with all slots issued.
@@ -699,11 +717,12 @@ resource. Each gives the outcome, or states that the order is free.
      - In issue order (one ID). Payload responses may come between them.
    * - APB commit to a busy surface
      - The commit completes at once (or after the crossing wait below) and
-       ``PENDING`` rises. The record in force stays until the surface's busy
-       count is zero, then the new record is applied, the write pointer is set
-       to 0 and ``PENDING`` falls. A superblock that opens on the surface in the
-       meantime keeps it busy. A second commit before the first is applied
-       replaces it, and the last committed record is applied.
+       ``PENDING`` rises. The record in force stays until the surface is idle,
+       with no superblock open and no header of it unanswered. Then the new
+       record is applied, the write pointer is set to 0 and ``PENDING`` falls. A
+       superblock that opens on the surface in the meantime keeps it busy. A
+       second commit before the first is applied replaces it, and the last
+       committed record is applied.
    * - APB commit while the previous commit is crossing
      - ``apb_pready`` is low until the previous transfer has completed and the
        new one can start, for any pair of surfaces. The access then completes
@@ -711,6 +730,14 @@ resource. Each gives the outcome, or states that the order is free.
    * - APB commit during a core reset
      - The access completes without wait states. The core takes the committed
        record with the reload that follows the reset.
+   * - APB commit during the reload after a core reset
+     - The commit waits for the transfer in progress and is sent before the
+       remaining reloads. The core ends with the last committed record of every
+       surface.
+   * - ``presetn`` alone, with traffic running
+     - A record transfer in progress is abandoned. The core keeps its records in
+       force and its pending records, and traffic goes on. The surface
+       registers read 0 until software writes them again.
    * - ring size below 16 slots (0, 1, 8 or 15, for example)
      - ``pslverr``, and ``RING_SIZE`` keeps its old value. A ring that passes
        this check but breaks the ring rule of the specification is not detected,

@@ -162,11 +162,12 @@ from the superblock index.
      - byte funnel into 128-bit words, with the byte rotate split over two
        stages, writing the payload buffer
    * - payload buffer
-     - two 128x64 macros side by side, 128 bits by 128 rows, two superblocks of
-       64 rows
+     - two 128x64 macros side by side, 128 bits by 128 rows, two halves of 64
+       rows, one superblock a half
    * - write former
      - allocation request once a superblock's slot count is known, then one slot
-       (four link beats) whenever a credit is free
+       (four link beats) whenever a credit is free, and the count of rows read
+       out of each half
    * - header builder and tracker
      - 64 entries in flops (valid, surface, superblock index, outstanding count,
        all issued, superseded, header sent, ring halves). Headers are kept in
@@ -175,6 +176,25 @@ from the superblock index.
 Macro outputs are captured in registers before any logic. The macros have only a
 typical timing view and carry a 10% derate at all corners. Logic is kept to
 about 20 gate levels a stage.
+
+The payload buffer is paced row by row. For each half the write former reports
+how many leading rows it has already read out (``pack_rows_free``, 0 to 64). The
+count is set to 0 when the packer hands over a superblock in that half
+(``pack_done``), becomes r + 1 when payload row r has been captured in the
+buffer's output register, and becomes 64 after the last row of the superblock's
+last slot. Staging reads its row r for half h only while r is below the count of
+h, and pauses in the middle of a superblock when it is not. A word built from
+staging row r lands at payload row r or lower, because a subblock code is at
+most 64 bytes and a word holds 16, so the packer never writes a row that the
+write former has still to read. Staging starts a superblock in a half only once
+the previous superblock of that half has been handed over. It takes ``pack_done``
+one cycle late, so that the handover and the count of 0 it causes arrive
+together.
+
+The write former reads beat 0 of its next slot into the payload buffer's output
+register before it holds a credit, so a returning credit sends that beat in the
+next cycle. The credit is spent, and the tracker counts the slot as issued, in
+the cycle in which the slot is sent.
 
 The tracker marks a header ready once all its slots are issued and all their
 responses have returned, provided the entry is neither superseded nor already
@@ -229,6 +249,15 @@ instead.
 output registers directly, because a registered ready would allow only one beat
 every second cycle. They are the only top inputs not captured in a register.
 
+A slot buffer may issue its AW once link beat 1 has arrived. The link sends the
+four beats back to back, so beat 3 is in place before the second W beat is taken.
+The combiner returns ``wr_credit`` when it takes the slot's second W beat. For a
+north partition the credit goes from the combiner straight into the repeater
+register, and for a south partition it leaves from the combiner's own register.
+The W beats follow a write-order queue of four bursts, filled at AW issue. Its
+last entry is kept for a header, so a header can issue while three payload
+bursts wait for their W beats.
+
 Throughput
 ----------
 
@@ -276,22 +305,20 @@ a superblock cannot pass a 32-byte port, and the encoders run at 94% of the
 input rate. At a worse ratio the port throttles the encoders, which pass the
 back-pressure to the slices through the ``ev`` ready outputs.
 
-The combiner issues W beats back to back across bursts of different encoders. A
-north encoder's credit loop (slot out, AW and W issued, credit back) takes about
-10 cycles and three slot buffers cover 12 link cycles. One encoder alone can
-therefore write a slot every four cycles (16 slots in 64 cycles). Because
-headers do not use the slot credits, one encoder writing raw data (33 beats a
-superblock) keeps its full input rate on the link while the other three run at
-4:1 (three slots, seven beats each), 54 beats in all.
+The combiner issues W beats back to back across bursts of different encoders.
+Without contention a north encoder's credit loop (slot out, AW and W issued,
+credit back, next slot out) takes 8 cycles, and three slot buffers cover 12 link
+cycles. The early AW, the credit that skips the combiner's register and the
+prefetched beat 0 keep the loop this short (sections Partition and Spine). One
+encoder alone can therefore write a slot every four cycles (16 slots in 64
+cycles). Because headers do not use the slot credits, one encoder writing raw
+data (33 beats a superblock) keeps its full input rate on the link while the
+other three run at 4:1 (three slots, seven beats each), 54 beats in all.
 
-The payload buffer limits a raw stream more than the credits do. It holds two
-superblocks in two fixed halves of 64 rows, and a raw superblock (16 slots) fills
-a whole half. The packer cannot start refilling a half until the write former
-has read out its previous contents, so an all-raw stream takes more than 64
-cycles a superblock. Unit benches measured 66 to 72 cycles. This misses the
-design review's finding O2 and is an open item. The planned fix is row-level
-flow control, in which the payload buffer frees each row as the write former
-reads it and the staging read is paced by the number of free rows.
+A raw superblock (16 slots) fills a whole payload half. Because the staging read
+is paced by the rows already read out of that half (section Partition), the
+packer refills a half while the write former is still reading it, and an
+all-raw stream keeps 64 cycles a superblock.
 
 The sustained workload run prints ``FIGURE superblock_cycles`` (steady-state
 cycles between accepted superblocks of one encoder, the mean over encoders),
@@ -304,15 +331,15 @@ to 256 / ``LANES`` and the last to 12.
    * - figure
      - target
      - measured
-   * - superblock cycles at seven slots
+   * - superblock cycles at seven slots (``+test=workload``)
      - 64
-     - see runs
-   * - input rate at eight slots
+     - 64.00
+   * - input rate at eight slots (``+test=workload``)
      - 94%
-     - see runs
-   * - input rate of one raw encoder, others at 4:1
-     - full
-     - not met in unit benches (above)
+     - 94.3% (67.85 cycles)
+   * - superblock cycles of one raw encoder, others at 4:1 (``+test=raw_one``)
+     - 64
+     - 64.00
 
 Ordering latency
 ----------------
@@ -351,7 +378,8 @@ A south partition has no repeaters and takes 8 cycles. Because a header bypasses
 the slot credits and wins the next AW slot, payload traffic adds at most one
 cycle. Its W beat follows the beats already committed, which AXI allows. The
 workload run reports the largest latency less the cycles in which
-``m_axi_awready`` was low or the AW channel carried another burst.
+``m_axi_awready`` was low or the AW channel carried another burst, and measures
+10 cycles.
 
 Tracker depth
 -------------
@@ -455,19 +483,26 @@ Busy count and records
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The spine keeps a busy count for each surface. The count rises by one when a
-superblock opens (``sts_open``, its first line accepted) and falls by one at the
-write response of its header or at its drop notice (``sts_drop``). The spine
-keeps a queue of header surfaces for each encoder, which finds the surface of
-each header response, because an encoder's headers share one ID and complete in
-issue order.
+superblock opens (``sts_open``, its first line accepted) and falls by one when
+its header's AW issues or at its drop notice (``sts_drop``). The surface stays
+busy while the count is not zero, and also until each encoder's latest header
+for that surface has its write response. For this the spine numbers the headers
+of each encoder and keeps, for each encoder and surface, the sequence number of
+the latest header and a waiting flag. The flag is set at header issue and
+cleared by the response with that number. One encoder's headers share one ID and
+complete in issue order, so this is equivalent to counting each superblock until
+its header's write response. An encoder may have at most 62 header writes
+unanswered, and beyond that its header issue stalls.
 
 A surface's records are shadowed in the register block. A write to the last
 register of a surface commits the whole record, which crosses to ``clk`` in one
-transfer. The core applies a committed record only when the surface's busy count
-is zero, and then sets its write pointer to 0. A surface whose record in force
+transfer. The core applies a committed record only when the surface is idle,
+and then sets its write pointer to 0. A surface whose record in force
 has a ring size of 0 has nothing granted, and a record committed to it is
-applied at once. Until a committed record is applied, its surface shows a
-pending bit.
+applied at once. ``STATUS.PENDING`` of the surface is set from the commit until
+the record has been applied. The APB side holds it from the commit until a
+status snapshot confirms that the record has reached the core, and the core
+holds it from then until the apply.
 
 Applying a record leaves the open-write counts of the ring halves as they are.
 A header's write response can reach the spine before the same entry's
@@ -508,9 +543,10 @@ with the test enable on ``scan_en``. A gate is open while its domain's reset is
 asserted, because flops behind a gate must see clock edges to take their
 synchronous reset. The only signals between the two clock domains are the record
 requests and transfers, the status counts and bits, ``FORCE_RAW`` and the two
-resets. Single bits cross through a two-stage synchronizer. Records and counts
-cross by a request and acknowledge handshake, which never samples a value while
-it changes.
+resets, and the core's mask of missing records. Single bits cross through a
+two-stage synchronizer, and so does that mask, whose bits are independent.
+Records and counts cross by a request and acknowledge handshake, which never
+samples a value while it changes.
 
 Resets
 ------
@@ -536,7 +572,9 @@ applied only when its transfer is complete.
 
 While a domain is in reset, no port of that domain accepts a transfer. The
 ``ev`` ready outputs, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready``
-are low during a core reset, and ``apb_pready`` is low during an APB reset.
+fall within 2 ``clk`` cycles of ``rst_n`` asserting, because the assertion passes
+the first synchronizer at once, and stay low during a core reset.
+``apb_pready`` is low during an APB reset.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -554,12 +592,14 @@ open superblock again from beat 0 of the superblock's first line. The partition
 counts beats from reset, and a stream that resumed in the middle of a line would
 be misaligned.
 
-The APB registers keep their values. After the reset the core requests all eight
-committed records over the crossing, and the ``ev`` ready outputs rise only when
-all eight have arrived. ``STATUS.READY`` shows this. A commit made while the
-core is in reset completes without wait states, and the core takes the record
-with the reload. Payload written before the reset without its header is left
-unreferenced in the ring.
+The APB registers keep their values. After the reset the core sends its mask
+of missing records (all eight) across, and the APB side sends each committed
+record in turn, one transfer of about 7 ``pclk`` cycles each. The ``ev`` ready
+outputs rise only when all eight have arrived, about 8 x 7 ``pclk`` cycles after
+the reset. ``STATUS.READY`` shows this. A commit made while the core is in reset
+completes without wait states, and the core takes the record with the reload.
+Payload written before the reset without its header is left unreferenced in the
+ring.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -569,14 +609,16 @@ APB reset alone
 record transfer in progress is abandoned, and the core keeps the record it had.
 The core's records in force and its pending records are not affected, and
 traffic continues. Surface registers then read 0 until software programs them
-again. ``STATUS`` and the counters are crossed again within a few ``pclk``
-cycles.
+again. A core reset before that reloads these zero records, which leaves those
+surfaces unprogrammed. ``STATUS`` and the counters are crossed again within a few
+``pclk`` cycles.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each reset must stay asserted until each synchronizer and pipeline stage that it
-must clear has seen it, including the other domain's side of the crossing.
+The specified lengths are derived as if each reset had to stay asserted until
+each synchronizer and pipeline stage that it must clear has seen it, including
+the other domain's side of the crossing.
 
 .. list-table:: ``rst_n``
    :header-rows: 1
@@ -623,6 +665,12 @@ crossing sets the length, and 4 cycles are margin.
 
 ``presetn`` must be asserted for at least 4 ``pclk`` cycles (40 ns), one cycle
 of which is margin. The two resets may overlap in any way.
+
+Of these minimums the design as built uses 2 ``clk`` cycles of ``rst_n`` (with
+``pclk`` running) and 2 ``pclk`` cycles of ``presetn``, and the rest is margin.
+Every synchronizer asserts its output at once and holds it for two cycles of its
+own clock after its input is released, so the stages after it see the reset
+however short it was.
 
 Port budgets
 ------------
@@ -1234,8 +1282,6 @@ The following are not yet met and stand open:
 
 - The spine exceeds the size check of sign-off at the top (section Floorplan,
   Outline and regions).
-- An all-raw stream takes more than 64 cycles a superblock, because the payload
-  buffer frees only whole halves (section Throughput).
 - Neither level has been taken beyond placement. The top was placed with older
   partition views and older RTL, and hold, the fast corner and routing have not
   been run at either level.
