@@ -14,7 +14,7 @@ include model/model.mk
 
 # landing checks
 test:
-	THREADS=$(THREADS) bash scripts/ci_checks.sh
+	bash scripts/ci_checks.sh
 
 # bench and mutants at both levels
 bench:

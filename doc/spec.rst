@@ -266,6 +266,15 @@ the testbench also reads). The planned value is 4, and 2 to 4 are accepted. A
 superblock then takes 256 / ``LANES`` cycles, which is 64 cycles at four lanes,
 the same time that the slice needs to send its 64 beats.
 
+The lane count also sets the size. At four lanes the first synthesis of the
+partition gave 35,716 cells (run p1-fbc_enc-place) against the plan's estimate
+of about 24,000. Of these, the analyzer, residual coder and funnel packer take
+about 17,000 cells in a synthesis of the encode path alone, and they would
+roughly halve at two lanes, which would come nearer 24,000. The tracker, the
+write former and the staging control do not scale with lanes. Only four lanes
+are built: the encode path stops elaboration for any other value, and the
+choice of two lanes, which halves the input rate, is an open item.
+
 Four encoders take 64 bytes a cycle and the AXI port carries 32. The compression
 ratio of a superblock is its 1,024 bytes over what it occupies in memory, which
 is its payload slots and its 16-byte header::

@@ -42,3 +42,25 @@ its own under its id.
      - spine cells 10,267 um², die 245.3 x 299.7 um
      - partition views from an earlier partition placement, spine at 0.80
        density
+   * - p2-fbc_enc-place
+     - 2026-12-24
+     - ``fbc_enc``
+     - global placement with repair
+     - +45.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - cells 5,572 um², die 98.9 x 146.9 um
+     - RTL with row-level payload flow control
+   * - p2-thyme_fbc-place
+     - 2026-12-24
+     - ``thyme_fbc``
+     - global placement with repair
+     - +2.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - spine cells 8,395 um², die 247.9 x 304.0 um
+     - views from p2-fbc_enc-place, spine at 55.5% utilization

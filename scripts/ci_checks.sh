@@ -1,54 +1,75 @@
 #!/usr/bin/env bash
-# landing checks, run by make test
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-4}
-passed=0
-failed=0
-failures=()
+jobs=${SIGNOFF_JOBS:-8}
+# the flow repeats exactly only at a fixed thread count
+threads=4
+logs=build/ci
+mkdir -p "$logs"
+rm -f "$logs"/*.log "$logs"/*.result
 
+# a step records its verdict in a result file, so that groups can run side by side
 step() {
-  local name=$1
-  shift
+  local group=$1
+  local name=$2
+  shift 2
   echo "=== $name: $*"
   local start=$SECONDS
   if "$@"; then
-    passed=$((passed + 1))
+    echo "pass $name $((SECONDS - start))" >> "$logs/$group.result"
     echo "=== $name: pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAIL $name $((SECONDS - start))" >> "$logs/$group.result"
     echo "=== $name: FAIL ($((SECONDS - start)) s)"
   fi
 }
 
 # tools
-for tool in signoff openroad yosys verilator iverilog python3; do
-  step "tool-$tool" command -v "$tool"
-done
-
-# reference model and its vectors
-step model-test make --no-print-directory model-test
+tools() {
+  for tool in signoff openroad yosys verilator iverilog vvp python3; do
+    step tools "tool-$tool" command -v "$tool"
+  done
+}
 
 # function at both levels
-step signoff-fbc_enc signoff run signoff/fbc_enc.toml -j "$threads" --only lock,design,bench,mutants --out build/signoff/ci_fbc_enc
-step signoff-thyme_fbc signoff run signoff/thyme_fbc.toml -j "$threads" --only lock,design,bench,mutants --out build/signoff/ci_thyme_fbc
+function_checks() {
+  step function model-test make --no-print-directory model-test
+  step function reset-xcheck bash scripts/reset_xcheck.sh
+  step function signoff-fbc_enc signoff run signoff/fbc_enc.toml -j "$jobs" --only lock,design,bench,mutants --out build/signoff/ci_fbc_enc
+  step function signoff-thyme_fbc signoff run signoff/thyme_fbc.toml -j "$jobs" --only lock,design,bench,mutants --out build/signoff/ci_thyme_fbc
+}
 
-# four-state reset simulation
-step reset-xcheck bash scripts/reset_xcheck.sh
+# partition flow through global placement, and constraints before routing
+flow_checks() {
+  step flow fbc_enc-place make --no-print-directory fbc_enc-place THREADS="$threads"
+  step flow floorplan-fbc_enc python3 scripts/check_floorplan.py fbc_enc build/fbc_enc/3_place.odb
+  step flow floorplan-catches bash scripts/floorcheck_catches.sh
+  step flow early-fbc_enc signoff run signoff/fbc_enc.toml -j "$threads" --early build/fbc_enc/3_place.odb --out build/signoff/ci_early_fbc_enc
+  step flow thyme_fbc-synth make --no-print-directory thyme_fbc-synth THREADS="$threads"
+  step flow thyme_fbc-views make --no-print-directory thyme_fbc-views THREADS="$threads"
+  step flow early-thyme_fbc signoff run signoff/thyme_fbc.toml -j "$threads" --early build/thyme_fbc/1_synth.v --out build/signoff/ci_early_thyme_fbc
+}
 
-# partition flow through global placement
-step fbc_enc-place make --no-print-directory fbc_enc-place THREADS="$threads"
-step floorplan-fbc_enc python3 scripts/check_floorplan.py fbc_enc build/fbc_enc/3_place.odb
+tools > "$logs/tools.log" 2>&1
+cat "$logs/tools.log"
 
-# constraints before routing
-step early-fbc_enc signoff run signoff/fbc_enc.toml -j "$threads" --early build/fbc_enc/3_place.odb --out build/signoff/ci_early_fbc_enc
-step thyme_fbc-synth make --no-print-directory thyme_fbc-synth THREADS="$threads"
-step early-thyme_fbc signoff run signoff/thyme_fbc.toml -j "$threads" --early build/thyme_fbc/1_synth.v --out build/signoff/ci_early_thyme_fbc
+function_checks > "$logs/function.log" 2>&1 &
+function_pid=$!
+flow_checks > "$logs/flow.log" 2>&1 &
+flow_pid=$!
+wait "$function_pid" "$flow_pid"
 
-if ((failed)); then
-  echo "failed: ${failures[*]}"
+cat "$logs/function.log" "$logs/flow.log"
+
+echo "=== summary"
+cat "$logs"/*.result
+passed=$(cat "$logs"/*.result | grep -c "^pass")
+failed=$(cat "$logs"/*.result | grep -c "^FAIL")
+expected=18
+if ((passed + failed != expected)); then
+  echo "expected $expected steps, $((passed + failed)) reported"
+  failed=$((failed + expected - passed - failed))
 fi
 echo "$passed passed, $failed failed"
 ((failed == 0))
