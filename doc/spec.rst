@@ -13,8 +13,8 @@ the APB register block.
 
 The design is built in ASAP7 for 1.125 GHz (889 ps) at the slow corner (SS, 0.63
 V, 100 C) and is also signed off at TT and FF. It contains 28 SRAM macros in
-four instances of one partition netlist (seven macros each) and a spine. The plan
-estimated about 111,000 placed cells, and the first placements are larger
+four instances of one partition netlist (seven macros each) and a spine. The first
+estimate was about 111,000 placed cells, and the first placements are larger
 (section Floorplan).
 
 The ports, pins, link protocols and registers are given in the interface
@@ -267,7 +267,7 @@ superblock then takes 256 / ``LANES`` cycles, which is 64 cycles at four lanes,
 the same time that the slice needs to send its 64 beats.
 
 The lane count also sets the size. At four lanes the first synthesis of the
-partition gave 35,716 cells (run p1-fbc_enc-place) against the plan's estimate
+partition gave 35,716 cells (run p1-fbc_enc-place) against the estimate
 of about 24,000. Of these, the analyzer, residual coder and funnel packer take
 about 17,000 cells in a synthesis of the encode path alone, and they would
 roughly halve at two lanes, which would come nearer 24,000. The tracker, the
@@ -733,7 +733,7 @@ paths after the bar (about 35 ps), the spine needs about 280 ps.
 The budget in force is 400 ps (45% of the period) as input and output delay on
 every partition pin, in both directions. The spine's share of each hop is then
 400 ps, 120 ps more than its estimate, and the partition keeps 462 ps for a path
-from the pin to its register, which needs far less. The plan first gave the
+from the pin to its register, which needs far less. The first estimate gave the
 partition pins the eviction ports' 490 ps and 445 ps, which would give the
 spine a further 90 ps and 45 ps that it does not need. One figure for every pin and both directions
 keeps the constraints the same for all links.
@@ -887,14 +887,15 @@ placement, and with the partition above its die grows by about 3 um in width and
 4 um in height. The channel stays within the limit.
 
 Both levels are larger than planned. A partition has about 35,000 cells against
-the plan's estimate of 24,000, and the spine has 58,717 logic cells (its
-synthesized cells less 7,280 buffers) against 15,000. The estimate did not count
-the spine's storage in full. Of its 15,415 flops, the combiner's slot buffers and
-header registers alone are 7,292, and the eviction stations (1,252), the busy
-queue (768), the north repeaters (768) and the two copies of the surface records
-(752 each) follow. Sign-off's size check at the top allows 1.5 times the
-planned 30,000 cells, which the spine's 65,997 synthesized cells do not meet.
-This is an open item.
+an estimate of 24,000, and the spine has 39,118 logic cells (41,534 synthesized
+cells less buffers and ties, run p2-thyme_fbc-place) against 15,000. The
+estimate did not count the spine's storage in full. The combiner's slot buffers
+and header registers alone hold 7,292 flops, and the eviction stations, the north
+repeaters and the copies of the surface records follow. The first synthesis
+(p1-thyme_fbc-place) gave 65,997 cells. Loading the register banks through clock
+gates instead of hold multiplexers, and keeping a header sequence number per
+encoder and surface in place of a queue of surfaces, brought the spine within
+sign-off's size bar at the top (1.5 times the planned 30,000 cells).
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -1289,8 +1290,9 @@ Open items
 
 The following are not yet met and stand open:
 
-- The spine exceeds the size check of sign-off at the top (section Floorplan,
-  Outline and regions).
-- Neither level has been taken beyond placement. The top was placed with older
-  partition views and older RTL, and hold, the fast corner and routing have not
-  been run at either level.
+- Both levels exceed the estimated cell counts (section Floorplan). Only four
+  lanes are built (section Throughput).
+- The mutation check of sign-off catches fewer mutants than its bar at both
+  levels, mostly in tracker entries that short runs leave unused.
+- Neither level has been taken beyond placement. Clock trees, scan chains,
+  hold, the fast corner, routing, flat timing and IR drop have not been run.

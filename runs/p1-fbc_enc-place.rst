@@ -40,7 +40,7 @@ reset synchronizer stay plain, and every other flop is a scan flop.
 
 The outline is computed from the netlist's cell and macro area at 53%
 utilization and an aspect of 1.5, so it follows the synthesized size rather than
-the plan's estimate of 24,000 cells. All seven macros are placed MY with their
+the estimate of 24,000 cells. All seven macros are placed MY with their
 M4 pin edge facing east, the staging column flush with the west edge and the
 payload and header column at mid-width, with the header macro at the bottom. The
 halo is 2.16 x 1.08 um. The 587 pins lie on M4 along the east edge in link
@@ -66,4 +66,4 @@ paths missed setup by 174 ps.
 
 Hold, the fast corner, clock tree synthesis and routing were not run, so hold,
 routing overflow and DRC are not known. The partition has about 35,000 cells
-against the plan's 24,000 (the specification, section Floorplan).
+against the estimated 24,000 (the specification, section Floorplan).

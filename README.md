@@ -32,7 +32,7 @@ Done: the specification, interface and design-review documents; the Python refer
 
 Open:
 - Mutation check: the testbench catches 24 of 30 mutants over all modules at the top and 23 of 30 in the partition, against 26. Most survivors sit in high tracker entries that short runs with quick responses never use. The control mutants pass at both levels.
-- The partition has about 35,000 cells and the spine about 39,000 logic cells, against the plan's estimates of 24,000 and 15,000 (see the specification, section Floorplan). Only four lanes are built. Two lanes would come nearer 24,000 cells, since the analyzer, coder and packer (about 17,000 cells at four lanes, by unit synthesis) would roughly halve, at 128 cycles a superblock; that choice is still open.
+- The partition has about 35,000 cells and the spine about 39,000 logic cells, against the estimates of 24,000 and 15,000 (see the specification, section Floorplan). Only four lanes are built. Two lanes would come nearer 24,000 cells, since the analyzer, coder and packer (about 17,000 cells at four lanes, by unit synthesis) would roughly halve, at 128 cycles a superblock; that choice is still open.
 - Clock trees (the H-tree), scan stitching, routing, GDS, the partition's final views, flat timing, IR drop and the full `signoff run` have not been run. The design is not signed off.
 
 ## Layout of the repository
