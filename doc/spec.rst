@@ -1095,6 +1095,55 @@ Reset synchronizer flops stay off the chains, and ``test_mode`` holds their
 outputs inactive. The scan shift simulation shifts a pattern through all five
 chains.
 
+Mutation check
+~~~~~~~~~~~~~~
+
+Sign-off's mutation check (``signoff run --only mutants``) runs in every landing
+at both levels, on the top testbench. With the deep tracker phase of
+``+test=reflush`` and the 8192-slot phase of ``+test=wrap`` it gives the
+following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+   * - ``thyme_fbc``
+     - 27 of 30 (bar 26)
+     - 19 of 20 (bar 14)
+   * - ``fbc_enc``
+     - 26 of 30, one more proved equivalent
+     - 16 of 20, one set aside
+
+The surviving mutants were each read, and most were applied by hand to a copy
+of the RTL and run on all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - survivor
+     - why no test catches it
+   * - ``write_ptr`` reset value (allocator)
+     - Applying a record sets the pointer to 0, every core reset reloads and
+       applies all eight records, and nothing is granted while the ring size is
+       0. The reset value cannot reach an output.
+   * - ``grant_ptr`` hold path, bits 13 and 20 (partition)
+     - The pointer is read only in the cycle after it loads, when the header row
+       is written. A fault on the load itself is caught by the 8192-slot phase.
+   * - ``entry_count`` bit 0 in ``last_next`` (tracker)
+     - It differs only for an entry with nothing outstanding, which no response
+       can reach before the entry is freed and cleared.
+   * - ``pack_rows_free`` low bit stuck (write former, control)
+     - The count reads one row low, so staging can lag one row. Data and rate
+       stay the same (64.00 cycles on a raw slice).
+   * - ``read_go`` stuck in a staging read enable, ``read_final`` in the reset
+       branch of ``issue_last``, ``free_hold`` low bit, ``open_mask`` update on
+       a line start, packer ``pop`` on ``pack_write_row``, and
+       ``drop_pending`` set term (partition)
+     - Not yet analysed. They are listed as weaknesses of the testbench.
+
 Protocol model check
 --------------------
 
@@ -1292,7 +1341,7 @@ The following are not yet met and stand open:
 
 - Both levels exceed the estimated cell counts (section Floorplan). Only four
   lanes are built (section Throughput).
-- The mutation check of sign-off catches fewer mutants than its bar at both
-  levels, mostly in tracker entries that short runs leave unused.
+- Six partition mutants survive without an analysis (section Test, Mutation
+  check).
 - Neither level has been taken beyond placement. Clock trees, scan chains,
   hold, the fast corner, routing, flat timing and IR drop have not been run.
