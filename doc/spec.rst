@@ -1114,7 +1114,7 @@ following.
      - 19 of 20 (bar 14)
    * - ``fbc_enc``
      - 26 of 30, one more proved equivalent
-     - 16 of 20, one set aside
+     - 17 of 20, one set aside
 
 The surviving mutants were each read, and most were applied by hand to a copy
 of the RTL and run on all twelve runs.
@@ -1138,11 +1138,29 @@ of the RTL and run on all twelve runs.
    * - ``pack_rows_free`` low bit stuck (write former, control)
      - The count reads one row low, so staging can lag one row. Data and rate
        stay the same (64.00 cycles on a raw slice).
-   * - ``read_go`` stuck in a staging read enable, ``read_final`` in the reset
-       branch of ``issue_last``, ``free_hold`` low bit, ``open_mask`` update on
-       a line start, packer ``pop`` on ``pack_write_row``, and
-       ``drop_pending`` set term (partition)
-     - Not yet analysed. They are listed as weaknesses of the testbench.
+   * - ``read_go`` stuck in a staging read enable (partition)
+     - The extra reads fall in cycles without a real read, and the output
+       register takes macro data only in the cycle after a real read.
+   * - ``read_final`` in the reset branch of ``issue_last`` (write former)
+     - The tracker then counts down from the first slot, but a slot's credit
+       always reaches the encoder before that slot's response, so an entry's
+       count never reaches zero before its last slot is sent.
+   * - ``free_hold`` low bit (tracker)
+     - A request can start one cycle earlier, and the free-entry search catches
+       up within three cycles, well before the grant returns.
+   * - ``open_mask`` update on every beat (ingest, control)
+     - The four beats of a line carry the same index, so later beats set the
+       same mask bit again.
+   * - packer ``pop`` on ``pack_write_row`` (control)
+     - The row is used only with ``pack_write``, in cycles where the loaded value
+       is the same.
+
+The ``drop_pending`` set term of the tracker survived at first and is now
+caught by a sweep in ``+test=reflush`` in which a grant frees two entries in one
+cycle while another drop is pending. The sweep is centred on today's latencies
+(147 to 153 cycles of response delay), so it must be re-tuned if the path from
+line input to grant or from response to tracker moves by more than about three
+cycles.
 
 Protocol model check
 --------------------
@@ -1341,7 +1359,5 @@ The following are not yet met and stand open:
 
 - Both levels exceed the estimated cell counts (section Floorplan). Only four
   lanes are built (section Throughput).
-- Six partition mutants survive without an analysis (section Test, Mutation
-  check).
 - Neither level has been taken beyond placement. Clock trees, scan chains,
   hold, the fast corner, routing, flat timing and IR drop have not been run.

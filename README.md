@@ -24,7 +24,7 @@ The design is **not signed off**. Both levels have been placed; clock trees, rou
 | hold buffers | under 10% of cell area | not built yet | |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | not run | |
 | flat timing across both levels | met | not run | |
-| mutation check | 26 of 30 and 14 of 20 caught | top 27 and 19, partition 26 and 16 | `signoff run --only mutants` |
+| mutation check | 26 of 30 and 14 of 20 caught | top 27 and 19, partition 26 and 17 | `signoff run --only mutants` |
 | sign-off (`signoff run`) | SIGNOFF PASS at every level | not run past `--only lock,design,bench,mutants` and `--early` | |
 
 ## Status
@@ -32,7 +32,7 @@ The design is **not signed off**. Both levels have been placed; clock trees, rou
 Done: the specification, interface and design-review documents; the Python reference model with its generated vectors; two Murphi protocol models (`make model`); the full RTL of both levels; the self-checking testbench, whose twelve runs pass on the RTL; the four-state reset simulation, which passes; synthesis, floorplan, macro and pin placement, a first power grid, scan-flop swap and global placement with repair at both levels. Figures name their run in `runs/`.
 
 Open:
-- Mutation check: it passes at both levels (top 27 of 30 and 19 of 20, partition 26 of 30 and 16 of 20). Six partition survivors are not yet analysed (the specification, section Test).
+- Mutation check: it passes at both levels (top 27 of 30 and 19 of 20, partition 26 of 30 and 17 of 20). Each survivor is analysed in the specification, section Test.
 - The partition has about 35,000 cells and the spine about 39,000 logic cells, against the estimates of 24,000 and 15,000 (see the specification, section Floorplan). Only four lanes are built. Two lanes would come nearer 24,000 cells, since the analyzer, coder and packer (about 17,000 cells at four lanes, by unit synthesis) would roughly halve, at 128 cycles a superblock; that choice is still open.
 - Clock trees (the H-tree), scan stitching, routing, GDS, the partition's final views, flat timing, IR drop and the full `signoff run` have not been run. The design is not signed off.
 
