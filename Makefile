@@ -7,10 +7,11 @@ THREADS ?= 4
 SIGNOFF_OUT := build/signoff
 
 include flow/fbc_enc.mk
+include flow/fbc_enc_scan.mk
 include flow/thyme_fbc.mk
 include model/model.mk
 
-.PHONY: test bench mutants early floorcheck xcheck synth place signoff
+.PHONY: test bench mutants early floorcheck xcheck scan-shift synth place signoff
 
 # landing checks
 test:
@@ -35,6 +36,10 @@ floorcheck: fbc_enc-place
 
 xcheck:
 	bash scripts/reset_xcheck.sh
+
+# gate-level shift through every partition chain
+scan-shift: fbc_enc-scan
+	bash scripts/scan_shift.sh
 
 synth: fbc_enc-synth thyme_fbc-synth
 

@@ -1095,6 +1095,20 @@ Reset synchronizer flops stay off the chains, and ``test_mode`` holds their
 outputs inactive. The scan shift simulation shifts a pattern through all five
 chains.
 
+In the partition the chains are stitched after placement (``make
+fbc_enc-scan``). The scan flops are sorted into four horizontal bands of equal
+count, and each chain snakes along strips a few rows high from the end nearest
+its ``scan_in`` pin, which keeps a chain's flop-to-flop wire near 3 mm. ASAP7's
+scan flop has only QN, so each link inverts, and a chain of odd length inverts
+overall. The chain file (``scan_chains.txt`` in the build folder) lists every
+flop in order with its inversion. ``make scan-shift`` writes the stitched
+netlist, simulates it at gate level in Icarus with ``test_mode`` and
+``scan_en`` held at 1, shifts a pseudo-random pattern through all four chains,
+and compares ``scan_out`` and the state of every flop after each of the last 16
+edges with the chain file. A chain file with two neighbouring flops swapped, or
+a netlist with one SI reconnected, makes it fail. The top's chains are not yet
+stitched.
+
 Mutation check
 ~~~~~~~~~~~~~~
 

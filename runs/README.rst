@@ -64,3 +64,14 @@ its own under its id.
      - not run
      - spine cells 8,395 um², die 247.9 x 304.0 um
      - views from p2-fbc_enc-place, spine at 55.5% utilization
+   * - p2-fbc_enc-scan
+     - 2026-12-24
+     - ``fbc_enc``
+     - scan chains stitched, shift simulated
+     - +45.9 (placed)
+     - 0
+     - not run
+     - not run
+     - not run
+     - unchanged from p2-fbc_enc-place
+     - four chains of 1,901 to 1,902 flops, gate-level shift passes

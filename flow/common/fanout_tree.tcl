@@ -42,7 +42,8 @@ proc build_fanout_tree {net_name fanout masters} {
     foreach group [split_by_place $loads $fanout] {
       set name ${net_name}_tree_${level}_$index
       set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block $name]
+      # an instance and a net of one name make the written netlist illegal Verilog
+      set output [odb::dbNet_create $block ${name}_net]
       set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
       $buffer setLocation $x $y

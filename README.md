@@ -20,6 +20,7 @@ The design is **not signed off**. Both levels have been placed; clock trees, rou
 | channel between partitions | at most 12 um | 10.2 um | p2-thyme_fbc-place |
 | SLVT share | at most 28% of cells | 12.3% (`fbc_enc`, placed) | p2-fbc_enc-place |
 | spine size | 1.5 x 30,000 cells (sign-off bar) | 39,118 cells, buffers and ties aside | p2-thyme_fbc-place |
+| scan shift, partition | every chain loads and unloads | 4 chains, 129,321 bits checked, 0 mismatches | p2-fbc_enc-scan |
 | clock insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | not built yet | |
 | hold buffers | under 10% of cell area | not built yet | |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | not run | |
@@ -29,12 +30,12 @@ The design is **not signed off**. Both levels have been placed; clock trees, rou
 
 ## Status
 
-Done: the specification, interface and design-review documents; the Python reference model with its generated vectors; two Murphi protocol models (`make model`); the full RTL of both levels; the self-checking testbench, whose twelve runs pass on the RTL; the four-state reset simulation, which passes; synthesis, floorplan, macro and pin placement, a first power grid, scan-flop swap and global placement with repair at both levels. Figures name their run in `runs/`.
+Done: the specification, interface and design-review documents; the Python reference model with its generated vectors; two Murphi protocol models (`make model`); the full RTL of both levels; the self-checking testbench, whose twelve runs pass on the RTL; the four-state reset simulation, which passes; synthesis, floorplan, macro and pin placement, a first power grid, scan-flop swap and global placement with repair at both levels; the partition's four scan chains, stitched by location and shifted at gate level (`make scan-shift`). Figures name their run in `runs/`.
 
 Open:
 - Mutation check: it passes at both levels (top 27 of 30 and 19 of 20, partition 26 of 30 and 17 of 20). Each survivor is analysed in the specification, section Test.
 - The partition has about 35,000 cells and the spine about 39,000 logic cells, against the estimates of 24,000 and 15,000 (see the specification, section Floorplan). Only four lanes are built. Two lanes would come nearer 24,000 cells, since the analyzer, coder and packer (about 17,000 cells at four lanes, by unit synthesis) would roughly halve, at 128 cycles a superblock; that choice is still open.
-- Clock trees (the H-tree), scan stitching, routing, GDS, the partition's final views, flat timing, IR drop and the full `signoff run` have not been run. The design is not signed off.
+- Clock trees (the H-tree), the top's scan chains, routing, GDS, the partition's final views, flat timing, IR drop and the full `signoff run` have not been run. The design is not signed off.
 
 ## Layout of the repository
 
@@ -63,5 +64,6 @@ The flow needs the tools of this machine: OpenROAD-flow-scripts (`$FLOW_HOME`) w
 | `make fbc_enc-place`, `make thyme_fbc-place` | synthesis, floorplan and placement of one level |
 | `make model` | the Murphi protocol models (not in CI) |
 | `make xcheck` | four-state reset simulation (Icarus) |
+| `make scan-shift` | stitches the partition's chains and shifts a pattern through them at gate level (Icarus, about 6 minutes) |
 
 The test command is `make test`. Build results go to `build/`, which may be a link to a cache folder.
