@@ -8,6 +8,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/fbc_enc.mk
 include flow/fbc_enc_scan.mk
+include flow/fbc_enc_route.mk
 include flow/thyme_fbc.mk
 include model/model.mk
 

@@ -36,8 +36,8 @@ tools() {
 function_checks() {
   step function model-test make --no-print-directory model-test
   step function reset-xcheck bash scripts/reset_xcheck.sh
-  step function signoff-fbc_enc signoff run signoff/fbc_enc.toml -j "$jobs" --only lock,design,bench,mutants --out build/signoff/ci_fbc_enc
-  step function signoff-thyme_fbc signoff run signoff/thyme_fbc.toml -j "$jobs" --only lock,design,bench,mutants --out build/signoff/ci_thyme_fbc
+  step function signoff-fbc_enc signoff run signoff/fbc_enc.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci_fbc_enc
+  step function signoff-thyme_fbc signoff run signoff/thyme_fbc.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci_thyme_fbc
 }
 
 # partition flow through global placement, and constraints before routing
@@ -47,7 +47,10 @@ flow_checks() {
   step flow floorplan-catches bash scripts/floorcheck_catches.sh
   step flow early-fbc_enc signoff run signoff/fbc_enc.toml -j "$threads" --early build/fbc_enc/3_place.odb --out build/signoff/ci_early_fbc_enc
   step flow thyme_fbc-synth make --no-print-directory thyme_fbc-synth THREADS="$threads"
-  step flow thyme_fbc-views make --no-print-directory thyme_fbc-views THREADS="$threads"
+  # the top's early check reads views of the placed partition, since CI stops
+  # the partition at placement
+  step flow thyme_fbc-views make --no-print-directory thyme_fbc-views THREADS="$threads" \
+    THYME_FBC_PARTITION_DB=build/fbc_enc/3_place.odb
   step flow early-thyme_fbc signoff run signoff/thyme_fbc.toml -j "$threads" --early build/thyme_fbc/1_synth.v --out build/signoff/ci_early_thyme_fbc
 }
 

@@ -55,3 +55,59 @@ proc report_worst_paths {count args} {
       [get_full_name $start] [get_full_name [$end pin]]]
   }
 }
+
+# worst setup and hold slack at each corner in the session
+proc report_corner_slack {} {
+  foreach name [get_scenes] {
+    foreach {kind delay} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $delay -corner $name -group_path_count 1 -sort_by_slack]
+      if {![llength $paths]} {
+        puts [format "%-5s %-5s no path" $name $kind]
+        continue
+      }
+      puts [format "%-5s %-5s worst slack %.1f ps" $name $kind [sta::time_sta_ui [[lindex $paths 0] slack]]]
+    }
+  }
+}
+
+# hold misses at the fast corner by endpoint pin, with the worst of each
+proc report_hold_endpoints {margin} {
+  set counts [dict create]
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_full_name [$path pin]]
+    set kind [regsub {\[\d+\]$} [lindex [split $pin /] end] {}]
+    if {[string match fakeregfile* [[[[$path pin] instance] cell] name]]} {
+      set kind "register file $kind"
+    }
+    set slack [sta::time_sta_ui [$path slack]]
+    if {![dict exists $counts $kind]} {
+      dict set counts $kind [list 0 $slack]
+    }
+    lassign [dict get $counts $kind] count worst
+    dict set counts $kind [list [incr count] [expr {min($worst, $slack)}]]
+  }
+  puts "hold below $margin ps at the fast corner"
+  dict for {kind value} $counts {
+    puts [format "  %-28s %6d endpoints, worst %.1f ps" $kind {*}$value]
+  }
+}
+
+# buffers added by hold repair and their share of the cell area
+proc report_hold_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set area 0.0
+  set total 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set total [expr {$total + $cell_area}]
+    if {[string match hold* [$inst getName]]} {
+      incr count
+      set area [expr {$area + $cell_area}]
+    }
+  }
+  puts [format "hold buffers %d, %.1f um2, %.1f%% of cell area" $count $area [expr {100 * $area / max($total, 1e-9)}]]
+}

@@ -26,6 +26,15 @@ set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
+# The test enables are static in functional operation. In test they change
+# only between shift and capture, at least four core cycles ahead of the next
+# clock edge, which the top's scan-shift testbench asserts. Their trees reach
+# every flop and clock gate, so they are given those four cycles.
+set test_enables [get_ports {scan_en test_mode}]
+set_multicycle_path 4 -setup -from $test_enables
+# the hold check stays at the launch edge
+set_multicycle_path 3 -hold -from $test_enables
+
 # line ingest
 set ingest_inputs [get_ports {in_valid in_data[*] in_line[*] in_surf[*]}]
 set_input_delay {*}$outside -max $budget $ingest_inputs

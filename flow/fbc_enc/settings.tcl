@@ -51,3 +51,22 @@ set tie_fanout 16
 set tree_threshold 256
 set tree_fanout 24
 set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set macro_clock_pins {wclk rclk}
+set clock_gate_master ICGx1_ASAP7_75t_R
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_lead_min 90
+set macro_clock_lead_max 150
+
+# repair after the tree
+# hold is repaired with margin because flat timing of a partition inside the
+# top reads a few ps worse than the partition alone
+set hold_margin 8
+set tree_setup_margin 5
+set route_density_adjustment 0.3
+
+# fill
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -1,0 +1,169 @@
+set build $::env(FBC_ENC_BUILD)
+set flow $::env(FBC_ENC_FLOW)
+source $flow/settings.tcl
+source flow/common/asap7.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/common/scan_stitch.tcl
+source flow/common/scan_reorder.tcl
+
+# design and constraints
+read_db $build/3_scan.odb
+read_asap7_corners $platform $threshold_voltages [list $staging_macro $buffer_macro]
+read_sdc_strictly $flow/func.sdc
+check_constrained
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# the platform's clock wire estimate is near M2's resistance, while the tree
+# runs on M4 and M5
+set_wire_rc -clock -layer M5
+
+# register files off the tree
+# The tree builder gives macros a tree of their own, clocked well ahead of the
+# flops. Their clock pins are taken off now and joined to the nearest leaf of
+# the register tree afterwards.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne $clock_net} {
+      error "[$inst getName]/$pin is not on the clock net"
+    }
+    $iterm disconnect
+    lappend macro_clocks $iterm
+  }
+}
+
+# tree
+# the builder finds no layout for its dummy loads when two corners are loaded
+# (CTS-0118), so it balances without them
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets \
+  -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# register files back on the tree
+# A register file launches its read data 200 ps after its clock and needs
+# 50 ps of hold on its inputs, so it is clocked well ahead of the flops. Each
+# one gets a buffer of its own beside its clock pins, fed from the nearest
+# ungated tree buffer whose output switches 90 to 150 ps before the earliest
+# register clock at the slow corner.
+proc gated_buffer {inst clock_net gate_master} {
+  while {1} {
+    set input [[$inst findITerm A] getNet]
+    if {$input eq $clock_net} {
+      return 0
+    }
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $gate_master} {
+      return 1
+    }
+  }
+}
+
+estimate_parasitics -placement
+set earliest 1e9
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && is_clock"] {
+  if {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+}
+set branches {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [gated_buffer $inst $clock_net $clock_gate_master]} continue
+  set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+  if {$arrival >= $earliest - $macro_clock_lead_max && $arrival <= $earliest - $macro_clock_lead_min} {
+    lappend branches $inst
+  }
+}
+if {![llength $branches]} {
+  error [format "no ungated tree buffer switches %d to %d ps before the earliest register clock at %.1f ps" \
+    $macro_clock_lead_min $macro_clock_lead_max $earliest]
+}
+
+set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer]
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pins [lmap pin $macro_clock_pins {$inst findITerm $pin}]
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set nearest ""
+  set best 0
+  foreach branch $branches {
+    lassign [$branch getLocation] branch_x branch_y
+    set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $branch
+      set best $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm Y] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  $buffer setLocation [expr {$x + $side * [$macro_buffer getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clocked from %s, %.1f um away" [$inst getName] [$nearest getName] \
+    [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  incr index
+}
+global_connect
+
+# scan order by leaf
+# chains were stitched by location before the tree, and a step between leaves
+# costs a hold buffer, so each chain now visits one leaf at a time
+reorder_scan_by_leaf $build/scan_chains.txt scan_out {*stage1*} $build/4_cts_scan_chains.txt
+detailed_placement
+
+# port budgets follow the tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc_strictly $flow/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# repair
+utl::redirectFileBegin $build/reports/4_cts_before_repair.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_hold_endpoints $hold_margin
+utl::redirectFileEnd
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $tree_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -setup_margin $tree_setup_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# reports
+estimate_parasitics -placement
+utl::redirectFileBegin $build/reports/4_cts.rpt
+report_cell_summary
+report_design_area
+report_hold_buffers
+report_corner_slack
+report_tns -digits 1
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_paths 20
+utl::redirectFileEnd
+
+write_db $build/4_cts.odb

@@ -1,0 +1,22 @@
+set build $::env(FBC_ENC_BUILD)
+set flow $::env(FBC_ENC_FLOW)
+source $flow/settings.tcl
+source flow/common/asap7.tcl
+source flow/common/checks.tcl
+
+# design
+read_db $build/5_1_grt.odb
+if {![grt::have_routes]} {
+  error "5_1_grt.odb holds no global route"
+}
+
+# detailed route
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/logs/5_2_maze.log \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+check_antennas -report_file $build/reports/5_2_antennas.rpt
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+
+write_db $build/5_2_route.odb
