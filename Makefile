@@ -12,7 +12,7 @@ include flow/fbc_enc_route.mk
 include flow/thyme_fbc.mk
 include model/model.mk
 
-.PHONY: test bench mutants early floorcheck xcheck scan-shift synth place signoff
+.PHONY: test bench mutants early floorcheck xcheck scan-shift top-scan-shift taps flat-timing targets synth place signoff
 
 # landing checks
 test:
@@ -38,9 +38,30 @@ floorcheck: fbc_enc-place
 xcheck:
 	bash scripts/reset_xcheck.sh
 
-# gate-level shift through every partition chain
-scan-shift: fbc_enc-scan
-	bash scripts/scan_shift.sh
+# gate-level shift through every partition chain of the routed netlist
+scan-shift: fbc_enc-final
+	bash scripts/scan_shift.sh --netlist build/fbc_enc/6_final.v --chains build/fbc_enc/4_cts_scan_chains.txt
+
+# gate-level shift through every top chain of the routed netlists
+top-scan-shift: thyme_fbc-final fbc_enc-final
+	bash scripts/top_scan_shift.sh build/fbc_enc/6_final.v --partition-chains build/fbc_enc/4_cts_scan_chains.txt \
+	  --database build/thyme_fbc/6_final.odb --chains build/thyme_fbc/scan_chains.txt
+
+# tap arrivals of the routed top at every corner
+taps: thyme_fbc-final
+	bash scripts/tap_report.sh build/thyme_fbc/6_final.odb $(wildcard build/signoff/thyme_fbc/parasitics)
+
+# flat timing across both levels on the sign-off layouts
+flat-timing:
+	bash scripts/flat_timing.sh
+
+# the specification's targets that the signoff command does not measure
+targets:
+	python3 scripts/targets.py
+
+# every level to GDS, the signoff command at each, and the project's checks
+signoff:
+	bash scripts/signoff_all.sh
 
 synth: fbc_enc-synth thyme_fbc-synth
 

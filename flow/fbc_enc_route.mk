@@ -1,7 +1,8 @@
-.PHONY: fbc_enc-cts fbc_enc-grt fbc_enc-route fbc_enc-final fbc_enc-gds
+.PHONY: fbc_enc-cts fbc_enc-grt fbc_enc-route fbc_enc-eco fbc_enc-final fbc_enc-gds
 fbc_enc-cts: $(FBC_ENC_BUILD)/4_cts.odb
 fbc_enc-grt: $(FBC_ENC_BUILD)/5_1_grt.odb
 fbc_enc-route: $(FBC_ENC_BUILD)/5_2_route.odb
+fbc_enc-eco: $(FBC_ENC_BUILD)/5_3_eco.odb
 fbc_enc-final: $(FBC_ENC_BUILD)/6_final.odb
 fbc_enc-gds: $(FBC_ENC_BUILD)/6_final.gds
 
@@ -43,9 +44,17 @@ $(FBC_ENC_BUILD)/route.stamp: fbc_enc-FORCE | $(FBC_ENC_BUILD)/5_1_grt.odb
 $(FBC_ENC_BUILD)/5_2_route.odb: $(FBC_ENC_BUILD)/route.stamp
 	$(call fbc_enc_route_stage,5_2_route,$(FBC_ENC_FLOW)/route.tcl)
 
+# hold and setup repair on extracted parasitics, and its routing
+$(FBC_ENC_BUILD)/eco.stamp: fbc_enc-FORCE | $(FBC_ENC_BUILD)/5_2_route.odb
+	$(call fbc_enc_stamp,$(FBC_ENC_BUILD)/5_2_route.odb $(FBC_ENC_FLOW)/extract.tcl $(FBC_ENC_FLOW)/eco.tcl $(FBC_ENC_ROUTE_COMMON),$(FBC_ENC_ROUTE_THREADS))
+
+$(FBC_ENC_BUILD)/5_3_eco.odb: $(FBC_ENC_BUILD)/eco.stamp
+	$(call fbc_enc_route_stage,5_2_extract,$(FBC_ENC_FLOW)/extract.tcl)
+	$(call fbc_enc_route_stage,5_3_eco,$(FBC_ENC_FLOW)/eco.tcl)
+
 # fill, netlist, layout, parasitics
-$(FBC_ENC_BUILD)/final.stamp: fbc_enc-FORCE | $(FBC_ENC_BUILD)/5_2_route.odb
-	$(call fbc_enc_stamp,$(FBC_ENC_BUILD)/5_2_route.odb $(FBC_ENC_FLOW)/finish.tcl $(FBC_ENC_ROUTE_COMMON),$(FBC_ENC_ROUTE_THREADS))
+$(FBC_ENC_BUILD)/final.stamp: fbc_enc-FORCE | $(FBC_ENC_BUILD)/5_3_eco.odb
+	$(call fbc_enc_stamp,$(FBC_ENC_BUILD)/5_3_eco.odb $(FBC_ENC_FLOW)/finish.tcl $(FBC_ENC_ROUTE_COMMON),$(FBC_ENC_ROUTE_THREADS))
 
 $(FBC_ENC_BUILD)/6_final.odb: $(FBC_ENC_BUILD)/final.stamp
 	$(call fbc_enc_route_stage,6_final,$(FBC_ENC_FLOW)/finish.tcl)

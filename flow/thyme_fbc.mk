@@ -35,12 +35,12 @@ $(THYME_FBC_BUILD)/1_synth.v: $(THYME_FBC_BUILD)/digest/synth
 thyme_fbc-synth: $(THYME_FBC_BUILD)/1_synth.v
 
 # partition views, one corner a session
-THYME_FBC_PARTITION_DB ?= build/fbc_enc/3_place.odb
+THYME_FBC_PARTITION_DB ?= build/fbc_enc/6_final.odb
 THYME_FBC_VIEWS ?= $(THYME_FBC_BUILD)/views
 THYME_FBC_CORNERS := slow typical fast
 
-$(THYME_FBC_BUILD)/digest/views: FORCE
-	$(call thyme_fbc_digest,$(THYME_FBC_PARTITION_DB) $(THYME_FBC_FLOW)/partition_views.tcl $(THYME_FBC_FLOW)/fbc_enc_views.sdc $(THYME_FBC_FLOW)/load.tcl,)
+$(THYME_FBC_BUILD)/digest/views: $(THYME_FBC_PARTITION_DB) FORCE
+	$(call thyme_fbc_digest,$(THYME_FBC_PARTITION_DB) $(wildcard $(basename $(THYME_FBC_PARTITION_DB)).spef) $(THYME_FBC_FLOW)/partition_views.tcl $(THYME_FBC_FLOW)/fbc_enc_views.sdc $(THYME_FBC_FLOW)/load.tcl,)
 
 $(THYME_FBC_BUILD)/views/fbc_enc.lef: $(THYME_FBC_BUILD)/digest/views
 	@mkdir -p $(THYME_FBC_BUILD)/views $(THYME_FBC_BUILD)/logs
@@ -62,7 +62,8 @@ $(THYME_FBC_BUILD)/digest/floorplan: $(THYME_FBC_BUILD)/1_synth.v $(THYME_FBC_VI
 
 $(THYME_FBC_BUILD)/2_floorplan.odb: $(THYME_FBC_BUILD)/digest/floorplan
 	@mkdir -p $(THYME_FBC_BUILD)/logs $(THYME_FBC_BUILD)/reports
-	$(THYME_FBC_STAGE_ENV) $(THYME_FBC_OPENROAD) $(THYME_FBC_FLOW)/floorplan.tcl 2>&1 | tee $(THYME_FBC_BUILD)/logs/2_floorplan.log
+	$(THYME_FBC_STAGE_ENV) $(THYME_FBC_OPENROAD) $(THYME_FBC_FLOW)/floorplan.tcl > $(THYME_FBC_BUILD)/logs/2_floorplan.log 2>&1 \
+	  || { tail -20 $(THYME_FBC_BUILD)/logs/2_floorplan.log; exit 1; }
 
 thyme_fbc-floorplan: $(THYME_FBC_BUILD)/2_floorplan.odb
 
@@ -72,7 +73,8 @@ $(THYME_FBC_BUILD)/digest/place: $(THYME_FBC_BUILD)/2_floorplan.odb FORCE
 
 $(THYME_FBC_BUILD)/3_place.odb: $(THYME_FBC_BUILD)/digest/place
 	@mkdir -p $(THYME_FBC_BUILD)/logs $(THYME_FBC_BUILD)/reports
-	$(THYME_FBC_STAGE_ENV) $(THYME_FBC_OPENROAD) $(THYME_FBC_FLOW)/place.tcl 2>&1 | tee $(THYME_FBC_BUILD)/logs/3_place.log
+	$(THYME_FBC_STAGE_ENV) $(THYME_FBC_OPENROAD) $(THYME_FBC_FLOW)/place.tcl > $(THYME_FBC_BUILD)/logs/3_place.log 2>&1 \
+	  || { tail -20 $(THYME_FBC_BUILD)/logs/3_place.log; exit 1; }
 	$(THYME_FBC_STAGE_ENV) QT_QPA_PLATFORM=offscreen $(THYME_FBC_OPENROAD) -gui $(THYME_FBC_FLOW)/image.tcl \
 		> $(THYME_FBC_BUILD)/logs/3_place_image.log 2>&1
 
@@ -83,3 +85,83 @@ thyme_fbc-clean:
 
 .PHONY: FORCE
 FORCE:
+
+# top scan chains through the spine and the partitions
+.PHONY: thyme_fbc-scan thyme_fbc-cts thyme_fbc-taps
+thyme_fbc-scan: $(THYME_FBC_BUILD)/3_scan.odb
+
+THYME_FBC_PARTITION_CHAINS ?= build/fbc_enc/4_cts_scan_chains.txt
+
+$(THYME_FBC_BUILD)/digest/scan: $(THYME_FBC_BUILD)/3_place.odb FORCE
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/3_place.odb $(THYME_FBC_PARTITION_CHAINS) $(THYME_FBC_COMMON) \
+	  $(THYME_FBC_FLOW)/scan.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl,)
+
+$(THYME_FBC_BUILD)/3_scan.odb: $(THYME_FBC_BUILD)/digest/scan
+	@mkdir -p $(THYME_FBC_BUILD)/logs $(THYME_FBC_BUILD)/reports
+	rm -f $@
+	$(THYME_FBC_STAGE_ENV) THYME_FBC_PARTITION_CHAINS=$(THYME_FBC_PARTITION_CHAINS) $(THYME_FBC_OPENROAD) $(THYME_FBC_FLOW)/scan.tcl \
+	  > $(THYME_FBC_BUILD)/logs/3_scan.log 2>&1 \
+	  || { tail -20 $(THYME_FBC_BUILD)/logs/3_scan.log; exit 1; }
+
+# h-tree, spine and pclk trees, repair
+thyme_fbc-cts: $(THYME_FBC_BUILD)/4_cts.odb
+
+$(THYME_FBC_BUILD)/digest/cts: $(THYME_FBC_BUILD)/3_scan.odb FORCE
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/3_scan.odb $(THYME_FBC_COMMON) $(THYME_FBC_FLOW)/cts.tcl flow/common/checks.tcl flow/common/reports.tcl,)
+
+$(THYME_FBC_BUILD)/4_cts.odb: $(THYME_FBC_BUILD)/digest/cts
+	@mkdir -p $(THYME_FBC_BUILD)/logs $(THYME_FBC_BUILD)/reports
+	rm -f $@
+	$(THYME_FBC_STAGE_ENV) THYME_FBC_CTS_INPUT=$(THYME_FBC_BUILD)/3_scan.odb $(THYME_FBC_OPENROAD) $(THYME_FBC_FLOW)/cts.tcl \
+	  > $(THYME_FBC_BUILD)/logs/4_cts.log 2>&1 || { tail -20 $(THYME_FBC_BUILD)/logs/4_cts.log; exit 1; }
+
+thyme_fbc-taps: $(THYME_FBC_BUILD)/4_cts.odb
+	THYME_FBC_VIEWS=$(THYME_FBC_VIEWS) scripts/tap_report.sh $(THYME_FBC_BUILD)/4_cts.odb
+
+# global route and repair, detailed route, fill and layout
+THYME_FBC_ROUTE_THREADS := 8
+THYME_FBC_ROUTE_OPENROAD = openroad -no_init -threads $(THYME_FBC_ROUTE_THREADS) -exit
+THYME_FBC_STAGE_COMMON := $(THYME_FBC_COMMON) flow/common/checks.tcl flow/common/reports.tcl
+
+define thyme_fbc_stage
+	@mkdir -p $(THYME_FBC_BUILD)/logs $(THYME_FBC_BUILD)/reports
+	rm -f $@
+	$(THYME_FBC_STAGE_ENV) /usr/bin/time -f '%e s %M KB' -o $(THYME_FBC_BUILD)/logs/$(1).time \
+	  $(THYME_FBC_ROUTE_OPENROAD) -log $(THYME_FBC_BUILD)/logs/$(1).log $(2) > $(THYME_FBC_BUILD)/logs/$(1).out 2>&1 \
+	  || { tail -20 $(THYME_FBC_BUILD)/logs/$(1).out; exit 1; }
+endef
+
+.PHONY: thyme_fbc-grt thyme_fbc-route thyme_fbc-final thyme_fbc-gds
+thyme_fbc-grt: $(THYME_FBC_BUILD)/5_1_grt.odb
+thyme_fbc-route: $(THYME_FBC_BUILD)/5_2_route.odb
+thyme_fbc-final: $(THYME_FBC_BUILD)/6_final.odb
+thyme_fbc-gds: $(THYME_FBC_BUILD)/6_final.gds
+
+$(THYME_FBC_BUILD)/digest/grt: $(THYME_FBC_BUILD)/4_cts.odb FORCE
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/4_cts.odb $(THYME_FBC_STAGE_COMMON) $(THYME_FBC_FLOW)/grt.tcl,$(THYME_FBC_ROUTE_THREADS))
+
+$(THYME_FBC_BUILD)/5_1_grt.odb: $(THYME_FBC_BUILD)/digest/grt
+	$(call thyme_fbc_stage,5_1_grt,$(THYME_FBC_FLOW)/grt.tcl)
+
+$(THYME_FBC_BUILD)/digest/route: $(THYME_FBC_BUILD)/5_1_grt.odb FORCE
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/5_1_grt.odb $(THYME_FBC_FLOW)/route.tcl,$(THYME_FBC_ROUTE_THREADS))
+
+$(THYME_FBC_BUILD)/5_2_route.odb: $(THYME_FBC_BUILD)/digest/route
+	$(call thyme_fbc_stage,5_2_route,$(THYME_FBC_FLOW)/route.tcl)
+
+$(THYME_FBC_BUILD)/digest/final: $(THYME_FBC_BUILD)/5_2_route.odb FORCE
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/5_2_route.odb $(THYME_FBC_STAGE_COMMON) $(THYME_FBC_FLOW)/finish.tcl,$(THYME_FBC_ROUTE_THREADS))
+
+$(THYME_FBC_BUILD)/6_final.odb: $(THYME_FBC_BUILD)/digest/final
+	$(call thyme_fbc_stage,6_final,$(THYME_FBC_FLOW)/finish.tcl)
+
+# the partitions' layout joins the kit's cells
+THYME_FBC_PLATFORM := $(FLOW_HOME)/platforms/asap7
+THYME_FBC_LEFS := $(THYME_FBC_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(THYME_FBC_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(THYME_FBC_VIEWS)/fbc_enc.lef
+THYME_FBC_CELL_GDS := $(foreach vt,L R SL,$(THYME_FBC_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) build/fbc_enc/6_final.gds
+
+$(THYME_FBC_BUILD)/6_final.gds: $(THYME_FBC_BUILD)/6_final.odb build/fbc_enc/6_final.gds flow/common/stream.sh
+	rm -f $@
+	flow/common/stream.sh $(THYME_FBC_BUILD)/6_final.def thyme_fbc $@ $(THYME_FBC_LEFS) -- $(THYME_FBC_CELL_GDS) \
+	  > $(THYME_FBC_BUILD)/logs/6_stream.log 2>&1 || { tail -20 $(THYME_FBC_BUILD)/logs/6_stream.log; exit 1; }

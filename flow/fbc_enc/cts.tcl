@@ -46,6 +46,24 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# buffer at the clk pin
+# The builder puts its root among the sinks, which left the port's driver with
+# the whole wire from the pin and 70 ps between the root's two branches. A
+# buffer beside the pin now drives that wire.
+set loads [$clock_net getITerms]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clock_pin_buffer]
+set root_net [odb::dbNet_create $block clock_pin]
+$root_net setSigType CLOCK
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $root_net
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+$root setLocation [expr {[$pin_box xMin] - [[$root getMaster] getWidth] - 2 * [$block getDbUnitsPerMicron]}] [$pin_box yMin]
+$root setPlacementStatus PLACED
+
 # register files back on the tree
 # A register file launches its read data 200 ps after its clock and needs
 # 50 ps of hold on its inputs, so it is clocked well ahead of the flops. Each

@@ -6,7 +6,7 @@ source flow/common/checks.tcl
 source flow/common/reports.tcl
 
 # design
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 read_asap7_corners $platform $threshold_voltages [list $staging_macro $buffer_macro]
 set ::clock_tree_built 1
 read_sdc_strictly $flow/func.sdc

@@ -15,12 +15,66 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
-# global route
-set_global_routing_layer_adjustment $signal_layers $route_density_adjustment
+# clock nets on M4 and M5
+# The global router does not hold clock nets to the clock layer range, and on
+# M2 and M3 the tree came out 80 ps slower than on M5. The clock nets are
+# routed alone first with M4 and M5 as the only layers, and those guides
+# replace theirs from the full route.
+set block [ord::get_db_block]
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+    lappend clock_nets $net
+  }
+}
+set set_aside {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+    lappend set_aside $net
+    $net setSpecial
+  }
+}
 pin_access
+set_routing_layers -signal $clock_layers
+global_route
+set clock_guides {}
+foreach net $clock_nets {
+  foreach guide [$net getGuides] {
+    lappend clock_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+  }
+}
+foreach net $set_aside {
+  $net clearSpecial
+}
+puts "[llength $clock_nets] clock nets routed on $clock_layers"
+
+# global route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_density_adjustment
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+foreach net $clock_nets {
+  $net clearGuides
+}
+foreach saved $clock_guides {
+  lassign $saved net layer via_layer box congested
+  odb::dbGuide_create $net $layer $via_layer $box $congested
+}
 
 # repair on routed wires
+# Repair reroutes every net that it changes, and that router stops on one net
+# of the header tracker (GRT-0183, heap underflow in 3D maze routing), so
+# repair leaves that net alone. A full route after repair moved so many wires
+# that 60 nets broke the slew limit by up to 196 ps, so routing stays
+# incremental here.
+set route_fixed_nets [list {u_header_tracker.count_next\[250\]}]
+foreach name $route_fixed_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name"
+  }
+  $net setDoNotTouch true
+}
+
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
@@ -33,6 +87,9 @@ repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
+foreach name $route_fixed_nets {
+  [$block findNet $name] setDoNotTouch false
+}
 check_placement -verbose
 global_connect
 check_supplies

@@ -11,9 +11,8 @@ if {![grt::have_routes]} {
 }
 
 # detailed route
-detailed_route -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/logs/5_2_maze.log \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -output_maze $build/logs/5_2_maze.log -verbose 1
 check_antennas -report_file $build/reports/5_2_antennas.rpt
 if {![design_is_routed]} {
   error "the design has unrouted nets"

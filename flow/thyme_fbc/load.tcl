@@ -17,7 +17,7 @@ proc read_kit_liberty {} {
   source $platform/liberty_suppressions.tcl
   foreach vt $vt_tags {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_*.lib*] 0]
+      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_*.lib*]] 0]
     }
   }
 }
@@ -33,4 +33,20 @@ proc read_macro_liberty {} {
 proc set_kit_rc {} {
   global platform
   source $platform/setRC.tcl
+}
+
+# the slow and the fast corner in one session, for repair of setup and hold
+# together, with the partition's view of each
+proc read_repair_corners {views} {
+  global platform vt_tags
+  source $platform/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach {sta_corner tag} {slow SS fast FF} {
+    foreach vt $vt_tags {
+      foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty -corner $sta_corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*]] 0]
+      }
+    }
+    read_liberty -corner $sta_corner $views/fbc_enc_$sta_corner.lib
+  }
 }

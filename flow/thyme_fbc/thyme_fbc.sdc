@@ -60,14 +60,14 @@ set_output_delay {*}$apb -max 2000 [get_ports {scan_out[4]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[4]}]
 
 # The test enables are static in functional operation. In test they change
-# only between shift and capture, a whole shift period ahead of the next
-# edge, so they are given four core cycles.
+# only between shift and capture, at least four core cycles ahead of the next
+# clock edge, which the top's scan-shift testbench asserts. They reach every
+# flop and clock gate of both domains, so every path from them is bounded by
+# those four cycles instead of one.
 set test_enables [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 200 $test_enables
 set_input_delay {*}$core -min 0 $test_enables
-set_multicycle_path 4 -setup -from $test_enables
-# the hold check of the test enables stays at the launch edge
-set_multicycle_path 3 -hold -from $test_enables
+set_max_delay 3556 -ignore_clock_latency -from $test_enables
 
 # The resets assert asynchronously and are released through synchronizers in
 # their own domain, so only a bound on their spread is kept: one core period.

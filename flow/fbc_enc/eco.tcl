@@ -1,0 +1,79 @@
+set build $::env(FBC_ENC_BUILD)
+set flow $::env(FBC_ENC_FLOW)
+source $flow/settings.tcl
+source flow/common/asap7.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+
+# design, constraints and parasitics of the routed database
+# the parasitics come from a session of their own, since extraction drops the
+# router's patches from the database it runs on
+read_db $build/5_2_route.odb
+read_asap7_corners $platform $threshold_voltages [list $staging_macro $buffer_macro]
+set ::clock_tree_built 1
+read_sdc_strictly $flow/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+read_spef -corner slow $build/5_2_route.spef
+read_spef -corner fast $build/5_2_route.spef
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+utl::redirectFileBegin $build/reports/5_3_eco_before.rpt
+report_corner_slack
+report_hold_endpoints $hold_margin
+utl::redirectFileEnd
+
+# repair
+# only new and resized cells may move, so every other cell is locked around
+# detailed placement
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+# the eco aims at a smaller hold margin than the stages before, since these
+# parasitics are extracted
+set eco_hold_margin 4
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -setup_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net whose pins changed are routed again
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr changed
+    }
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, wires of $changed nets removed"
+global_route -end_incremental
+global_connect
+detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "the design has unrouted nets after the eco"
+}
+
+write_db $build/5_3_eco.odb

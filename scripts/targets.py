@@ -1,0 +1,282 @@
+#!/usr/bin/env python3
+"""Reports the specification's targets that sign-off does not measure, one line each."""
+
+import argparse
+import json
+import math
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "CORE_ANTENNACELL"}
+PHYSICAL_NAMES = re.compile(r"^(DECAP|FILLER)")
+# repair_timing -hold names each buffer that it inserts hold<N>
+HOLD_BUFFER = re.compile(r"(^|/)hold\d+$")
+DUMP_MARK = "TARGETS "
+
+
+def dump(path):
+    """Areas, counts and block outlines of one database, printed as JSON inside openroad's Python."""
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock() if db.getChip() else None
+    if block is None:
+        sys.exit(f"{path} holds no design")
+    dbu = block.getDbUnitsPerMicron()
+    die, core = block.getDieArea(), block.getCoreArea()
+    found = {"die": [die.xMin() / dbu, die.yMin() / dbu, die.xMax() / dbu, die.yMax() / dbu],
+             "core_area": core.dx() / dbu * core.dy() / dbu,
+             "cells": 0, "cell_area": 0.0, "tap_area": 0.0, "macro_area": 0.0, "slvt_cells": 0,
+             "hold_buffers": 0, "hold_area": 0.0, "blocks": []}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() / dbu * master.getHeight() / dbu
+        if master.isBlock():
+            found["macro_area"] += area
+            box = inst.getBBox()
+            found["blocks"].append({"name": inst.getName(), "master": master.getName(),
+                                    "box": [box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]})
+        elif master.getType() == "CORE_WELLTAP":
+            found["tap_area"] += area
+        elif master.getType() in PHYSICAL_TYPES or PHYSICAL_NAMES.match(master.getName()):
+            continue
+        else:
+            found["cells"] += 1
+            found["cell_area"] += area
+            found["slvt_cells"] += master.getName().endswith("_SL")
+            if HOLD_BUFFER.search(inst.getName()):
+                found["hold_buffers"] += 1
+                found["hold_area"] += area
+    print(DUMP_MARK + json.dumps(found))
+
+
+class Missing(Exception):
+    """An input that could not be read. The target is then a miss with this reason."""
+
+
+def read_database(path):
+    if not Path(path).is_file():
+        raise Missing(f"missing {path}")
+    try:
+        run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-python", __file__, "--dump", path],
+                             capture_output=True, text=True, timeout=900)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise Missing(f"openroad could not read {path}: {error}")
+    lines = [line for line in run.stdout.splitlines() if line.startswith(DUMP_MARK)]
+    if run.returncode != 0 or not lines:
+        last = (run.stderr.strip() or run.stdout.strip()).splitlines()[-1:] or ["no output"]
+        raise Missing(f"openroad could not read {path}: {last[0]}")
+    return json.loads(lines[0][len(DUMP_MARK):])
+
+
+def read_text(path):
+    if not Path(path).is_file():
+        raise Missing(f"missing {path}")
+    return Path(path).read_text()
+
+
+class Table:
+    def __init__(self, pending):
+        self.pending = pending
+        self.failed = []
+
+    def line(self, key, where, figure, limit, passed, source):
+        status = "PASS" if passed else "OPEN" if key in self.pending else "MISS"
+        if status == "MISS":
+            self.failed.append(key)
+        print(f"{status:<5} {key:<22} {where:<12} {figure:>12}  {limit:<14} {source}")
+
+    def miss(self, key, where, reason):
+        self.line(key, where, "-", "-", False, reason)
+
+
+def measure(table, keys, where, function, *inputs):
+    """Runs one measurement, so that an input that can't be read is a miss of these targets alone."""
+    try:
+        for found in inputs:
+            if isinstance(found, Missing):
+                raise found
+        function(*inputs)
+    except Missing as reason:
+        for key in keys:
+            table.miss(key, where, str(reason))
+
+
+def attempt(reader, path):
+    try:
+        return reader(path)
+    except Missing as reason:
+        return reason
+
+
+def pending_keys(paths):
+    keys = set()
+    for path in paths:
+        if Path(path).is_file():
+            for line in Path(path).read_text().splitlines():
+                if line.strip() and not line.lstrip().startswith("#"):
+                    keys.add(line.split()[0])
+    return keys
+
+
+def partition_outline(table, args, partition):
+    left, bottom, right, top = partition["die"]
+    width, height = right - left, top - bottom
+    outline = f"{args.partition_odb}, outline {width:.3f} x {height:.3f} um"
+    used = partition["cell_area"] + partition["tap_area"] + partition["macro_area"]
+    utilization = 100 * used / partition["core_area"]
+    table.line("partition_utilization", args.partition, f"{utilization:.2f} %", "53 +- 1 %",
+               abs(utilization - 53) <= 1, outline)
+    aspect = height / width
+    table.line("partition_aspect", args.partition, f"{aspect:.3f}", "1.5 +- 5 %", abs(aspect - 1.5) <= 0.075, outline)
+
+
+def channels(table, args, top):
+    boxes = sorted((block["name"], block["box"]) for block in top["blocks"] if block["master"] == args.partition)
+    if len(boxes) < 2:
+        raise Missing(f"fewer than two {args.partition} blocks in {args.top_odb}")
+    plain, spine = [], []
+    for index, (name, one) in enumerate(boxes):
+        for other_name, other in boxes[index + 1:]:
+            if min(one[2], other[2]) > max(one[0], other[0]):
+                gap = max(other[1] - one[3], one[1] - other[3])
+                plain.append((gap, f"{name}-{other_name}"))
+            elif min(one[3], other[3]) > max(one[1], other[1]):
+                gap = max(other[0] - one[2], one[0] - other[2])
+                spine.append((gap, f"{name}-{other_name}"))
+    if not plain:
+        raise Missing(f"no partitions stacked on one side of the spine in {args.top_odb}")
+    widest, pair = max(plain)
+    table.line("channel_width", args.top, f"{widest:.3f} um", "at most 12 um", widest <= 12,
+               f"{args.top_odb}, {pair}, {len(plain)} channels")
+    if spine:
+        narrowest, pair = min(spine)
+        print(f"{'INFO':<5} {'spine_width':<22} {args.top:<12} {narrowest:>9.3f} um  {'-':<14} {args.top_odb}, {pair}")
+
+
+def cell_mix(table, level, path, found):
+    if not found["cells"]:
+        raise Missing(f"no cells in {path}")
+    share = 100 * found["hold_area"] / found["cell_area"]
+    table.line("hold_buffer_area", level, f"{share:.2f} %", "under 10 %", share < 10,
+               f"{path}, {found['hold_buffers']} hold buffers of {found['hold_area']:.1f} um2 in {found['cell_area']:.1f} um2")
+    share = 100 * found["slvt_cells"] / found["cells"]
+    table.line("slvt_share", level, f"{share:.2f} %", "at most 28 %", share <= 28,
+               f"{path}, {found['slvt_cells']} of {found['cells']} cells")
+
+
+def ir_drop(table, args):
+    drops, sources = {}, []
+    for level, path in ((args.partition, args.partition_report), (args.top, args.top_report)):
+        try:
+            report = json.loads(read_text(path))
+        except json.JSONDecodeError as error:
+            raise Missing(f"unreadable {path}: {error}")
+        items = report.get("checks", {}).get("ir", {}).get("items", [])
+        rails = [item for item in items if item.get("name", "").startswith("drop/")]
+        if not rails:
+            raise Missing(f"no ir drop items in {path}")
+        for item in rails:
+            value = re.match(r"\s*([-+0-9.eE]+) %", item.get("text", ""))
+            if item.get("status") == "error" or not value:
+                raise Missing(f"{path}: {item['name']} has no figure ({item.get('text', '')})")
+            drops.setdefault(item["name"].removeprefix("drop/"), {})[level] = float(value[1])
+        sources.append(f"{path} ({report.get('verdict', 'no verdict')})")
+    for rail, levels in sorted(drops.items()):
+        if len(levels) < 2:
+            table.miss("ir_drop", rail, f"{rail} is measured only at {', '.join(levels)}")
+            continue
+        total = sum(levels.values())
+        parts = " + ".join(f"{levels[level]:.3f} at {level}" for level in (args.partition, args.top))
+        table.line("ir_drop", rail, f"{total:.3f} %", "at most 2 %", total <= 2, f"{parts}; {', '.join(sources)}")
+
+
+def flat_clock(table, args):
+    text = read_text(args.flat_summary)
+    if re.search(r"^parasitics none", text, re.M):
+        raise Missing(f"{args.flat_summary} comes from a run without parasitics")
+    rows = [line.split() for line in text.splitlines()]
+    header = next((row for row in rows if row[:1] == ["figure"]), None)
+    if not header:
+        raise Missing(f"no figure table in {args.flat_summary}")
+    runs = header[1:]
+    wanted = {f"{mode}_{corner}" for mode in ("func", "shift") for corner in ("slow", "fast")}
+    if not wanted <= set(runs):
+        raise Missing(f"{args.flat_summary} lacks the runs {', '.join(sorted(wanted - set(runs)))}")
+    for key, figure, limit in (("clock_insertion", "clk_insertion_max_ps", 595), ("clock_skew", "clk_arrival_spread_ps", 100)):
+        row = next((row for row in rows if row[:1] == [figure]), None)
+        values = dict(zip(runs, row[1:])) if row else {}
+        try:
+            worst, run = max((float(values[run]), run) for run in runs)
+        except (KeyError, ValueError):
+            table.miss(key, "flat", f"{figure} is not measured in every run of {args.flat_summary}")
+            continue
+        table.line(key, "flat", f"{worst:.1f} ps", f"at most {limit} ps", worst <= limit, f"{args.flat_summary}, {run}")
+
+
+def tap_spread(table, args):
+    lines = [line.split() for line in read_text(args.taps).splitlines() if line.strip()]
+    if not lines or lines[0] != ["corner", "tap", "pin", "arrival_ps"]:
+        raise Missing(f"{args.taps} does not begin with the header 'corner tap pin arrival_ps'")
+    corners = {}
+    for row in lines[1:]:
+        try:
+            if len(row) != 4 or not math.isfinite(float(row[3])):
+                raise ValueError
+        except ValueError:
+            raise Missing(f"unreadable row in {args.taps}: {' '.join(row)}")
+        # the tap report's own spread rows are left out and the spread is taken afresh
+        if row[1] != "spread":
+            corners.setdefault(row[0], []).append(float(row[3]))
+    if not corners:
+        raise Missing(f"no taps in {args.taps}")
+    for corner, arrivals in sorted(corners.items()):
+        if len(arrivals) < 2:
+            table.miss("tap_spread", corner, f"only one tap at {corner} in {args.taps}")
+            continue
+        spread = max(arrivals) - min(arrivals)
+        table.line("tap_spread", corner, f"{spread:.1f} ps", "at most 20 ps", spread <= 20,
+                   f"{args.taps}, {len(arrivals)} taps from {min(arrivals):.1f} to {max(arrivals):.1f} ps")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--partition", default="fbc_enc")
+    parser.add_argument("--top", default="thyme_fbc")
+    parser.add_argument("--partition-odb", default="build/fbc_enc/6_final.odb")
+    parser.add_argument("--top-odb", default="build/thyme_fbc/6_final.odb")
+    parser.add_argument("--partition-report", default="build/signoff/fbc_enc/report.json")
+    parser.add_argument("--top-report", default="build/signoff/thyme_fbc/report.json")
+    parser.add_argument("--flat-summary", default="build/flat/summary.txt")
+    parser.add_argument("--taps", default="build/thyme_fbc/reports/taps.txt")
+    parser.add_argument("--pending", nargs="*", default=["signoff/pending", "tb/pending"])
+    parser.add_argument("--dump", help=argparse.SUPPRESS)
+    args = parser.parse_args()
+    if args.dump:
+        dump(args.dump)
+        return 0
+
+    table = Table(pending_keys(args.pending))
+    partition = attempt(read_database, args.partition_odb)
+    top = attempt(read_database, args.top_odb)
+    measure(table, ["partition_utilization", "partition_aspect"], args.partition,
+            lambda found: partition_outline(table, args, found), partition)
+    measure(table, ["channel_width"], args.top, lambda found: channels(table, args, found), top)
+    for level, path, found in ((args.partition, args.partition_odb, partition), (args.top, args.top_odb, top)):
+        measure(table, ["hold_buffer_area", "slvt_share"], level, lambda found: cell_mix(table, level, path, found), found)
+    measure(table, ["ir_drop"], "VDD VSS", lambda: ir_drop(table, args))
+    measure(table, ["clock_insertion", "clock_skew"], "flat", lambda: flat_clock(table, args))
+    measure(table, ["tap_spread"], "all", lambda: tap_spread(table, args))
+
+    if table.failed:
+        print(f"MISS {len(table.failed)} targets: {', '.join(sorted(set(table.failed)))}")
+        return 1
+    print("PASS every target is met or open in the pending list")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
