@@ -846,45 +846,46 @@ and rows, with the notch cut out of the die polygon.
      - run
    * - partition cells
      - about 24,000 (estimate)
-     - 35,716 synthesized, 35,227 placed
-     - p1-fbc_enc-place
+     - 35,568 synthesized, 35,047 placed
+     - p2-fbc_enc-place
    * - partition cell area, macros excluded (um²)
      - not known
-     - 5,587
-     - p1-fbc_enc-place
+     - 5,572
+     - p2-fbc_enc-place
    * - partition width x height (um)
      - 80 x 120
      - 98.928 x 146.880
-     - p1-fbc_enc-place
+     - p2-fbc_enc-place
    * - partition utilization (cells, taps and macros over the core)
      - 53% (planned)
-     - 53.12%
-     - p1-fbc_enc-place
+     - 53.0%
+     - p2-fbc_enc-place
    * - spine cells
      - about 15,000 (estimate)
-     - 65,997 synthesized, 64,698 placed
-     - p1-thyme_fbc-place
+     - 41,534 synthesized, 44,071 placed
+     - p2-thyme_fbc-place
    * - spine width (um)
      - 50
-     - 50
-     - p1-thyme_fbc-place
+     - 50.004
+     - p2-thyme_fbc-place
    * - channel (um)
      - 10
-     - 10.2
-     - p1-thyme_fbc-place
+     - 10.224
+     - p2-thyme_fbc-place
    * - die width x height, bounding box (um)
      - 210 x 250
-     - 245.3 x 299.7
-     - p1-thyme_fbc-place
+     - 247.860 x 304.020
+     - p2-thyme_fbc-place
    * - notch width x depth (um)
      - 30 x 40
      - 30 x 40
-     - p1-thyme_fbc-place
+     - p2-thyme_fbc-place
 
-The top outline follows from the partition's and is a first placement. The top
-was placed with partition views of 97.6 x 144.7 um from an earlier partition
-placement, and with the partition above its die grows by about 3 um in width and
-4 um in height. The channel stays within the limit.
+The resized outline is the frozen outline (section RTL freeze). Its bounding box
+is 75,354 um² (0.0754 mm²), and the die polygon without the notch is 74,154 um².
+Clock trees, hold repair and routing raise the partition's utilization above the
+53% at which the outline was sized, to 58% of the core after routing (run
+p3-fbc_enc-route), without changing the outline.
 
 Both levels are larger than planned. A partition has about 35,000 cells against
 an estimate of 24,000, and the spine has 39,118 logic cells (41,534 synthesized
@@ -1365,6 +1366,33 @@ Each counterexample is a case of the testbench.
        delay on one encoder
      - ``+test=wrap``
      - the grant at the wrap waits until the half it enters has retired
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ec9cdbd`` (row-level flow control between the
+write former and the staging read), the last commit that changed ``rtl/`` or
+``sram/``. The frozen outline is the resized outline of section Floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen value
+   * - partition width x height
+     - 98.928 x 146.880 um (aspect 1:1.48) at 53.0% utilization
+   * - channel between north and south partitions
+     - 10.224 um
+   * - spine width
+     - 50.004 um
+   * - notch width x depth
+     - 30 x 40 um, centred on the south edge
+   * - die bounding box
+     - 247.860 x 304.020 um, 75,354 um²
+
+A later change to the RTL needs a reason from a report, a review or a failing
+test, and the run record that gives it. Changes to constraints and flow scripts
+continue under the same rule for the outline, which stays fixed.
 
 Open items
 ----------

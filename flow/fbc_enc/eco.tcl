@@ -35,6 +35,16 @@ foreach inst [$block getInsts] {
 # the eco aims at a smaller hold margin than the stages before, since these
 # parasitics are extracted
 set eco_hold_margin 4
+# the router's incremental mode stops on one net of the header tracker
+# (GRT-0183), so repair leaves that net alone as at global route
+set route_fixed_nets [list {u_header_tracker.count_next\[250\]}]
+foreach name $route_fixed_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name"
+  }
+  $net setDoNotTouch true
+}
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -setup_margin 0
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -70,6 +80,9 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, wires of $changed nets removed"
 global_route -end_incremental
+foreach name $route_fixed_nets {
+  [$block findNet $name] setDoNotTouch false
+}
 global_connect
 detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {

@@ -13,7 +13,14 @@ read_sdc_strictly $flow/func.sdc
 set_propagated_clock [all_clocks]
 
 # fill
-filler_placement $fill_cells
+# rows of each threshold flavour need fillers of that flavour
+set fillers {}
+foreach cell $fill_cells {
+  foreach flavour {L R SL} {
+    lappend fillers [regsub {_L$} $cell _$flavour]
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies
