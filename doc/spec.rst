@@ -969,15 +969,30 @@ spine's tap is delayed to match the partition taps.
      - measured
    * - spread of tap arrivals
      - 20 ps
-     - see runs
+     - 5.0 ps at SS before routing (p3-thyme_fbc-trial)
    * - insertion delay (of which about 250 ps inside a partition)
      - 595 ps
-     - see runs
+     - 162 ps to a tap (p3-thyme_fbc-trial) and up to 429 ps inside the
+       routed partition (p3-fbc_enc-route), flat timing not run
    * - skew between any two registers
      - 100 ps
-     - see runs
+     - partition register latency spans 108 to 429 ps at SS
+       (p3-fbc_enc-route), a miss
 
-The tap report gives each tap's arrival at each corner. Hold between spine
+The H-tree is built by ``flow/thyme_fbc/cts.tcl``. Its buffers (BUFx16f, named
+``htree_*``) are placed by query at points computed from the four partition
+``clk`` pins, with the bar midway between the north and south pins and the
+trunk midway between the west and east ones, off the M5 and M8 straps. A dummy
+leaf on the spine's leg gives it the wire and load of a partition leg. The
+global router does not hold clock nets to a layer range, so the H-tree's nets
+are routed alone on M6 and M7 first and their guides replace the general ones.
+The spine's own tree is built from its tap by the tree builder, with delay
+buffers after the tap to match the partition's insertion from its slow view.
+Inside a partition, the register files are clocked from buffers of their own
+90 to 150 ps ahead of the earliest flop, which covers their 50 ps hold time on
+writes, and the chains are reordered by clock leaf after the tree.
+
+The tap report (``make taps``) gives each tap's arrival at each corner. Hold between spine
 registers and partition port registers on different taps must close under 5% OCV
 at both corners. At 595 ps of insertion the OCV on the paths after the bar is
 several times the 8 ps hold uncertainty and sets the hold margin of these hops.
@@ -1107,8 +1122,15 @@ netlist, simulates it at gate level in Icarus with ``test_mode`` and
 ``scan_en`` held at 1, shifts a pseudo-random pattern through all four chains,
 and compares ``scan_out`` and the state of every flop after each of the last 16
 edges with the chain file. A chain file with two neighbouring flops swapped, or
-a netlist with one SI reconnected, makes it fail. The top's chains are not yet
-stitched.
+a netlist with one SI reconnected, makes it fail. At the top (``flow/thyme_fbc/scan.tcl``) the spine's ``clk`` flops are cut
+into four bands and snaked like the partition's, and each chain then passes the
+four partitions in the order that gives the shortest wire, with a lockup latch
+(DLLx1, open while its clock is low) at each change of clock tap. Each latch
+takes the clock of the side that launches into it. ``make top-scan-shift``
+loads, captures and unloads every top chain in Verilator and reads every flop
+by name, and it asserts that ``scan_en`` and ``test_mode`` change at least four
+core cycles before the next active clock edge, which is the protocol behind the
+four-cycle bound on the test enables in the constraints.
 
 Mutation check
 ~~~~~~~~~~~~~~
@@ -1397,9 +1419,15 @@ continue under the same rule for the outline, which stays fixed.
 Open items
 ----------
 
-The following are not yet met and stand open:
+The following are not yet met and stand open, each with its row in the
+project's pending list:
 
 - Both levels exceed the estimated cell counts (section Floorplan). Only four
   lanes are built (section Throughput).
-- Neither level has been taken beyond placement. Clock trees, scan chains,
-  hold, the fast corner, routing, flat timing and IR drop have not been run.
+- The routed partition fails the signoff command's RTL comparison in one
+  tracker entry's count, while its gate-level simulation passes. Hold on 14
+  scan inputs, clock-pin slew, port-register skew, data slew and IR drop
+  inside the partition also miss (run p3-fbc_enc-route).
+- The top's global route does not converge (run p3-thyme_fbc-trial). The top
+  has no routed database or GDS, and flat timing, the tap report on the final
+  layout and the top's IR drop have not been run.

@@ -75,3 +75,25 @@ its own under its id.
      - not run
      - unchanged from p2-fbc_enc-place
      - four chains of 1,901 to 1,902 flops, gate-level shift passes
+   * - p3-fbc_enc-route
+     - 2026-12-24
+     - ``fbc_enc``
+     - detailed route, eco, fill, GDS, full ``signoff run`` (SIGNOFF FAIL)
+     - +7.6
+     - 0
+     - -39.4 at FF, 14 endpoints
+     - 0
+     - 0
+     - cells 6,190 um², 57.4% of the core, die 98.9 x 146.9 um
+     - tree with register files clocked ahead, chains reordered by leaf
+   * - p3-thyme_fbc-trial
+     - 2026-12-24
+     - ``thyme_fbc``
+     - clock tree; global route stopped before converging
+     - -0.6
+     - not read
+     - -13.1 at FF
+     - not converged
+     - not run
+     - spine cells 10,437 um² with 11,644 hold buffers
+     - views from the globally routed partition, H-tree taps within 5.0 ps
