@@ -87,15 +87,9 @@ model = ["sram/fakeregfile_128x64.v"]
 # resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "presetn", "u_reset.u_apb_sync.stage2*", "u_reset.u_core_local_sync.stage2*"]
+from = ["rst_n", "presetn", "u_reset.u_apb_sync.stage2*", "u_reset.u_core_in_apb.stage2*"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it clears"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn", "u_reset.u_apb_sync.stage2*", "u_reset.u_core_local_sync.stage2*"]
-modes = ["shift"]
-reason = "test_mode holds every reset synchronizer output inactive while the chains shift"
 
 # apb to core
 [[crossing]]
@@ -105,7 +99,7 @@ reason = "record request, status acknowledge and the quasi-static force-raw bit,
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_record_crossing.transfer_record*", "u_record_crossing.transfer_surf*"]
+from = ["u_record_crossing.u_transfer.q*"]
 reason = "the record is held from the request until its acknowledge returns and is sampled only on the synchronized request"
 
 # core to apb
@@ -116,7 +110,7 @@ reason = "record acknowledge, status request and the per-surface reload flags, e
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_status_crossing.snapshot*"]
+from = ["u_status_crossing.u_snapshot.q*"]
 reason = "the status snapshot is held from the request until its acknowledge returns and is sampled only on the synchronized request"
 
 # test inputs
@@ -127,13 +121,24 @@ reason = "held for the whole of a test and never changed in functional operation
 
 # scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_enc*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops at the floorplan and the chains are stitched after placement"
+reason = "scan flops replace the plain flops at the floorplan and the chains are stitched after placement. The chains drive the partitions' scan inputs, which the RTL ties low, and no partition flop reads them while scan_en is 0"
 
 # lockup latches between clock taps on the scan chains
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tap to the next, open while the launching clock is low"
+
+# constant and unread bits of the interfaces
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awlen[1]", "m_axi_awlen[2]", "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "every burst starts on a 16-byte header or a 64-byte slot and carries one or two beats"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32 bits wide and word aligned"
