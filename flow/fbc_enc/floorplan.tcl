@@ -94,18 +94,16 @@ set macro_height [expr {[[[lindex $column 0] getMaster] getHeight] / double($dbu
 set channel [expr {($top - $bottom - $count * $macro_height) / ($count + 1)}]
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 
-# strap pairs beside the halos
-# M1 and M2 rails that end at a macro halo are fed only from the straps on one side,
-# and 5 um of rail there cost 1% of drop. pdngen centres the first strap of each
-# pair at the core edge plus the offset, so the offset puts a pair just inside the
-# first row east of the staging column, and the middle column moves by up to half a
-# pitch to the place where pairs lie nearest the rows on both of its sides. A
-# pitch of 2.7 um instead took so much of M4 and M5 in the channels between the
-# middle macros that global routing did not converge.
+# middle column between strap pairs
+# M1 and M2 rails that end at a macro halo are fed only from the straps on one
+# side, and 5 um of rail there cost 1% of drop. The middle column moves by up to
+# half a pitch to the place where pairs lie nearest the rows on both of its
+# sides. The strap grid keeps its offset from the core edge: a grid shifted to
+# start just inside the staging rows put a pair over the header tracker's
+# compare logic, and detailed routing did not converge there. A pitch of 2.7 um instead took so much of M4 and M5
+# in the channels between the middle macros that global routing did not
+# converge.
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
-set staging_width [expr {[[[lindex $staging 0] getMaster] getWidth] / double($dbu)}]
-set staging_rows [expr {ceil(($core_margin + $staging_width + $halo_x) / $site_width - 1e-6) * $site_width}]
-set strap_offset [expr {fmod($staging_rows + $strap_inset + $strap_width / 2 - $core_margin, $strap_pitch)}]
 set first_pair [expr {$core_margin + $strap_offset - $strap_width / 2}]
 set nominal [expr {round(($middle_column * $width - $macro_width / 2) / $site_width) * $site_width}]
 set best ""

@@ -35,7 +35,7 @@ set supply_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
-set strap_inset 0.1
+set strap_offset 0.3
 
 # routing
 set signal_layers M2-M5
@@ -54,7 +54,7 @@ set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # clock tree
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
 set leaf_diameter 20
 set macro_clock_pins {wclk rclk}
 set clock_gate_master ICGx1_ASAP7_75t_R
