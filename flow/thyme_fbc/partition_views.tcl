@@ -16,9 +16,55 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 
+# supply straps in pieces
+# The drop analysis at the top joins each pin shape of a hardened block at its
+# middle, so one shape per strap would draw the partition's whole current
+# there. Inside the partition the current enters a strap at every rail pair,
+# so each M5 strap is given as pieces one rail pair (1.08 um) long. The pieces
+# overlap by more than an M8 strap is wide, because the grid builder drops a
+# via stack that no single pin shape holds whole.
+proc split_supply_pins {source target piece overlap} {
+  set in [open $source]
+  set out [open $target w]
+  set pin ""
+  set layer ""
+  set pieces 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+    }
+    if {$pin in {VDD VSS} && $layer eq "M5"
+        && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
+        && $y1 - $y0 > 2 * $piece} {
+      set count [expr {int(floor(($y1 - $y0) / $piece))}]
+      set step [expr {($y1 - $y0) / $count}]
+      for {set index 0} {$index < $count} {incr index} {
+        set bottom [expr {max($y0, round(($y0 + $index * $step - $overlap / 2) * 1000) / 1000.0)}]
+        set top [expr {min($y1, round(($y0 + ($index + 1) * $step + $overlap / 2) * 1000) / 1000.0)}]
+        puts $out [format "%sRECT %s %.3f %s %.3f ;" $indent $x0 $bottom $x1 $top]
+        incr pieces
+      }
+      continue
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$pieces == 0} {
+    error "no M5 supply strap found in $source"
+  }
+  puts "supply straps written as $pieces pieces"
+}
+
 # A view holds one corner, because a session with several gives every view
 # the slow corner's clock-to-output.
 write_timing_model -library_name fbc_enc_$corner -cell_name fbc_enc $out/fbc_enc_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/fbc_enc.lef
+  write_abstract_lef -bloat_occupied_layers $out/fbc_enc.lef.full
+  split_supply_pins $out/fbc_enc.lef.full $out/fbc_enc.lef 1.08 0.7
+  file delete $out/fbc_enc.lef.full
 }
