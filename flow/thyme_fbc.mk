@@ -131,9 +131,10 @@ define thyme_fbc_stage
 	  || { tail -20 $(THYME_FBC_BUILD)/logs/$(1).out; exit 1; }
 endef
 
-.PHONY: thyme_fbc-grt thyme_fbc-route thyme_fbc-final thyme_fbc-gds
+.PHONY: thyme_fbc-grt thyme_fbc-route thyme_fbc-eco thyme_fbc-final thyme_fbc-gds
 thyme_fbc-grt: $(THYME_FBC_BUILD)/5_1_grt.odb
 thyme_fbc-route: $(THYME_FBC_BUILD)/5_2_route.odb
+thyme_fbc-eco: $(THYME_FBC_BUILD)/5_3_eco.odb
 thyme_fbc-final: $(THYME_FBC_BUILD)/6_final.odb
 thyme_fbc-gds: $(THYME_FBC_BUILD)/6_final.gds
 
@@ -149,8 +150,16 @@ $(THYME_FBC_BUILD)/digest/route: $(THYME_FBC_BUILD)/5_1_grt.odb FORCE
 $(THYME_FBC_BUILD)/5_2_route.odb: $(THYME_FBC_BUILD)/digest/route
 	$(call thyme_fbc_stage,5_2_route,$(THYME_FBC_FLOW)/route.tcl)
 
-$(THYME_FBC_BUILD)/digest/final: $(THYME_FBC_BUILD)/5_2_route.odb FORCE
-	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/5_2_route.odb $(THYME_FBC_STAGE_COMMON) $(THYME_FBC_FLOW)/finish.tcl,$(THYME_FBC_ROUTE_THREADS))
+# setup, hold and slew repair on extracted parasitics, and its routing
+$(THYME_FBC_BUILD)/digest/eco: $(THYME_FBC_BUILD)/5_2_route.odb FORCE
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/5_2_route.odb $(THYME_FBC_STAGE_COMMON) $(THYME_FBC_FLOW)/extract.tcl $(THYME_FBC_FLOW)/eco.tcl,$(THYME_FBC_ROUTE_THREADS))
+
+$(THYME_FBC_BUILD)/5_3_eco.odb: $(THYME_FBC_BUILD)/digest/eco
+	$(call thyme_fbc_stage,5_2_extract,$(THYME_FBC_FLOW)/extract.tcl)
+	$(call thyme_fbc_stage,5_3_eco,$(THYME_FBC_FLOW)/eco.tcl)
+
+$(THYME_FBC_BUILD)/digest/final: $(THYME_FBC_BUILD)/5_3_eco.odb FORCE
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/5_3_eco.odb $(THYME_FBC_STAGE_COMMON) $(THYME_FBC_FLOW)/finish.tcl,$(THYME_FBC_ROUTE_THREADS))
 
 $(THYME_FBC_BUILD)/6_final.odb: $(THYME_FBC_BUILD)/digest/final
 	$(call thyme_fbc_stage,6_final,$(THYME_FBC_FLOW)/finish.tcl)

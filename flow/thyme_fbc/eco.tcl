@@ -1,0 +1,169 @@
+source flow/thyme_fbc/load.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+set build $::env(THYME_FBC_BUILD)
+set views $::env(THYME_FBC_VIEWS)
+
+# design, constraints and parasitics of the routed database
+# the parasitics come from a session of their own, since extraction drops the
+# router's patches from the database it runs on
+read_repair_corners $views
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc_strictly flow/thyme_fbc/thyme_fbc.sdc
+set_propagated_clock [all_clocks]
+set_kit_rc
+read_spef -corner slow $build/5_2_route.spef
+read_spef -corner fast $build/5_2_route.spef
+set_routing_layers -signal M2-M7 -clock M2-M7
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use [get_lib_cells $dont_use]
+
+set eco_hold_margin 4
+utl::redirectFileBegin $build/reports/5_3_eco_before.rpt
+report_corner_slack
+report_tns -digits 1
+report_hold_endpoints $eco_hold_margin
+report_check_types -max_slew -max_capacitance -violators
+report_worst_paths 20
+utl::redirectFileEnd
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# hold cells on missed setup paths
+# Hold repair before routing put delay cells on the D pins of the combiner's
+# W data register, where the head pointer's select and the slot buffers'
+# short paths meet, and the select path misses setup by their delay on these
+# parasitics. Such cells on paths between registers become plain buffers,
+# and hold repair below puts its delay where setup allows, on the short
+# branch. Removing them instead merges nets that the global router's
+# incremental mode and the extracted parasitics both lose track of.
+set hold_cells {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  if {[[get_property $path startpoint] is_top_level_port]} continue
+  foreach pin [[$path path] pins] {
+    if {[$pin is_top_level_port]} continue
+    set name [get_full_name [$pin instance]]
+    if {[string match hold* $name] && [lsearch -exact $hold_cells $name] < 0} {
+      lappend hold_cells $name
+    }
+  }
+}
+global_route -start_incremental
+set plain_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+foreach name $hold_cells {
+  replace_cell [get_cells $name] $plain_buffer
+}
+puts "eco: [llength $hold_cells] hold cells on missed setup paths made plain buffers"
+
+# repair
+repair_design
+# Scan flops may be resized here, since the head pointer's flops drive the
+# write data select at the size that synthesis gave them.
+unset_dont_use [get_lib_cells SDFH*]
+repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_buffer_removal
+set_dont_use [get_lib_cells SDFH*]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 40
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# hold endpoints that repair leaves
+# Each endpoint still under 0 at the fast corner gets a delay cell of its own
+# in front of the pin, where its setup slack at the slow corner takes the
+# cell's delay.
+set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
+set delay_setup 60
+set delay_index 0
+set left_alone {}
+for {set round 0} {$round < 4} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [$path pin]
+    if {[get_property $pin slack_max] < $delay_setup} {
+      lappend left_alone [get_full_name $pin]
+      continue
+    }
+    lappend pins $pin
+  }
+  if {![llength $pins]} break
+  foreach pin $pins {
+    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name eco_hold_$delay_index -net_name eco_hold_net_$delay_index
+    incr delay_index
+  }
+}
+puts "eco: $delay_index delay cells in front of hold endpoints, [llength [lsort -unique $left_alone]] endpoints without setup room"
+
+# legalizing
+# only new and resized cells may move, so every other cell is locked around
+# detailed placement
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net whose pins changed are routed again
+set changed 0
+set stale {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    lappend stale $net
+  }
+}
+foreach net [lsort -unique $stale] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr changed
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, wires of $changed nets removed"
+global_route -end_incremental
+global_connect
+check_supplies
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the eco did not touch. That net's wires are taken off too, and the
+# router runs again.
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1} message]
+  set said [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $said -> name]} {
+    error $message
+  }
+  set split [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+  if {[$net getWire] eq "NULL"} {
+    error $message
+  }
+  puts "eco: wires of [$net getName] taken off for pin access"
+  odb::dbWire_destroy [$net getWire]
+}
+if {![design_is_routed]} {
+  error "the design has unrouted nets after the eco"
+}
+
+write_db $build/5_3_eco.odb
