@@ -108,6 +108,18 @@ its own under its id.
      - 1,551 markers after 7 iterations
      - die 98.9 x 146.9 um
      - RTL comparison fix, straps beside the halos, clock guides restored
+   * - p5-fbc_enc-route
+     - 2026-12-24
+     - ``fbc_enc``
+     - detailed route, stopped unconverged
+     - +18.5 (global route)
+     - 0
+     - -27.7 at FF (global route)
+     - 0
+     - 1,173 markers after 8 iterations
+     - die 98.9 x 146.9 um
+     - markers gathered over the tracker's compare logic; strap grid back at
+       its first offset, 16x clock roots
    * - p4-thyme_fbc-route
      - 2026-12-24
      - ``thyme_fbc``
