@@ -80,14 +80,24 @@ area, x in um, y = 20 to 95 um)::
     placement    0.593   0.587   0.574   0.490   0.456
     clock tree   0.698   0.661   0.589   0.483   0.472
 
-The tree adds 10.5% over the column and 1 to 2% elsewhere. Each tracker key is
-25 flops behind its own clock gate, spread over about 20 by 35 um, and with
-leaf clusters held to 20 um every key got a root and two leaf buffers (195 of
-the 834 16x buffers stand in the column). The 20 um limit was new in
-p4-fbc_enc-route, and p3-fbc_enc-route, which routed clean, had the builder's
-own diameter. The next run drops the limit. The slew that the limit was meant
-to fix came from leaf wires on M2 and M3, and the clock guides now keep the
-leaves on M4 and M5.
+The tree adds 10.5% over the column and 1 to 2% elsewhere. Between the
+placement and the tree, the column gained 196 16x clock buffers (63 um²) and 61
+clock gates moved in beside their flops (16 um²). Each tracker key is 25 flops
+behind its own clock gate, spread over about 20 by 35 um, and every key got a
+root and two leaf buffers.
+
+Three trials of the tree on the same placed netlist left the column as it was
+(0.698 to 0.699 after the tree), so none of them was kept:
+
+- the builder's own cluster diameter instead of the 20 um limit (900 16x
+  buffers in all, against 834);
+- clusters of up to 30 sinks (814);
+- 4x and 6x buffers added to the tree's buffer list (822; the builder still
+  took 16x).
+
+What remains to try is to give the key flops fewer clock gates in the RTL, or
+to spread the compare logic before the tree. Both change more than a setting
+and are left to the next run.
 
 Two trials on the same netlist did not help and were dropped:
 
