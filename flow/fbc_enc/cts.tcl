@@ -39,6 +39,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# tracker key clocks
+# Each tracker key is 25 flops behind a clock gate of its own. Built as trees,
+# the 64 keys took a root and two leaf buffers each, 10% of the cell area over
+# the compare logic, where detailed routing did not converge. The key gates
+# are 4x cells that drive their flops directly, and the builder leaves their
+# nets alone.
+set key_gate_master ICGx4_ASAP7_75t_R
+set key_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master || ![string match u_header_tracker.g_key* [$inst getName]]} continue
+  $inst swapMaster [[ord::get_db] findMaster $key_gate_master]
+  lappend key_nets [[$inst findITerm GCLK] getNet]
+}
+if {[llength $key_nets] != 64} {
+  error "expected 64 tracker key gates, found [llength $key_nets]"
+}
+set key_clocks [get_nets u_header_tracker.g_key*key_clock]
+if {[llength $key_clocks] != 64} {
+  error "expected 64 tracker key clocks, found [llength $key_clocks]"
+}
+set_cts_config -skip_nets $key_clocks
+
 # tree
 # the builder finds no layout for its dummy loads when two corners are loaded
 # (CTS-0118), so it balances without them. Leaf clusters of at most 20 um keep
@@ -71,7 +93,7 @@ $root setPlacementStatus PLACED
 # one gets a buffer of its own beside its clock pins, fed from the nearest
 # ungated tree buffer whose output switches 90 to 150 ps before the earliest
 # register clock at the slow corner.
-proc gated_buffer {inst clock_net gate_master} {
+proc gated_buffer {inst clock_net} {
   while {1} {
     set input [[$inst findITerm A] getNet]
     if {$input eq $clock_net} {
@@ -82,7 +104,7 @@ proc gated_buffer {inst clock_net gate_master} {
       return 1
     }
     set inst [$driver getInst]
-    if {[[$inst getMaster] getName] eq $gate_master} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
       return 1
     }
   }
@@ -96,7 +118,7 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direc
 }
 set branches {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || [gated_buffer $inst $clock_net $clock_gate_master]} continue
+  if {![string match clkbuf_* [$inst getName]] || [gated_buffer $inst $clock_net]} continue
   set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
   if {$arrival >= $earliest - $macro_clock_lead_max && $arrival <= $earliest - $macro_clock_lead_min} {
     lappend branches $inst
