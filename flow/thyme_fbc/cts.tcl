@@ -164,9 +164,12 @@ proc add_buffer {name x y input output} {
 }
 
 set spine_sinks {}
+set spine_latches {}
 foreach iterm [$clock_net getITerms] {
   set sink [$iterm getInst]
-  if {[[$sink getMaster] getName] ne "fbc_enc" && ![string match scan_lockup_u_enc* [$sink getName]]} {
+  if {[string match scan_lockup_spine_* [$sink getName]]} {
+    lappend spine_latches $iterm
+  } elseif {[[$sink getMaster] getName] ne "fbc_enc" && ![string match scan_lockup_u_enc* [$sink getName]]} {
     lappend spine_sinks $iterm
   }
 }
@@ -215,10 +218,25 @@ foreach inst $partitions {
 set spine_net [odb::dbNet_create $block clock_spine]
 $spine_net setSigType CLOCK
 add_buffer htree_tap_spine $spine_x $north_y [dict get $leg_nets spine] $spine_net
-add_buffer htree_dummy_spine $spine_x $south_y [dict get $leg_nets spine] [add_net clock_dummy_spine]
+set dummy_net [add_net clock_dummy_spine]
+add_buffer htree_dummy_spine $spine_x $south_y [dict get $leg_nets spine] $dummy_net
 foreach iterm $spine_sinks {
   $iterm disconnect
   $iterm connect $spine_net
+}
+
+# The spine's lockup latches hang on the dummy leaf, which arrives with the
+# spine tap ahead of the spine's delay buffers, and stand beside it. Clocked
+# with the spine registers, they left the half period to the first
+# partition's scan input 70 ps short at the slow corner, and standing beside
+# that input they were fed by long clock wires.
+set row 0
+foreach iterm $spine_latches {
+  incr row
+  [$iterm getInst] setLocation [expr {[dbu $spine_x] + [$tree_master getWidth]}] \
+    [expr {[dbu $south_y] + $row * [$tree_master getHeight]}]
+  $iterm disconnect
+  $iterm connect $dummy_net
 }
 
 # h-tree placement
@@ -243,8 +261,10 @@ foreach net $tree_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 
-# clock nets above the registers are estimated on M6 and M7, like the h-tree
-set_wire_rc -clock -layers {M6 M7}
+# The spine's tree is routed on M2 to M5 and mostly on M3 and M4, not on the
+# h-tree's layers, so its wires are estimated on M3 and M4. Estimated on M6
+# and M7, its gated branches came out 50 to 70 ps early on routed wires.
+set_wire_rc -clock -layers {M3 M4}
 
 # spine and apb trees
 # The tree builder balances gated branches against free ones only on a clock
@@ -255,7 +275,7 @@ set_wire_rc -clock -layers {M6 M7}
 # the global router gave such rules up one net per round and did not finish.
 create_clock -name clk -period 889 [get_pins htree_tap_spine/Y]
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -repair_clock_nets \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 -repair_clock_nets \
   -apply_ndr none
 read_sdc_strictly flow/thyme_fbc/thyme_fbc.sdc
 set_propagated_clock [all_clocks]
@@ -300,9 +320,79 @@ while {1} {
   incr inserted
   estimate_parasitics -placement
 }
+
+# port registers against the mean arrival
+# Port budgets count from the mean clock arrival at the registers, and the
+# port registers must lie within 5% of the period of it. A clock cell whose
+# port registers arrive early by more than a quarter of that gets delay
+# buffers in front of it, up to its share of the mean.
+set port_window [expr {0.05 * 889}]
+set port_inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk|pclk|rst_n|presetn|scan_en|test_mode)$} [get_full_name $port]]} {
+    lappend port_inputs $port
+  }
+}
+set port_cells [dict create]
+foreach path [find_timing_paths -path_delay max -from $port_inputs -group_path_count 100000 -endpoint_path_count 1] {
+  if {![[$path pin] is_top_level_port]} {
+    dict set port_cells [get_full_name [[$path pin] instance]] 1
+  }
+}
+foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  if {![$start is_top_level_port]} {
+    dict set port_cells [get_full_name [$start instance]] 1
+  }
+}
+
+proc port_groups {} {
+  set total 0.0
+  foreach pin $::spine_clock_pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$total / [llength $::spine_clock_pins]}]
+  set groups [dict create]
+  foreach pin $::spine_clock_pins {
+    if {![dict exists $::port_cells [get_full_name [get_cells -of_objects $pin]]]} continue
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    dict lappend groups [get_full_name $driver] [get_property $pin arrival_max_rise]
+  }
+  set early [dict create]
+  dict for {driver arrivals} $groups {
+    set lag [expr {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$lag > $::port_window / 4} {
+      dict set early $driver $lag
+    }
+  }
+  return $early
+}
+
+set port_delays 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set early [port_groups]
+  if {![dict size $early]} break
+  dict for {driver lag} $early {
+    if {[string match htree_* $driver]} continue
+    set pattern [string map {\[ \\[ \] \\]} $driver]
+    switch -regexp [get_property [get_cells $pattern] ref_name] {
+      ^ICG { set input [get_pins $pattern/CLK] }
+      ^BUF { set input [get_pins $pattern/A] }
+      default { continue }
+    }
+    lassign [[sta::sta_to_db_inst [get_cells $pattern]] getLocation] x y
+    for {set count [expr {max(1, round($lag / $stage))}]} {$count > 0} {incr count -1} {
+      insert_buffer -load_pins $input -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name port_delay \
+        -net_name clock_port_delay -location [list [um $x] [um $y]]
+      incr port_delays
+      estimate_parasitics -placement
+    }
+  }
+}
 set report [open $build/reports/4_cts_insertion.txt w]
 puts $report [format "partition insertion %.1f ps, spine insertion %.1f ps as built, %.1f ps with %d delay buffers" \
   $target $built $insertion $inserted]
+puts $report [format "%d delay buffers ahead of early port registers, %d clock cells still early" $port_delays [dict size [port_groups]]]
 foreach pin {u_enc0/clk u_enc1/clk u_enc2/clk u_enc3/clk htree_tap_spine/Y} {
   puts $report [format "tap %s %.1f ps" $pin [get_property [get_pins $pin] arrival_max_rise]]
 }

@@ -208,12 +208,17 @@ proc add_cell {master name location} {
   return $inst
 }
 
-# a lockup latch stands beside the scan input that it feeds, in the spine,
-# because the path from its output has half a period
-proc beside_scan_in {partition k} {
+# A partition's lockup latch stands in the spine beside the clock pin of the
+# partition that launches into it, where that partition's clock tap will be.
+# Beside the next partition's scan input it hung on up to 190 um of unbuffered
+# tap wire (243 ps of clock slew at the typical corner), while the half period
+# from its output to that input, about 200 um away, has hundreds of ps to
+# spare. The spine's latches are put beside the next scan input here and moved
+# to the spine's tap with the tree.
+proc beside_pin {partition pin} {
   global latch_master
   set box [$partition getBBox]
-  lassign [centre [[$partition findITerm "scan_in\[$k\]"] getBBox]] x y
+  lassign [centre [[$partition findITerm $pin] getBBox]] x y
   set x [expr {[$box xMax] - $x < $x - [$box xMin] ? [$box xMax] : [$box xMin] - [$latch_master getWidth]}]
   return [list $x $y]
 }
@@ -273,7 +278,7 @@ for {set k 0} {$k <= $chain_count} {incr k} {
   if {$k < $chain_count} {
     set order [lindex $routes $k 0]
     set name scan_lockup_spine_$k
-    set source [add_latch $name [beside_scan_in [$block findInst [lindex $order 0]] $k] $source $spine_clock]
+    set source [add_latch $name [beside_pin [$block findInst [lindex $order 0]] "scan_in\[$k\]"] $source $spine_clock]
     lappend rows [list $name no [$spine_clock getName] 0]
     foreach partition_name $order {
       set partition [$block findInst $partition_name]
@@ -288,9 +293,8 @@ for {set k 0} {$k <= $chain_count} {incr k} {
       set partition_clock [[$partition findITerm clk] getNet]
       lappend rows [list $partition_name $inverting [$partition_clock getName] [dict get $segment_flops $k]]
       if {$partition_name ne [lindex $order end]} {
-        set next [$block findInst [lindex $order [expr {[lsearch -exact $order $partition_name] + 1}]]]
         set name scan_lockup_${partition_name}_$k
-        set source [add_latch $name [beside_scan_in $next $k] $source $partition_clock]
+        set source [add_latch $name [beside_pin $partition clk] $source $partition_clock]
         lappend rows [list $name no [$partition_clock getName] 0]
       }
     }
