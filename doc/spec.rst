@@ -995,9 +995,15 @@ global router does not hold clock nets to a layer range, so the H-tree's nets
 are routed alone on M6 and M7 first and their guides replace the general ones.
 The spine's own tree is built from its tap by the tree builder, with delay
 buffers after the tap to match the partition's insertion from its slow view.
+Port budgets count from the mean clock arrival at the registers, so a tree
+cell whose port registers arrive more than a quarter of the 44.45 ps window
+ahead of the spine's mean gets delay buffers in front of it.
 Inside a partition, the register files are clocked from buffers of their own
 90 to 150 ps ahead of the earliest flop, which covers their 50 ps hold time on
-writes, and the chains are reordered by clock leaf after the tree.
+writes, and the chains are reordered by clock leaf after the tree. The 64
+tracker key gates are 4x cells that drive their 25 flops each with no tree,
+because the trees' buffers over the compare logic kept detailed routing from
+converging (run p6-fbc_enc-route).
 
 The tap report (``make taps``) gives each tap's arrival at each corner. Hold between spine
 registers and partition port registers on different taps must close under 5% OCV
@@ -1015,14 +1021,27 @@ Grid
 
 A partition has M1 and M2 rails and M5 straps, and its M5 straps are its power
 pins. The straps are 0.12 um wide, in VSS and VDD pairs 0.072 um apart on a
-2.7 um pitch. Rails that end at a macro's halo are fed from one side only, so
-the pairs are placed just inside the first row beyond each halo. The offset
-sets the pair east of the staging column, and the middle column is moved by up
-to half a pitch so that pairs lie within 0.3 um of its rows on both sides. At a
-5.4 um pitch, with 5 um of rail between a halo and the first strap, the
-partition read 1.14% of drop (run p3-fbc_enc-route). The top owns M8 and M9 as a mesh over the whole die, connected to the
-partition and spine straps through stacked vias. Each net's M8 and M9 straps are
-2.0 um wide on a 10 um pitch, with the other net's straps interleaved.
+5.4 um pitch, starting 0.3 um from the core edge. Rails that end at a macro's
+halo are fed from one side only, so the middle column is moved by up to half a
+pitch to the place where pairs lie nearest its rows on both sides (1.6 um). At
+5 um of rail between a halo and the first strap, the partition read 1.14% of
+drop (run p3-fbc_enc-route). A 2.7 um pitch took so much of M4 and M5 between
+the middle macros that global routing did not converge.
+
+The top owns M8 and M9 as a mesh over the whole die. Each net has 0.6 um M8
+straps, with 1.0 um between a VSS and a VDD strap, on a pitch of about 3.57 um
+that is fitted a whole number of times between the two partition rows, so that
+all four partitions see one pattern. Each net has 1.6 um M9 straps every 5.4 um.
+M8 reaches the partition and spine M5 straps through stacks of one column of at
+most eight cuts at a 78 nm pitch, which keeps the V6 cuts 45 nm apart and the M6
+pads within their 640 nm width limit.
+
+The partition's abstract gives each M5 strap as pieces one rail pair (1.08 um)
+long, overlapping by 0.7 um. The top's drop analysis joins each pin shape of a
+hardened block at its middle, and a single shape for each 145 um strap drew the
+partition's whole current there (3.69% on VDD at the top, run
+p5-thyme_fbc-route). The overlap keeps every M8 crossing inside one piece,
+because the grid builder drops a stack that no single pin shape holds whole.
 
 The static IR drop limit of 2% of the supply is shared between the levels,
 because their drops add: 0.5% inside a partition (from its M5 pins to the rails)
@@ -1090,11 +1109,20 @@ largest drop across the mesh is::
      - 10.9 mV
 
 A 40 um cell that holds a staging column draws about 20% more than the average
-cell, hence the last column. The bumps of each net are placed on a 40 um grid,
-with the other net's grid offset by 20 um in both directions (about 30 bumps a
-net). The mesh then takes about a third of the top's 10.5 mV, and the rest is
-left for the stacked vias and the straps below M8. At 50 um the vias would be
-left about 4 mV, too little to plan on.
+cell, hence the last column.
+
+The sign-off power figure of the routed design replaces the estimate: 242 mW at
+the typical corner, four partitions at 57.1 mW each (their seven macros at 3 mW
+or more among it) and 13.9 mW of spine. On the die of 0.0742 mm² that is
+3.3 W/mm², or 346 mA on each net at 0.7 V. The bumps stand on a 30 um
+checkerboard, so each net has one bump per 1,800 um² (38 bumps at 9.1 mA). With
+the M8 and M9 straps above, each net's mesh is about 1.8 ohm/sq, and the drop
+spreading from a bump, I * R / (2 * pi) * ln(s / 16 um) with s = 42.4 um between
+bumps of one net, is 2.6 mV. A stack from M5 to M8 is 3.5 ohm, and about 740
+stacks a net in each partition carry 0.11 mA each (0.4 mV). The M5 between
+stacks adds 0.2 mV, so the top's share comes to about 3.2 mV of its 10.5 mV. At
+a 34 um pitch a bump would carry 10.8 mA and the spreading term would reach
+3.4 mV, a third of the share, so 30 um is kept.
 
 .. list-table:: Measured power and IR drop
    :header-rows: 1
@@ -1139,7 +1167,13 @@ a netlist with one SI reconnected, makes it fail. At the top (``flow/thyme_fbc/s
 into four bands and snaked like the partition's, and each chain then passes the
 four partitions in the order that gives the shortest wire, with a lockup latch
 (DLLx1, open while its clock is low) at each change of clock tap. Each latch
-takes the clock of the side that launches into it. ``make top-scan-shift``
+takes the clock of the side that launches into it and stands beside that side's
+tap: a partition's latch beside the partition's ``clk`` pin, and the spine's on
+the spine's dummy leaf, which switches ahead of the spine's delay buffers. The
+half period from a latch to the next scan input, up to about 200 um away, leaves
+room for the wire, and a latch placed beside that input instead hung on up to
+190 um of unbuffered tap wire (243 ps of clock slew at TT, run
+p4-thyme_fbc-route). ``make top-scan-shift``
 loads, captures and unloads every top chain in Verilator and reads every flop
 by name, and it asserts that ``scan_en`` and ``test_mode`` change at least four
 core cycles before the next active clock edge, which is the protocol behind the
