@@ -131,3 +131,26 @@ its own under its id.
      - 0 router markers; 36,575 deck markers on V6 and M6
      - spine cells 9,823 um² with 5,310 hold buffers (5.5%)
      - partition layout of p3-fbc_enc-route, legs without cells, chains by leaf
+   * - p5-thyme_fbc-route
+     - 2026-12-25
+     - ``thyme_fbc``
+     - detailed route and eco (three builds on the partition of p3-fbc_enc-route)
+     - -70.3 after the eco; -49.2 with the clock fixes, before the eco
+     - -630 after the eco
+     - +3.2 at FF after the eco
+     - 0
+     - 0 route markers; via rules met on grid samples, full deck not run
+     - die 247.9 x 304.0 um
+     - new grid, eco stage, lockup latches at the launching tap, port
+       registers balanced
+   * - p6-fbc_enc-route
+     - 2026-12-25
+     - ``fbc_enc``
+     - detailed route, eco running
+     - +7.5 (global route)
+     - 0
+     - -11.9 at FF (global route)
+     - 0
+     - 0 after 6 iterations
+     - die 98.9 x 146.9 um
+     - tracker key gates drive their flops without trees

@@ -1,0 +1,67 @@
+p6-fbc_enc-route
+================
+
+The partition of p5-fbc_enc-route was taken from its placed and stitched
+database through a new tree, global route, detailed route, eco, fill and GDS
+on 2026-12-25 (eight threads from the tree on). Only the tree stage changed.
+
+Tracker key clocks
+------------------
+
+Between placement and the tree, the column over the header tracker's compare
+logic gained 196 16x clock buffers, a root and two leaves for each of the 64
+key clock gates (25 flops each). Three settings of the tree builder left them
+in place (p5-fbc_enc-route). The builder is now told to leave the 64 key clock
+nets alone (``set_cts_config -skip_nets``), and the key gates are 4x cells that
+drive their flops directly.
+
+.. list-table:: Row area taken by cells, y = 20 to 95 um
+   :header-rows: 1
+
+   * - x (um)
+     - 78 to 84
+     - 84 to 90
+     - 72 to 78
+   * - placement
+     - 59.3%
+     - 58.7%
+     - 57.4%
+   * - tree of p5-fbc_enc-route
+     - 69.9%
+     - 66.1%
+     - 58.9%
+   * - this tree
+     - 65.1%
+     - 62.9%
+     - 58.2%
+
+The tree stage gave the same database on six threads and on eight. The key
+flops' clock slew at TT on the placement estimate is 109 ps, against 35 ps
+behind the trees and the limit of 60 ps. On the same estimate, stronger gates
+read 97 ps (5x), 81 ps (6.67x) and 76 ps (8x), and a single 16x buffer at each
+key's centre 68 ps, so none of them meets the limit either.
+
+Detailed route
+--------------
+
+Global route ended with no overflow and, at its estimate, setup +7.5 ps at SS
+and hold +0.9 ps at SS and -11.9 ps at FF, with 1,658 hold buffers (2.0% of
+cell area). Detailed routing converged in 48 minutes::
+
+    pass              0       1      2      3     4    5
+    p5-fbc_enc-route  20,420  5,877  4,970  1,954 1,583 1,375
+    this run          17,366  3,474  2,778  228   9    0
+
+    [INFO ANT-0001] Found 0 pin violations.
+
+Eco
+---
+
+The first eco stopped in its detailed route on a scan-enable pin that the eco
+had not touched::
+
+    [ERROR DRT-1231] Pin u_header_tracker.entry_last\[10\]$_SDFF_PP0_/SE does not have access point
+
+The eco now takes that net's wires off and routes again, up to four times, as
+the top's eco does. On the second attempt it took off
+``scan_en_tree_0_125_net`` and went on (843 markers after the first pass).

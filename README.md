@@ -4,14 +4,14 @@ Thyme-FBC is the lossless framebuffer-compression writeback encoder of a mobile 
 
 ![routed top](doc/images/thyme_fbc_route.png)
 
-The design is **not signed off**. Both levels have been routed to GDS and have had a full `signoff run`, and each ended in SIGNOFF FAIL with its misses listed in `signoff/pending`. The picture shows the routed top of run p4-thyme_fbc-route: the four partitions as blocks, the filled spine between them with the channel across, and the legs beside the notch, which hold no cells. That top was built on the partition layout of p3-fbc_enc-route, because the partition of the current flow (p4-fbc_enc-route) had not finished detailed routing.
+The design is **not signed off**. Both levels have been routed to GDS and have had a full `signoff run`, and each ended in SIGNOFF FAIL with its misses listed in `signoff/pending`. The picture shows the routed top of run p4-thyme_fbc-route: the four partitions as blocks, the filled spine between them with the channel across, and the legs beside the notch, which hold no cells. That top was built on the partition layout of p3-fbc_enc-route. The partition of the current flow routed clean in run p6-fbc_enc-route, and the top has not yet been rebuilt on it.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock period, core | 889 ps | `fbc_enc` routed and extracted: setup WNS +7.6 ps at SS; top routed: -131.4 ps at SS (400 endpoints, no eco yet) | p3-fbc_enc-route, p4-thyme_fbc-route |
-| hold | met at every corner | `fbc_enc`: 14 scan inputs miss at FF, worst -39.4 ps; top: -7.0 ps at FF on 19 endpoints | p3-fbc_enc-route, p4-thyme_fbc-route |
+| clock period, core | 889 ps | `fbc_enc` routed and extracted: setup WNS +7.6 ps at SS (p3); top after the eco: -70.3 ps at SS on 94 endpoints | p3-fbc_enc-route, p5-thyme_fbc-route |
+| hold | met at every corner | `fbc_enc`: 14 scan inputs miss at FF, worst -39.4 ps (p3); top after the eco: met (+3.2 ps at FF) | p3-fbc_enc-route, p5-thyme_fbc-route |
 | superblock interval, 4 lanes | 64 cycles (256 / lanes) | 64.00 cycles | testbench `+test=workload` |
 | raw slice at full input rate | 64 cycles | 64.00 cycles | testbench `+test=raw_one` |
 | input rate at eight slots | 94% (64/68) | 94.3% (67.85 cycles) | testbench `+test=workload` |
@@ -24,12 +24,12 @@ The design is **not signed off**. Both levels have been routed to GDS and have h
 | H-tree tap spread | at most 20 ps | 21.8 ps at SS, 17.0 at TT, 14.7 at FF on the routed top | p4-thyme_fbc-route |
 | clock insertion | at most 595 ps | 682.3 ps at SS in flat timing | p4-thyme_fbc-route |
 | register-to-register skew | at most 100 ps | register arrivals span 483.9 ps at SS in flat timing | p4-thyme_fbc-route |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 1.08% VDD, 1.14% VSS; top 8.30% VDD, 6.39% VSS with the bump map | p3-fbc_enc-route, p4-thyme_fbc-route |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 1.08% VDD, 1.14% VSS; top 3.69% VDD, 4.03% VSS on the new grid, 0.63% and 0.47% on a trial with the partition straps in pieces | p3-fbc_enc-route, p5-thyme_fbc-route |
 | scan shift | every chain loads and unloads | partition routed netlist: 129,321 bits, 0 mismatches; top stitched on the placed top of p2-thyme_fbc-place: 788,855 bits, 0 mismatches | p3-fbc_enc-route, `scripts/top_scan_shift.sh` |
 | flat timing across both levels | met | setup -131.4 ps at SS, hold -39.3 ps at FF | p4-thyme_fbc-route |
 | coverage | 90% of lines and branches | lines 100%, branches 99.7% (`fbc_enc`) and 99.8% (`thyme_fbc`) | `signoff run --only coverage` |
 | mutation check | 26 of 30 and 14 of 20 caught | top 27 and 19, partition 26 and 17 | `signoff run --only mutants` |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | `fbc_enc`: SIGNOFF FAIL (rtl, ir, slack, clocks, electrical, record); `thyme_fbc`: SIGNOFF FAIL; on the rerun gatesim, power, LVS and routing pass, and ir, equiv, rtl, structure, crossings, slack, clocks and electrical fail | p3-fbc_enc-route, p4-thyme_fbc-route |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | `fbc_enc`: SIGNOFF FAIL (rtl, ir, slack, clocks, electrical, record); `thyme_fbc`: SIGNOFF FAIL; on the rerun gatesim, power, LVS and routing pass, and ir, slack, clocks and electrical fail; equiv, rtl, structure and crossings pass with the configuration fixes | p3-fbc_enc-route, p4-thyme_fbc-route |
 
 The top's figures rest on the partition layout and views of p3-fbc_enc-route, because the partition of the current flow had not finished detailed routing (p4-fbc_enc-route).
 
@@ -40,8 +40,8 @@ The RTL is frozen at commit `ec9cdbd` with the outline given in the specificatio
 Closed: the specification, interface and design-review documents; the reference model and Murphi models; the RTL and its self-checking testbench; coverage and mutants in CI; the partition from synthesis to GDS (p3-fbc_enc-route); the top from synthesis to GDS with its H-tree, scan chains reordered by clock leaf, and a full `signoff run` (p4-thyme_fbc-route); the tap report and flat timing on the routed top; the scripts for the project's targets (`make targets`) and the top's scan shift (`make top-scan-shift`), each seen to fail on a bad input.
 
 Open, each with its row in `signoff/pending`:
-- The partition of the current flow (RTL comparison fix, straps beside the macro halos, clock guides kept on M4 and M5) did not finish detailed routing: 1,551 markers after seven iterations (p4-fbc_enc-route). Its IR drop, clock balance, slew and hold fixes are therefore not yet measured, and the last routed partition still fails rtl, ir, slack, clocks and electrical.
-- The top misses setup by 131 ps at SS (it has no eco stage yet), hold by 7 ps at FF, port-register skew, clock slew on the lockup latches, and tap spread by 1.8 ps. The deck finds 36,575 markers in the stacked vias from the spine's M5 straps to M8. On the rerun with a name clash fixed, the top's IR drop reads 8.3% against 1.5%, and equiv, rtl, structure and crossings fail on entries that the top's sign-off configuration still lacks.
+- The partition of the current flow (RTL comparison fix, clock guides kept on M4 and M5, tracker key gates without trees) routed clean after the tracker's key clock trees were taken out of the compare logic's column (p6-fbc_enc-route). Its eco and sign-off are the next step, so the last signed-off partition is still that of p3-fbc_enc-route, which fails rtl, ir, slack, clocks and electrical.
+- The top has an eco stage now (setup -70.3 ps at SS after it, hold met) and lockup latches and port registers that meet port skew, but clock slew at TT (84.5 ps) and 103 slew pins remain on the build with the clock fixes, whose eco did not finish. Its grid now meets the via rules on sample regions and reads 3.69% of drop against 1.5%; the partition abstract with its straps in pieces, which read 0.63% on a trial, has not yet been on a full top (p5-thyme_fbc-route).
 - Clock insertion and register skew across both levels miss in flat timing, on a partition whose clock leaves ran on M2 and M3.
 - The cell counts exceed the estimates (partition about 35,000 against 24,000, spine about 39,000 logic cells against 15,000), and only four lanes are built (see the specification, section Floorplan).
 
