@@ -146,11 +146,11 @@ its own under its id.
    * - p6-fbc_enc-route
      - 2026-12-25
      - ``fbc_enc``
-     - detailed route, eco running
-     - +7.5 (global route)
+     - GDS, sign-off of slack, clocks, electrical, ir and routing
+     - +6.2
      - 0
-     - -11.9 at FF (global route)
+     - +3.9
      - 0
-     - 0 after 6 iterations
+     - 0 after detailed route, 239 after the eco
      - die 98.9 x 146.9 um
      - tracker key gates drive their flops without trees

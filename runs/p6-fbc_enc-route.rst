@@ -65,3 +65,52 @@ had not touched::
 The eco now takes that net's wires off and routes again, up to four times, as
 the top's eco does. On the second attempt it took off
 ``scan_en_tree_0_125_net`` and went on (843 markers after the first pass).
+
+The eco's route then ended after its last pass with 239 markers, 164 of them
+against VDD or VSS, mostly M1 and M2 spacing, spread over the core. The eco
+added 6 slew buffers and 31 hold buffers in 2,731 s, and fill and the GDS
+followed.
+
+Sign-off, in part
+-----------------
+
+A full ``signoff run`` did not fit in the session. ``signoff run --only
+slack,clocks,electrical,ir,routing`` on the final database gave::
+
+    figures: wire_length_um=3.7455e+05 period_ns=0.889 setup_slack_ns=0.006169 hold_slack_ns=0.003911
+    fail port_skew/func/SS/clk: 0.077889 ns (at most 0.04445), u_header_tracker.g_key[58].sb[14]$_DFF_P_/CLK at 0.2155, mean 0.2934; 116 of 7606 port registers over
+    fail slew/func/TT: 153.26 ps (at most 60), u_header_tracker.g_key[33].half[1]$_DFF_P_/CLK; 955 of 7606 pins over
+    fail drop/VDD: 0.64271 % (at most 0.5), 4.5 mV at u_encode_path.u_staging.g_pair[1].u_low.u_macro (5.26, 15.024)
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - p3-fbc_enc-route
+     - this run
+   * - setup and hold, every mode and corner
+     - hold -39.4 ps at FF on 14 scan inputs
+     - met (setup +6.2 ps, hold +3.9 ps)
+   * - slew at SS, pins over 320 ps
+     - 62, worst 678 ps
+     - 3, worst 338 ps
+   * - port skew at SS
+     - 64.9 ps
+     - 77.9 ps
+   * - clock-pin slew at TT
+     - 156 ps on 31 pins
+     - 153 ps on 955 pins
+   * - IR drop, VDD and VSS
+     - 1.08% and 1.14%
+     - 0.64% and 0.59%
+   * - routing
+     - passes
+     - passes
+
+Timing, slew and IR improved, with the clock guides kept on M4 and M5 and the
+eco's repair. The key flops now miss both clock checks: without a tree their
+clock arrives 78 ps before the mean and with 153 ps of slew, as the estimate
+warned. The next tree must give each key a driver near its flops, for example
+one or two leaf buffers placed by the script at the key's flops, without the
+root that the builder adds, and the eco's route must end clean. The deck, LVS,
+rtl, equiv, power, gatesim and the other checks were not run on this database.

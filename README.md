@@ -10,8 +10,8 @@ The design is **not signed off**. Both levels have been routed to GDS and have h
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock period, core | 889 ps | `fbc_enc` routed and extracted: setup WNS +7.6 ps at SS (p3); top after the eco: -70.3 ps at SS on 94 endpoints | p3-fbc_enc-route, p5-thyme_fbc-route |
-| hold | met at every corner | `fbc_enc`: 14 scan inputs miss at FF, worst -39.4 ps (p3); top after the eco: met (+3.2 ps at FF) | p3-fbc_enc-route, p5-thyme_fbc-route |
+| clock period, core | 889 ps | `fbc_enc` of the current flow, routed: setup +6.2 ps at SS; top after the eco: -70.3 ps at SS on 94 endpoints | p6-fbc_enc-route, p5-thyme_fbc-route |
+| hold | met at every corner | `fbc_enc` of the current flow: met (+3.9 ps); top after the eco: met (+3.2 ps at FF) | p6-fbc_enc-route, p5-thyme_fbc-route |
 | superblock interval, 4 lanes | 64 cycles (256 / lanes) | 64.00 cycles | testbench `+test=workload` |
 | raw slice at full input rate | 64 cycles | 64.00 cycles | testbench `+test=raw_one` |
 | input rate at eight slots | 94% (64/68) | 94.3% (67.85 cycles) | testbench `+test=workload` |
@@ -24,7 +24,7 @@ The design is **not signed off**. Both levels have been routed to GDS and have h
 | H-tree tap spread | at most 20 ps | 21.8 ps at SS, 17.0 at TT, 14.7 at FF on the routed top | p4-thyme_fbc-route |
 | clock insertion | at most 595 ps | 682.3 ps at SS in flat timing | p4-thyme_fbc-route |
 | register-to-register skew | at most 100 ps | register arrivals span 483.9 ps at SS in flat timing | p4-thyme_fbc-route |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 1.08% VDD, 1.14% VSS; top 3.69% VDD, 4.03% VSS on the new grid, 0.63% and 0.47% on a trial with the partition straps in pieces | p3-fbc_enc-route, p5-thyme_fbc-route |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.64% VDD, 0.59% VSS; top 3.69% VDD, 4.03% VSS on the new grid, 0.63% and 0.47% on a trial with the partition straps in pieces | p6-fbc_enc-route, p5-thyme_fbc-route |
 | scan shift | every chain loads and unloads | partition routed netlist: 129,321 bits, 0 mismatches; top stitched on the placed top of p2-thyme_fbc-place: 788,855 bits, 0 mismatches | p3-fbc_enc-route, `scripts/top_scan_shift.sh` |
 | flat timing across both levels | met | setup -131.4 ps at SS, hold -39.3 ps at FF | p4-thyme_fbc-route |
 | coverage | 90% of lines and branches | lines 100%, branches 99.7% (`fbc_enc`) and 99.8% (`thyme_fbc`) | `signoff run --only coverage` |
@@ -40,7 +40,7 @@ The RTL is frozen at commit `ec9cdbd` with the outline given in the specificatio
 Closed: the specification, interface and design-review documents; the reference model and Murphi models; the RTL and its self-checking testbench; coverage and mutants in CI; the partition from synthesis to GDS (p3-fbc_enc-route); the top from synthesis to GDS with its H-tree, scan chains reordered by clock leaf, and a full `signoff run` (p4-thyme_fbc-route); the tap report and flat timing on the routed top; the scripts for the project's targets (`make targets`) and the top's scan shift (`make top-scan-shift`), each seen to fail on a bad input.
 
 Open, each with its row in `signoff/pending`:
-- The partition of the current flow (RTL comparison fix, clock guides kept on M4 and M5, tracker key gates without trees) routed clean after the tracker's key clock trees were taken out of the compare logic's column (p6-fbc_enc-route). Its eco and sign-off are the next step, so the last signed-off partition is still that of p3-fbc_enc-route, which fails rtl, ir, slack, clocks and electrical.
+- The partition of the current flow (RTL comparison fix, clock guides kept on M4 and M5, tracker key gates without trees) routed clean and went through eco and GDS (p6-fbc_enc-route). Sign-off of slack, clocks, electrical, ir and routing on it: setup and hold met, 3 slew pins, 0.64% of drop against 0.5%, and the tracker key flops, now without a tree, miss port skew (77.9 ps) and clock slew (153 ps at TT). Its eco route ended with 239 markers, and the full sign-off with `--record` has not yet run on it.
 - The top has an eco stage now (setup -70.3 ps at SS after it, hold met) and lockup latches and port registers that meet port skew, but clock slew at TT (84.5 ps) and 103 slew pins remain on the build with the clock fixes, whose eco did not finish. Its grid now meets the via rules on sample regions and reads 3.69% of drop against 1.5%; the partition abstract with its straps in pieces, which read 0.63% on a trial, has not yet been on a full top (p5-thyme_fbc-route).
 - Clock insertion and register skew across both levels miss in flat timing, on a partition whose clock leaves ran on M2 and M3.
 - The cell counts exceed the estimates (partition about 35,000 against 24,000, spine about 39,000 logic cells against 15,000), and only four lanes are built (see the specification, section Floorplan).
