@@ -25,7 +25,7 @@ endef
 # clock tree, scan order by leaf, repair
 $(FBC_ENC_BUILD)/cts.stamp: fbc_enc-FORCE | $(FBC_ENC_BUILD)/3_scan.odb
 	$(call fbc_enc_stamp,$(FBC_ENC_BUILD)/3_scan.odb $(FBC_ENC_BUILD)/scan_chains.txt $(FBC_ENC_FLOW)/cts.tcl \
-	  $(FBC_ENC_ROUTE_COMMON) flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl,$(FBC_ENC_ROUTE_THREADS))
+	  $(FBC_ENC_ROUTE_COMMON) flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl flow/common/clock_split.tcl,$(FBC_ENC_ROUTE_THREADS))
 
 $(FBC_ENC_BUILD)/4_cts.odb: $(FBC_ENC_BUILD)/cts.stamp
 	$(call fbc_enc_route_stage,4_cts,$(FBC_ENC_FLOW)/cts.tcl)
@@ -46,11 +46,22 @@ $(FBC_ENC_BUILD)/5_2_route.odb: $(FBC_ENC_BUILD)/route.stamp
 
 # hold and setup repair on extracted parasitics, and its routing
 $(FBC_ENC_BUILD)/eco.stamp: fbc_enc-FORCE | $(FBC_ENC_BUILD)/5_2_route.odb
-	$(call fbc_enc_stamp,$(FBC_ENC_BUILD)/5_2_route.odb $(FBC_ENC_FLOW)/extract.tcl $(FBC_ENC_FLOW)/eco.tcl $(FBC_ENC_ROUTE_COMMON),$(FBC_ENC_ROUTE_THREADS))
+	$(call fbc_enc_stamp,$(FBC_ENC_BUILD)/5_2_route.odb $(FBC_ENC_FLOW)/extract.tcl $(FBC_ENC_FLOW)/eco.tcl flow/common/eco_route.tcl \
+	  $(FBC_ENC_ROUTE_COMMON),$(FBC_ENC_ROUTE_THREADS))
+
+# the eco's route starts again in a new session for each pin without access
+FBC_ENC_ECO_ROUTE_ENV := ECO_BUILD=$(FBC_ENC_BUILD) ECO_SIGNAL_LAYERS=M2-M5 ECO_CLOCK_LAYERS=M4-M5
 
 $(FBC_ENC_BUILD)/5_3_eco.odb: $(FBC_ENC_BUILD)/eco.stamp
 	$(call fbc_enc_route_stage,5_2_extract,$(FBC_ENC_FLOW)/extract.tcl)
 	$(call fbc_enc_route_stage,5_3_eco,$(FBC_ENC_FLOW)/eco.tcl)
+	rm -f $(FBC_ENC_BUILD)/5_3_eco_access.txt
+	for attempt in 1 2 3 4 5; do \
+	  env $(FBC_ENC_ECO_ROUTE_ENV) $(FBC_ENC_ROUTE_OPENROAD) -log $(FBC_ENC_BUILD)/logs/5_3_eco_route_$$attempt.log \
+	    flow/common/eco_route.tcl > $(FBC_ENC_BUILD)/logs/5_3_eco_route_$$attempt.out 2>&1 && status=0 || status=$$?; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	[ $$status -eq 0 ] || { tail -20 $(FBC_ENC_BUILD)/logs/5_3_eco_route_$$attempt.out; exit 1; }
 
 # fill, netlist, layout, parasitics
 $(FBC_ENC_BUILD)/final.stamp: fbc_enc-FORCE | $(FBC_ENC_BUILD)/5_3_eco.odb

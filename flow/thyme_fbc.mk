@@ -107,7 +107,7 @@ $(THYME_FBC_BUILD)/3_scan.odb: $(THYME_FBC_BUILD)/digest/scan
 thyme_fbc-cts: $(THYME_FBC_BUILD)/4_cts.odb
 
 $(THYME_FBC_BUILD)/digest/cts: $(THYME_FBC_BUILD)/3_scan.odb FORCE
-	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/3_scan.odb $(THYME_FBC_BUILD)/scan_chains.txt $(THYME_FBC_COMMON) $(THYME_FBC_FLOW)/cts.tcl flow/common/checks.tcl flow/common/reports.tcl flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl,)
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/3_scan.odb $(THYME_FBC_BUILD)/scan_chains.txt $(THYME_FBC_COMMON) $(THYME_FBC_FLOW)/cts.tcl flow/common/checks.tcl flow/common/reports.tcl flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl flow/common/clock_split.tcl,)
 
 $(THYME_FBC_BUILD)/4_cts.odb: $(THYME_FBC_BUILD)/digest/cts
 	@mkdir -p $(THYME_FBC_BUILD)/logs $(THYME_FBC_BUILD)/reports
@@ -152,11 +152,22 @@ $(THYME_FBC_BUILD)/5_2_route.odb: $(THYME_FBC_BUILD)/digest/route
 
 # setup, hold and slew repair on extracted parasitics, and its routing
 $(THYME_FBC_BUILD)/digest/eco: $(THYME_FBC_BUILD)/5_2_route.odb FORCE
-	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/5_2_route.odb $(THYME_FBC_STAGE_COMMON) $(THYME_FBC_FLOW)/extract.tcl $(THYME_FBC_FLOW)/eco.tcl,$(THYME_FBC_ROUTE_THREADS))
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/5_2_route.odb $(THYME_FBC_STAGE_COMMON) $(THYME_FBC_FLOW)/extract.tcl $(THYME_FBC_FLOW)/eco.tcl \
+	  flow/common/eco_route.tcl,$(THYME_FBC_ROUTE_THREADS))
+
+# the eco's route starts again in a new session for each pin without access
+THYME_FBC_ECO_ROUTE_ENV := ECO_BUILD=$(THYME_FBC_BUILD) ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M2-M7
 
 $(THYME_FBC_BUILD)/5_3_eco.odb: $(THYME_FBC_BUILD)/digest/eco
 	$(call thyme_fbc_stage,5_2_extract,$(THYME_FBC_FLOW)/extract.tcl)
 	$(call thyme_fbc_stage,5_3_eco,$(THYME_FBC_FLOW)/eco.tcl)
+	rm -f $(THYME_FBC_BUILD)/5_3_eco_access.txt
+	for attempt in 1 2 3 4 5; do \
+	  env $(THYME_FBC_ECO_ROUTE_ENV) $(THYME_FBC_ROUTE_OPENROAD) -log $(THYME_FBC_BUILD)/logs/5_3_eco_route_$$attempt.log \
+	    flow/common/eco_route.tcl > $(THYME_FBC_BUILD)/logs/5_3_eco_route_$$attempt.out 2>&1 && status=0 || status=$$?; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	[ $$status -eq 0 ] || { tail -20 $(THYME_FBC_BUILD)/logs/5_3_eco_route_$$attempt.out; exit 1; }
 
 $(THYME_FBC_BUILD)/digest/final: $(THYME_FBC_BUILD)/5_3_eco.odb FORCE
 	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/5_3_eco.odb $(THYME_FBC_STAGE_COMMON) $(THYME_FBC_FLOW)/finish.tcl,$(THYME_FBC_ROUTE_THREADS))

@@ -154,3 +154,14 @@ its own under its id.
      - 0 after detailed route, 239 after the eco
      - die 98.9 x 146.9 um
      - tracker key gates drive their flops without trees
+   * - p7-fbc_enc-route
+     - 2026-12-25
+     - ``fbc_enc``
+     - GDS, full sign-off with ``--record``
+     - +0.8
+     - 0
+     - +4.1
+     - 0
+     - 0 after the eco
+     - die 98.9 x 146.9 um
+     - two leaf buffers under each key gate, eco route in its own sessions

@@ -114,3 +114,19 @@ warned. The next tree must give each key a driver near its flops, for example
 one or two leaf buffers placed by the script at the key's flops, without the
 root that the builder adds, and the eco's route must end clean. The deck, LVS,
 rtl, equiv, power, gatesim and the other checks were not run on this database.
+
+The deck was run afterwards on its own (``signoff run --only drc``, 223 s).
+On the 36 of 150 windows that it samples it found no marker outside the 13
+rules that stock blocks also break, so the 239 router markers of the eco did
+not show up as rule errors there. Its only failure was the pending row for
+drc, which then had nothing to hold::
+
+    fail pending/*: nothing fails under the pending row fbc_enc:drc: remove the row
+    note: the deck ran on 36 of the die's 150 windows; --seed draws others
+    note: 12834 markers lie in 13 rules that stock blocks break too, and are not judged
+
+The eco's route had stopped on DRT-1231 and been started again in the same
+session, and from its fifth pass on no pass changed a marker, each taking no
+time. The top's eco of p5-thyme_fbc-route behaved the same way (1,477 markers,
+mostly shorts between nets). The retry now ends the session and routes again
+in a new one, with the net's wires taken off first (p7-fbc_enc-route).

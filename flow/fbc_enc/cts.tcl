@@ -6,6 +6,7 @@ source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/common/scan_stitch.tcl
 source flow/common/scan_reorder.tcl
+source flow/common/clock_split.tcl
 
 # design and constraints
 read_db $build/3_scan.odb
@@ -86,6 +87,17 @@ foreach iterm $loads {
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 $root setLocation [expr {[$pin_box xMin] - [[$root getMaster] getWidth] - 2 * [$block getDbUnitsPerMicron]}] [$pin_box yMin]
 $root setPlacementStatus PLACED
+
+# tracker key leaves
+# A 4x gate driving its flops directly gave them 153 ps of clock slew at TT
+# once routed. Each key gate now drives two leaf buffers, each at the
+# centroid of half its flops, one level where a built tree had two.
+set key_leaf_master [[ord::get_db] findMaster $key_leaf_buffer]
+set key_index 0
+foreach net $key_nets {
+  buffer_clock_groups $net $key_leaf_count $key_leaf_master key_leaf_$key_index
+  incr key_index
+}
 
 # register files back on the tree
 # A register file launches its read data 200 ps after its clock and needs
@@ -205,6 +217,16 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_paths 20
+
+# tracker key flops against every register
+set register_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && is_clock"]
+set key_pins [get_pins -of_objects [get_nets key_leaf_*_net_*] -filter "direction == input"]
+foreach {label pins} [list registers $register_pins "key flops" $key_pins] {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set slews [lmap pin $pins {get_property $pin slew_max}]
+  puts [format "%s: %d clock pins, mean arrival %.1f ps, slew at most %.1f ps" $label [llength $pins] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$slews]]
+}
 utl::redirectFileEnd
 
 write_db $build/4_cts.odb

@@ -106,31 +106,5 @@ foreach name $route_fixed_nets {
 }
 global_connect
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the eco did not touch. That net's wires are taken off too, and the
-# router runs again.
-for {set attempt 0} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1} message]
-  set said [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $said -> name]} {
-    error $message
-  }
-  set split [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    error $message
-  }
-  set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
-  if {[$net getWire] eq "NULL"} {
-    error $message
-  }
-  puts "eco: wires of [$net getName] taken off for pin access"
-  odb::dbWire_destroy [$net getWire]
-}
-if {![design_is_routed]} {
-  error "the design has unrouted nets after the eco"
-}
-
-write_db $build/5_3_eco.odb
+# detailed route in sessions of its own (flow/common/eco_route.tcl)
+write_db $build/5_3_eco_repair.odb

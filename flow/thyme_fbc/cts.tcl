@@ -3,6 +3,7 @@ source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/common/scan_stitch.tcl
 source flow/common/scan_reorder.tcl
+source flow/common/clock_split.tcl
 set build $::env(THYME_FBC_BUILD)
 set views $::env(THYME_FBC_VIEWS)
 set input [expr {[info exists ::env(THYME_FBC_CTS_INPUT)] ? $::env(THYME_FBC_CTS_INPUT) : "$build/3_scan.odb"}]
@@ -277,6 +278,27 @@ create_clock -name clk -period 889 [get_pins htree_tap_spine/Y]
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 -repair_clock_nets \
   -apply_ndr none
+
+# long leaves
+# Under a clock gate the builder's clusters ignore their diameter, and the
+# header registers of one encoder, spread along the spine, got leaves up to
+# 88 um long with 84.5 ps of clock slew at TT once routed. A leaf whose sinks
+# span more than 50 um is shared with copies of its buffer at the same level,
+# one for each 40 um of span, so that the leaf's latency stays.
+set leaf_span_max [dbu 50]
+set leaf_span_step [dbu 40]
+set split_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  if {[lsearch -exact [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] isBlock}] 1] >= 0} continue
+  set span [clock_sink_span $net]
+  if {$span <= $leaf_span_max} continue
+  clone_clock_leaf $net [expr {int(ceil($span / double($leaf_span_step)))}] leaf_split_$split_leaves
+  incr split_leaves
+}
+puts "long leaves split: $split_leaves"
 read_sdc_strictly flow/thyme_fbc/thyme_fbc.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -385,9 +407,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
       insert_buffer -load_pins $input -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name port_delay \
         -net_name clock_port_delay -location [list [um $x] [um $y]]
       incr port_delays
-      estimate_parasitics -placement
     }
   }
+  estimate_parasitics -placement
+  puts "port registers, pass $pass: $port_delays delay buffers"
 }
 set report [open $build/reports/4_cts_insertion.txt w]
 puts $report [format "partition insertion %.1f ps, spine insertion %.1f ps as built, %.1f ps with %d delay buffers" \

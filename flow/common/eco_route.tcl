@@ -1,0 +1,59 @@
+set build $::env(ECO_BUILD)
+
+# design after the eco's repair, with its global route
+read_db $build/5_3_eco_repair.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
+
+# nets without pin access
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the eco did not touch. A second detailed_route in the same session
+# ended with hundreds of markers that no later pass changed, at both levels.
+# So the net is written to a list, the session ends, and the next session
+# takes that net's wires off before it routes.
+set access_list $build/5_3_eco_access.txt
+set access_nets {}
+if {[file exists $access_list]} {
+  set file [open $access_list]
+  set access_nets [split [string trim [read $file]] "\n"]
+  close $file
+}
+foreach name $access_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco route: wires of $name taken off for pin access"
+}
+
+# detailed route
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1} message]
+set said [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $said -> pin]} {
+    error $message
+  }
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  if {[$net getName] in $access_nets} {
+    error "$message, again on [$net getName]"
+  }
+  set file [open $access_list a]
+  puts $file [$net getName]
+  close $file
+  puts "eco route: $pin has no access point, net [$net getName] listed for the next session"
+  exit 3
+}
+if {![design_is_routed]} {
+  error "the design has unrouted nets after the eco"
+}
+
+write_db $build/5_3_eco.odb

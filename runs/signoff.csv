@@ -1,0 +1,17 @@
+name,figure,value
+fbc_enc,bench_lanes,4
+fbc_enc,bench_order_latency_cycles,10
+fbc_enc,bench_superblock_cycles,64
+fbc_enc,cell_area_um2,6005.76
+fbc_enc,core_area_um2,14004.3
+fbc_enc,die_area_um2,14530.5
+fbc_enc,excepted_endpoints,16868
+fbc_enc,exceptions,4
+fbc_enc,hold_slack_ns,0.004123
+fbc_enc,multicycles,7
+fbc_enc,period_ns,0.889
+fbc_enc,power_mw,55.9596
+fbc_enc,setup_slack_ns,0.000819
+fbc_enc,synth_cells,35725
+fbc_enc,timed_endpoints,40107
+fbc_enc,wire_length_um,378062
