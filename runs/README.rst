@@ -165,3 +165,15 @@ its own under its id.
      - 0 after the eco
      - die 98.9 x 146.9 um
      - two leaf buffers under each key gate, eco route in its own sessions
+   * - p6-thyme_fbc-route
+     - 2026-12-25
+     - ``thyme_fbc``
+     - GDS, full sign-off with ``--record``
+     - -125.0
+     - -18,020
+     - -7.0 at SS
+     - 0
+     - 0 after the eco, deck passes on its sample
+     - die 247.9 x 304.0 um
+     - long clock leaves split, partition straps in pieces; clocks, ir and drc
+       pass

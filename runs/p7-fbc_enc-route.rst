@@ -114,5 +114,11 @@ cells' pins only, as the command's notes say.
 The remaining key misses sit on about ten keys whose flops spread far along
 the tracker. Their leaves span up to 77 um (``key_leaf_8_net_0``, 12 flops),
 and the worst port-skew and slew pins are on such leaves. The placement
-estimate read 44 ps at most on them, so it does not show this. Leaves split
-by span rather than into halves are the next step.
+estimate read 44 ps at most on them, so it does not show this.
+
+A trial in ``build/fe_n`` gave each key one leaf for every 20 um of its
+flops' span (152 leaves). Its placement estimate fell to 33.4 ps, but routed
+it was worse: 206 ps of clock slew at TT on 45 pins and 87.7 ps of port skew
+at SS, on ``g_key[39]``. Its runs are cut along one axis only, so a run can
+still span the key's whole height. It was not kept. Leaves clustered in two
+dimensions are the next step.

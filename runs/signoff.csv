@@ -15,3 +15,20 @@ fbc_enc,setup_slack_ns,0.000819
 fbc_enc,synth_cells,35725
 fbc_enc,timed_endpoints,40107
 fbc_enc,wire_length_um,378062
+thyme_fbc,bench_lanes,4
+thyme_fbc,bench_order_latency_cycles,10
+thyme_fbc,bench_superblock_cycles,64
+thyme_fbc,cell_area_um2,10061.6
+thyme_fbc,core_area_um2,75354.4
+thyme_fbc,die_area_um2,75354.4
+thyme_fbc,excepted_endpoints,25672
+thyme_fbc,exceptions,15
+thyme_fbc,hold_slack_ns,-0.007011
+thyme_fbc,max_delays_ns,4.445
+thyme_fbc,period_ns,0.889
+thyme_fbc,power_mw,240.311
+thyme_fbc,setup_slack_ns,-0.124995
+thyme_fbc,superblock_rate_ratio,1
+thyme_fbc,synth_cells,41530
+thyme_fbc,timed_endpoints,77626
+thyme_fbc,wire_length_um,647576
