@@ -14,6 +14,11 @@ set ::clock_tree_built 1
 read_sdc_strictly $flow/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+# Placement estimates come first and the extracted parasitics then replace
+# them. Repair estimates only the nets that it changes, and without an
+# estimate of its own it falls back to wire-load models (EST-0027), which
+# hid the wire of every new hold and slew buffer.
+estimate_parasitics -placement
 read_spef -corner slow $build/5_2_route.spef
 read_spef -corner fast $build/5_2_route.spef
 set_routing_layers -signal $signal_layers -clock $clock_layers

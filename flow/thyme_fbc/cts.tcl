@@ -465,8 +465,12 @@ foreach inst [$block getInsts] {
 # arrival, which under 5% OCV on 450 ps of insertion leaves about 100 ps to
 # make up at each port register. The kit's delay cells do that in far less
 # area than chains of buffers, so they are freed for hold repair.
+# Delay goes in only where setup keeps 40 ps on these estimates, because
+# routing took up to 60 ps from the eviction inputs, whose delay cells then
+# missed setup at the slow corner by up to 125 ps. What is left is repaired
+# after global routing and in the eco, on better parasitics.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+repair_timing -hold -hold_margin 8 -setup_margin 40 -max_buffer_percent 40
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set hold_buffers 0
 set hold_area 0.0

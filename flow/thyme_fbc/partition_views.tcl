@@ -16,19 +16,27 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 
-# supply straps in pieces
+# supply straps in pieces and whole-outline obstructions
 # The drop analysis at the top joins each pin shape of a hardened block at its
 # middle, so one shape per strap would draw the partition's whole current
 # there. Inside the partition the current enters a strap at every rail pair,
 # so each M5 strap is given as pieces one rail pair (1.08 um) long. The pieces
 # overlap by more than an M8 strap is wide, because the grid builder drops a
 # via stack that no single pin shape holds whole.
+# Each obstruction covers the whole outline, because the top owns no layer up
+# to M5 over a partition, and so that the abstract changes only with the
+# outline, the pins and the straps, never with the partition's own routing.
 proc split_supply_pins {source target piece overlap} {
   set in [open $source]
   set out [open $target w]
   set pin ""
   set layer ""
   set pieces 0
+  set obstruction 0
+  set die [[ord::get_db_block] getDieArea]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "%.3f %.3f %.3f %.3f" [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
+    [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
   while {[gets $in line] >= 0} {
     if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
       set pin $name
@@ -49,6 +57,15 @@ proc split_supply_pins {source target piece overlap} {
         incr pieces
       }
       continue
+    }
+    if {$obstruction && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      puts $out "${indent}RECT $outline ;"
+      continue
+    }
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set obstruction 1
+    } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+      set obstruction 0
     }
     puts $out $line
   }
