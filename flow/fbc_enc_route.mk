@@ -24,7 +24,7 @@ endef
 
 # clock tree, scan order by leaf, repair
 $(FBC_ENC_BUILD)/cts.stamp: fbc_enc-FORCE | $(FBC_ENC_BUILD)/3_scan.odb
-	$(call fbc_enc_stamp,$(FBC_ENC_BUILD)/3_scan.odb $(FBC_ENC_BUILD)/scan_chains.txt $(FBC_ENC_FLOW)/cts.tcl \
+	$(call fbc_enc_stamp,$(FBC_ENC_BUILD)/3_scan.odb $(FBC_ENC_BUILD)/scan_chains.txt $(FBC_ENC_FLOW)/cts.tcl $(FBC_ENC_FLOW)/key_leaves.tcl \
 	  $(FBC_ENC_ROUTE_COMMON) flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl flow/common/clock_split.tcl,$(FBC_ENC_ROUTE_THREADS))
 
 $(FBC_ENC_BUILD)/4_cts.odb: $(FBC_ENC_BUILD)/cts.stamp

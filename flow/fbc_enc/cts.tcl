@@ -7,6 +7,7 @@ source flow/common/reports.tcl
 source flow/common/scan_stitch.tcl
 source flow/common/scan_reorder.tcl
 source flow/common/clock_split.tcl
+source $flow/key_leaves.tcl
 
 # design and constraints
 read_db $build/3_scan.odb
@@ -90,14 +91,20 @@ $root setPlacementStatus PLACED
 
 # tracker key leaves
 # A 4x gate driving its flops directly gave them 153 ps of clock slew at TT
-# once routed. Each key gate now drives two leaf buffers, each at the
-# centroid of half its flops, one level where a built tree had two.
+# once routed, and two leaf buffers for each gate, each over half its flops
+# in a run along one axis, still left leaves 77 um long with 121 ps. A key's
+# flops lie in the bit slices of the compare and header logic, up to 100 um
+# apart, so each gate now drives one leaf buffer for every cluster of its
+# flops within the tree's leaf diameter, one level where a built tree had two.
 set key_leaf_master [[ord::get_db] findMaster $key_leaf_buffer]
 set key_index 0
+set key_leaves 0
 foreach net $key_nets {
-  buffer_clock_groups $net $key_leaf_count $key_leaf_master key_leaf_$key_index
+  set groups [leaf_groups $net [expr {$key_leaf_span * [$block getDbUnitsPerMicron]}] $key_leaf_count_max]
+  incr key_leaves [buffer_leaf_groups $net $groups $key_leaf_master key_leaf_$key_index]
   incr key_index
 }
+puts "tracker key leaves: $key_leaves"
 
 # register files back on the tree
 # A register file launches its read data 200 ps after its clock and needs

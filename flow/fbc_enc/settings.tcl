@@ -58,8 +58,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set leaf_diameter 20
 set macro_clock_pins {wclk rclk}
 set clock_gate_master ICGx1_ASAP7_75t_R
-set key_leaf_buffer BUFx12f_ASAP7_75t_L
-set key_leaf_count 2
+set key_leaf_buffer BUFx6f_ASAP7_75t_L
+set key_leaf_span 20
+set key_leaf_count_max 6
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_lead_min 90
 set macro_clock_lead_max 150
