@@ -106,6 +106,81 @@ foreach net $key_nets {
 }
 puts "tracker key leaves: $key_leaves"
 
+# tracker keys against the mean register arrival
+# The builder takes the key gates' clock pins as sinks at depths of its own
+# choosing, and their arrivals spread over 110 ps, so whole keys sat up to
+# 64 ps early or 40 ps late against the mean, where port registers may be
+# 44 ps off. A late key's gate moves up one tree level where its enable has
+# the setup slack for it, and an early key's gate gets delay buffers ahead
+# of its clock pin.
+proc key_mean_arrival {gate} {
+  set arrivals {}
+  set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+  foreach leaf [get_pins -of_objects $gated -filter "direction == input"] {
+    set leaf_out [get_pins -of_objects [get_cells -of_objects $leaf] -filter "direction == output"]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $leaf_out] -filter "direction == input"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {abs($arrival) < 1e6} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set key_gates [get_cells u_header_tracker.g_key*.u_key_gate.u_icg]
+if {[llength $key_gates] != 64} {
+  error "expected 64 tracker key gates, found [llength $key_gates]"
+}
+set key_sinks [dict create]
+foreach net [get_nets key_leaf_*_net_*] {
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    dict set key_sinks [get_full_name $pin] 1
+  }
+}
+estimate_parasitics -placement
+set arrivals {}
+# macro clock pins are off the tree here and have no arrival
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && is_clock"] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![dict exists $key_sinks [get_full_name $pin]] && abs($arrival) < 1e6} {
+    lappend arrivals $arrival
+  }
+}
+set key_target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+set key_moves 0
+foreach gate $key_gates {
+  set lag [expr {[key_mean_arrival $gate] - $key_target}]
+  set enable_slack [get_property [get_pins -of_objects $gate -filter "lib_pin_name == ENA"] slack_max]
+  if {$lag <= $key_balance_window || $enable_slack < $lag + $key_enable_margin} continue
+  set clock_pin [[sta::sta_to_db_inst $gate] findITerm CLK]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set upstream [[[$driver getInst] findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $upstream
+  incr key_moves
+}
+estimate_parasitics -placement
+
+set key_delays 0
+set units [$block getDbUnitsPerMicron]
+foreach gate $key_gates {
+  set lead [expr {$key_target - [key_mean_arrival $gate]}]
+  if {$lead <= $key_balance_window} continue
+  lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+  for {set count [expr {max(1, round($lead / $key_delay_stage))}]} {$count > 0} {incr count -1} {
+    insert_buffer -load_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] -buffer_cell $key_delay_buffer \
+      -buffer_name key_delay -net_name key_delay_net -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    incr key_delays
+  }
+}
+estimate_parasitics -placement
+set key_spread [lmap gate $key_gates {expr {[key_mean_arrival $gate] - $key_target}}]
+puts [format "tracker keys: target %.1f ps, %d gates moved up, %d delay buffers, keys now %.1f to %.1f ps off" \
+  $key_target $key_moves $key_delays [tcl::mathfunc::min {*}$key_spread] [tcl::mathfunc::max {*}$key_spread]]
+
 # register files back on the tree
 # A register file launches its read data 200 ps after its clock and needs
 # 50 ps of hold on its inputs, so it is clocked well ahead of the flops. Each

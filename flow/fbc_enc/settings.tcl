@@ -61,6 +61,10 @@ set clock_gate_master ICGx1_ASAP7_75t_R
 set key_leaf_buffer BUFx6f_ASAP7_75t_L
 set key_leaf_span 20
 set key_leaf_count_max 6
+set key_balance_window 10
+set key_enable_margin 15
+set key_delay_buffer BUFx12f_ASAP7_75t_L
+set key_delay_stage 17
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_lead_min 90
 set macro_clock_lead_max 150

@@ -103,6 +103,31 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "eco: $delay_index delay cells in front of hold endpoints, [llength [lsort -unique $left_alone]] endpoints without setup room"
 
+# paths out of the partitions
+# Flat timing read the partitions' outputs 20 ps earlier at the slow corner
+# than their views did (run p6-thyme_fbc-route), so the endpoints that they
+# reach keep that much more hold at both corners, where setup allows.
+set partition_margin 25
+set partition_delays 0
+set partition_outputs [get_pins -of_objects [get_cells -filter "ref_name == fbc_enc" *] -filter "direction == output"]
+set partition_ends [all_fanout -from $partition_outputs -endpoints_only -flat]
+for {set round 0} {$round < 4} {incr round} {
+  set pins [dict create]
+  foreach pin $partition_ends {
+    if {[get_property $pin slack_min] < $partition_margin && [get_property $pin slack_max] >= $delay_setup} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  if {![dict size $pins]} break
+  dict for {name pin} $pins {
+    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name eco_hold_$delay_index -net_name eco_hold_net_$delay_index
+    incr delay_index
+    incr partition_delays
+  }
+}
+puts "eco: $partition_delays delay cells in front of endpoints reached from partition outputs"
+
 # legalizing
 # only new and resized cells may move, so every other cell is locked around
 # detailed placement
