@@ -198,6 +198,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer $supply_layer -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+# The regular pairs cross the staging macros' M4 supply bars, which are 0.1 um
+# wide, only near their ends, and the macros dropped 0.64% against the 0.5%
+# share (run p7-fbc_enc-route). One more pair runs over the middle of the
+# staging column.
+set staging_box [[lindex $staging 0] getBBox]
+set staging_centre [expr {([$staging_box xMin] + [$staging_box xMax]) / 2.0 / $dbu}]
+set staging_strap_offset [expr {round(($staging_centre - $pair_width / 2 + $strap_width / 2 - $core_margin) * 1000) / 1000.0}]
+add_pdn_stripe -grid core -layer $supply_layer -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset $staging_strap_offset -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $supply_layer]
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $staging_macro $buffer_macro] -halo [list $halo_x $halo_y $halo_x $halo_y]

@@ -109,8 +109,28 @@ puts "eco: $delay_index delay cells in front of hold endpoints, [llength [lsort 
 # reach keep that much more hold at both corners, where setup allows.
 set partition_margin 25
 set partition_delays 0
-set partition_outputs [get_pins -of_objects [get_cells -filter "ref_name == fbc_enc" *] -filter "direction == output"]
-set partition_ends [all_fanout -from $partition_outputs -endpoints_only -flat]
+set registers [dict create]
+foreach cell [all_registers] {
+  dict set registers [get_full_name $cell] 1
+}
+set partition_ends {}
+set front [get_pins -of_objects [get_cells -filter "ref_name == fbc_enc" *] -filter "direction == output"]
+for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+  set next {}
+  foreach pin $front {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[dict exists $registers [get_full_name $cell]]} {
+        lappend partition_ends $load
+      } elseif {[get_property $cell ref_name] ne "fbc_enc"} {
+        lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+      }
+    }
+  }
+  set front $next
+}
 for {set round 0} {$round < 4} {incr round} {
   set pins [dict create]
   foreach pin $partition_ends {
