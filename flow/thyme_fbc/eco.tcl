@@ -105,8 +105,9 @@ puts "eco: $delay_index delay cells in front of hold endpoints, [llength [lsort 
 
 # paths out of the partitions
 # Flat timing read the partitions' outputs 20 ps earlier at the slow corner
-# than their views did (run p6-thyme_fbc-route), so the endpoints that they
-# reach keep that much more hold at both corners, where setup allows.
+# than their views did (run p6-thyme_fbc-route), so the register inputs that
+# they reach through buffers alone keep that much more hold at both corners,
+# where setup allows.
 set partition_margin 25
 set partition_delays 0
 set registers [dict create]
@@ -115,7 +116,7 @@ foreach cell [all_registers] {
 }
 set partition_ends {}
 set front [get_pins -of_objects [get_cells -filter "ref_name == fbc_enc" *] -filter "direction == output"]
-for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
   set next {}
   foreach pin $front {
     set net [get_nets -quiet -of_objects $pin]
@@ -123,8 +124,10 @@ for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $load]
       if {[dict exists $registers [get_full_name $cell]]} {
-        lappend partition_ends $load
-      } elseif {[get_property $cell ref_name] ne "fbc_enc"} {
+        if {[get_property $load lib_pin_name] eq "D"} {
+          lappend partition_ends $load
+        }
+      } elseif {[regexp {^(BUF|HB|INV)} [get_property $cell ref_name]]} {
         lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
       }
     }
