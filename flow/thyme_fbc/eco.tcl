@@ -43,13 +43,13 @@ foreach inst [$block getInsts] {
 # Hold repair before routing put delay cells on the D pins of the combiner's
 # W data register, where the head pointer's select and the slot buffers'
 # short paths meet, and the select path misses setup by their delay on these
-# parasitics. Such cells on paths between registers become plain buffers,
-# and hold repair below puts its delay where setup allows, on the short
-# branch. Removing them instead merges nets that the global router's
-# incremental mode and the extracted parasitics both lose track of.
+# parasitics. The eviction inputs' delay cells, 138 ps each at the slow
+# corner, likewise took their setup. Such cells on missed setup paths become
+# plain buffers, and hold repair below puts its delay where setup allows, on
+# the short branch. Removing them instead merges nets that the global
+# router's incremental mode and the extracted parasitics both lose track of.
 set hold_cells {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-  if {[[get_property $path startpoint] is_top_level_port]} continue
   foreach pin [[$path path] pins] {
     if {[$pin is_top_level_port]} continue
     set name [get_full_name [$pin instance]]
