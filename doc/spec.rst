@@ -1001,9 +1001,14 @@ ahead of the spine's mean gets delay buffers in front of it.
 Inside a partition, the register files are clocked from buffers of their own
 90 to 150 ps ahead of the earliest flop, which covers their 50 ps hold time on
 writes, and the chains are reordered by clock leaf after the tree. The 64
-tracker key gates are 4x cells that drive their 25 flops each with no tree,
-because the trees' buffers over the compare logic kept detailed routing from
-converging (run p6-fbc_enc-route).
+tracker key gates are 4x cells outside the tree builder, because the trees'
+buffers over the compare logic kept detailed routing from converging (run
+p6-fbc_enc-route). A key's 25 flops lie in the bit slices of the compare and
+header logic, up to 100 um apart. Each key gate drives one ``BUFx6f`` leaf for
+every cluster of its flops within 20 um (up to six), and each key is then
+balanced against the mean register arrival: a key more than 10 ps late has its
+gate moved up one tree level where the gate's enable keeps the slack for it,
+and a key more than 10 ps early gets delay buffers ahead of its gate.
 
 The tap report (``make taps``) gives each tap's arrival at each corner. Hold between spine
 registers and partition port registers on different taps must close under 5% OCV
@@ -1026,7 +1031,9 @@ halo are fed from one side only, so the middle column is moved by up to half a
 pitch to the place where pairs lie nearest its rows on both sides (1.6 um). At
 5 um of rail between a halo and the first strap, the partition read 1.14% of
 drop (run p3-fbc_enc-route). A 2.7 um pitch took so much of M4 and M5 between
-the middle macros that global routing did not converge.
+the middle macros that global routing did not converge. The regular pairs
+cross the staging macros' 0.1 um M4 supply bars only near their ends, so one
+more pair runs over the middle of the staging column.
 
 The top owns M8 and M9 as a mesh over the whole die. Each net has 0.6 um M8
 straps, with 1.0 um between a VSS and a VDD strap, on a pitch of about 3.57 um

@@ -65,6 +65,43 @@ foreach name $hold_cells {
 }
 puts "eco: [llength $hold_cells] hold cells on missed setup paths made plain buffers"
 
+# h-tree taps
+# Routed, the spine's tap ran up to 20 ps ahead of the partitions' clock pins
+# at the slow corner (run p6-thyme_fbc-route), where the five taps may spread
+# over 20 ps. The earliest tap's buffer takes the drive that gives the
+# smallest spread. A weaker buffer also loads the leg less, so the 12f drive
+# came out 2.6 ps earlier there and the 8x 9 ps later.
+proc tap_arrivals {} {
+  set arrivals [dict create]
+  foreach {tap pin} {u_enc0 u_enc0/clk u_enc1 u_enc1/clk u_enc2 u_enc2/clk u_enc3 u_enc3/clk spine htree_tap_spine/Y} {
+    dict set arrivals $tap [get_property [get_pins $pin] arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc tap_spread {arrivals} {
+  return [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+}
+
+set tap_spread_before [tap_spread [tap_arrivals]]
+set earliest [lindex [lsort -real -stride 2 -index 1 [tap_arrivals]] 0]
+set tap_buffer [get_cells htree_tap_$earliest]
+set tap_master [get_property $tap_buffer ref_name]
+set best_spread $tap_spread_before
+unset_dont_touch $tap_buffer
+foreach master {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+  replace_cell $tap_buffer [lindex [get_lib_cells */$master] 0]
+  set spread [tap_spread [tap_arrivals]]
+  if {$spread < $best_spread} {
+    set best_spread $spread
+    set tap_master $master
+  }
+}
+replace_cell $tap_buffer [lindex [get_lib_cells */$tap_master] 0]
+set_dont_touch $tap_buffer
+puts [format "eco: h-tree tap of %s on %s, taps spread %.1f ps at the slow corner, %.1f ps before" \
+  $earliest $tap_master [tap_spread [tap_arrivals]] $tap_spread_before]
+
 # repair
 repair_design
 # Scan flops may be resized here, since the head pointer's flops drive the
