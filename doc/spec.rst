@@ -1487,6 +1487,15 @@ continue under the same rule for the outline, which stays fixed.
        signoff command's RTL comparison found 15 header-macro inputs behind
        constant registers that synthesis had removed.
      - p4-fbc_enc-route
+   * - The skid buffer's data registers load on the buffer's own state
+       (output register whenever it advances, skid register whenever it is
+       empty and its input is ready), without the input's valid bit.
+     - Each eviction station's valid input reached the enable of the clock
+       gates of its 155-bit data registers. A gate is clocked about 280 ps
+       ahead of the mean register arrival that the 490 ps input budget counts
+       from, so these enables missed setup at SS by up to 66.7 ps at global
+       route.
+     - p7-thyme_fbc-route
 
 Open items
 ----------
