@@ -89,6 +89,34 @@ set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 $root setLocation [expr {[$pin_box xMin] - [[$root getMaster] getWidth] - 2 * [$block getDbUnitsPerMicron]}] [$pin_box yMin]
 $root setPlacementStatus PLACED
 
+# builder's buffers on the key nets
+# The builder builds no tree on the key nets but still puts its delay buffers
+# on 40 of them, ahead of up to 15 of a key's flops. The leaves below would
+# drive such a buffer as a sink, a level deeper than the rest of the key, and
+# the latest key came out 54 ps after the mean. They are taken out first.
+set key_buffers_removed 0
+foreach net $key_nets {
+  while {1} {
+    set buffers [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      $iterm getInst
+    }]
+    if {![llength $buffers]} break
+    foreach buffer $buffers {
+      set output [[$buffer findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[$load isOutputSignal]} continue
+        $load disconnect
+        $load connect $net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr key_buffers_removed
+    }
+  }
+}
+puts "buffers taken off the key nets: $key_buffers_removed"
+
 # tracker key leaves
 # A 4x gate driving its flops directly gave them 153 ps of clock slew at TT
 # once routed, and two leaf buffers for each gate, each over half its flops
