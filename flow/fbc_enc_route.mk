@@ -46,7 +46,7 @@ $(FBC_ENC_BUILD)/5_2_route.odb: $(FBC_ENC_BUILD)/route.stamp
 
 # hold and setup repair on extracted parasitics, and its routing
 $(FBC_ENC_BUILD)/eco.stamp: fbc_enc-FORCE | $(FBC_ENC_BUILD)/5_2_route.odb
-	$(call fbc_enc_stamp,$(FBC_ENC_BUILD)/5_2_route.odb $(FBC_ENC_FLOW)/extract.tcl $(FBC_ENC_FLOW)/eco.tcl flow/common/eco_route.tcl \
+	$(call fbc_enc_stamp,$(FBC_ENC_BUILD)/5_2_route.odb $(FBC_ENC_FLOW)/extract.tcl $(FBC_ENC_FLOW)/eco.tcl flow/common/eco_route.tcl flow/common/eco_nets.tcl \
 	  $(FBC_ENC_ROUTE_COMMON),$(FBC_ENC_ROUTE_THREADS))
 
 # the eco's route starts again in a new session for each pin without access

@@ -153,7 +153,7 @@ $(THYME_FBC_BUILD)/5_2_route.odb: $(THYME_FBC_BUILD)/digest/route
 # setup, hold and slew repair on extracted parasitics, and its routing
 $(THYME_FBC_BUILD)/digest/eco: $(THYME_FBC_BUILD)/5_2_route.odb FORCE
 	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/5_2_route.odb $(THYME_FBC_STAGE_COMMON) $(THYME_FBC_FLOW)/extract.tcl $(THYME_FBC_FLOW)/eco.tcl \
-	  flow/common/eco_route.tcl,$(THYME_FBC_ROUTE_THREADS))
+	  flow/common/eco_route.tcl flow/common/eco_nets.tcl,$(THYME_FBC_ROUTE_THREADS))
 
 # the eco's route starts again in a new session for each pin without access
 THYME_FBC_ECO_ROUTE_ENV := ECO_BUILD=$(THYME_FBC_BUILD) ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M2-M7

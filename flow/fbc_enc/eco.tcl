@@ -2,6 +2,7 @@ set build $::env(FBC_ENC_BUILD)
 set flow $::env(FBC_ENC_FLOW)
 source $flow/settings.tcl
 source flow/common/asap7.tcl
+source flow/common/eco_nets.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 
@@ -37,6 +38,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+set net_pins [signal_net_pins $block]
 # the eco aims at a smaller hold margin than the stages before, since these
 # parasitics are extracted
 set eco_hold_margin 4
@@ -50,7 +52,6 @@ foreach name $route_fixed_nets {
   }
   $net setDoNotTouch true
 }
-global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 0
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -74,6 +75,14 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 puts "eco: $delay_index delay cells in front of hold endpoints"
+
+# incremental global route
+# The router's incremental mode starts only after repair. Under it, repair
+# wants parasitics from global routes, which a routed database does not give
+# back whole (RSZ-0074), and placement estimates stop it (EST-0104).
+set stale [changed_signal_nets $block $net_pins $before]
+global_route -start_incremental
+mark_for_global_route $stale
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -91,20 +100,14 @@ check_placement -verbose
 
 # wires of every net whose pins changed are routed again
 set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr changed
-    }
+foreach net $stale {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr changed
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, wires of $changed nets removed"
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $stale] nets changed, wires of $changed removed"
 global_route -end_incremental
 foreach name $route_fixed_nets {
   [$block findNet $name] setDoNotTouch false

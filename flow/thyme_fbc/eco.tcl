@@ -1,6 +1,7 @@
 source flow/thyme_fbc/load.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/common/eco_nets.tcl
 set build $::env(THYME_FBC_BUILD)
 set views $::env(THYME_FBC_VIEWS)
 
@@ -38,6 +39,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+set net_pins [signal_net_pins $block]
 
 # hold cells on missed setup paths
 # Hold repair before routing put delay cells on the D pins of the combiner's
@@ -58,7 +60,6 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1
     }
   }
 }
-global_route -start_incremental
 set plain_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
 foreach name $hold_cells {
   replace_cell [get_cells $name] $plain_buffer
@@ -188,6 +189,14 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "eco: $partition_delays delay cells in front of endpoints reached from partition outputs"
 
+# incremental global route
+# The router's incremental mode starts only after repair. Under it, repair
+# wants parasitics from global routes, which a routed database does not give
+# back whole (RSZ-0074), and placement estimates stop it (EST-0104).
+set stale [changed_signal_nets $block $net_pins $before]
+global_route -start_incremental
+mark_for_global_route $stale
+
 # legalizing
 # only new and resized cells may move, so every other cell is locked around
 # detailed placement
@@ -208,24 +217,14 @@ check_placement -verbose
 
 # wires of every net whose pins changed are routed again
 set changed 0
-set stale {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    lappend stale $net
-  }
-}
-foreach net [lsort -unique $stale] {
+foreach net $stale {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr changed
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, wires of $changed nets removed"
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $stale] nets changed, wires of $changed removed"
 global_route -end_incremental
 global_connect
 check_supplies
