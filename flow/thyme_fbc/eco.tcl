@@ -103,6 +103,12 @@ set_dont_touch $tap_buffer
 puts [format "eco: h-tree tap of %s on %s, taps spread %.1f ps at the slow corner, %.1f ps before" \
   $earliest $tap_master [tap_spread [tap_arrivals]] $tap_spread_before]
 
+# Cells changed by replace_cell leave the estimates out of step with the
+# extracted parasitics, which stops repair (EST-0104), so both are read again.
+estimate_parasitics -placement
+read_spef -corner slow $build/5_2_route.spef
+read_spef -corner fast $build/5_2_route.spef
+
 # repair
 repair_design
 # Scan flops may be resized here, since the head pointer's flops drive the
