@@ -77,9 +77,9 @@ for {set round 0} {$round < 4} {incr round} {
 puts "eco: $delay_index delay cells in front of hold endpoints"
 
 # incremental global route
-# The router's incremental mode starts only after repair. Under it, repair
-# wants parasitics from global routes, which a routed database does not give
-# back whole (RSZ-0074), and placement estimates stop it (EST-0104).
+# The router's incremental mode starts after repair and takes up every net
+# whose pins changed, which the changed cells alone do not name when repair
+# swaps pins or moves loads to a clone.
 set stale [changed_signal_nets $block $net_pins $before]
 global_route -start_incremental
 mark_for_global_route $stale
