@@ -121,17 +121,19 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 40
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # hold endpoints that repair leaves
-# Each endpoint still under 0 at the fast corner gets a delay cell of its own
-# in front of the pin, where its setup slack at the slow corner takes the
-# cell's delay.
+# Each endpoint still under 0 gets a delay cell of its own in front of the
+# pin, where its setup slack at the slow corner takes the cell's delay.
 set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
 set delay_setup 60
 set delay_index 0
 set left_alone {}
+# The endpoints are read pin by pin, since paths that find_timing_paths gave
+# after the repairs stopped the eco with a crash in Path::vertex.
+set data_pins [all_registers -data_pins]
 for {set round 0} {$round < 4} {incr round} {
   set pins {}
-  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-    set pin [$path pin]
+  foreach pin $data_pins {
+    if {[get_property $pin slack_min] >= 0} continue
     if {[get_property $pin slack_max] < $delay_setup} {
       lappend left_alone [get_full_name $pin]
       continue
