@@ -35,14 +35,3 @@ proc changed_signal_nets {block pins masters} {
   }
   return [dict values $changed]
 }
-
-# The router's incremental mode takes up the nets whose connections change
-# while it runs. A net that changed before it started is connected again.
-proc mark_for_global_route {nets} {
-  foreach net $nets {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
-  }
-}

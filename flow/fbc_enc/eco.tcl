@@ -52,6 +52,7 @@ foreach name $route_fixed_nets {
   }
   $net setDoNotTouch true
 }
+global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 0
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -76,13 +77,10 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "eco: $delay_index delay cells in front of hold endpoints"
 
-# incremental global route
-# The router's incremental mode starts after repair and takes up every net
-# whose pins changed, which the changed cells alone do not name when repair
-# swaps pins or moves loads to a clone.
+# nets whose pins changed
+# The changed cells alone do not name every such net when repair swaps pins
+# or moves loads to a clone.
 set stale [changed_signal_nets $block $net_pins $before]
-global_route -start_incremental
-mark_for_global_route $stale
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -105,9 +105,12 @@ puts [format "eco: h-tree tap of %s on %s, taps spread %.1f ps at the slow corne
 
 # Cells changed by replace_cell leave the estimates out of step with the
 # extracted parasitics, which stops repair (EST-0104), so both are read again.
+# The swapped cells keep their nets and the guides of the first route, and the
+# router's incremental mode starts after them.
 estimate_parasitics -placement
 read_spef -corner slow $build/5_2_route.spef
 read_spef -corner fast $build/5_2_route.spef
+global_route -start_incremental
 
 # repair
 repair_design
@@ -197,13 +200,10 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "eco: $partition_delays delay cells in front of endpoints reached from partition outputs"
 
-# incremental global route
-# The router's incremental mode starts after repair and takes up every net
-# whose pins changed, which the changed cells alone do not name when repair
-# swaps pins or moves loads to a clone.
+# nets whose pins changed
+# The changed cells alone do not name every such net when repair swaps pins
+# or moves loads to a clone.
 set stale [changed_signal_nets $block $net_pins $before]
-global_route -start_incremental
-mark_for_global_route $stale
 
 # legalizing
 # only new and resized cells may move, so every other cell is locked around
