@@ -155,14 +155,15 @@ $(THYME_FBC_BUILD)/digest/eco: $(THYME_FBC_BUILD)/5_2_route.odb FORCE
 	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/5_2_route.odb $(THYME_FBC_STAGE_COMMON) $(THYME_FBC_FLOW)/extract.tcl $(THYME_FBC_FLOW)/eco.tcl \
 	  flow/common/eco_route.tcl flow/common/eco_nets.tcl,$(THYME_FBC_ROUTE_THREADS))
 
-# the eco's route starts again in a new session for each pin without access
+# the eco's route starts again in a new session for each pin without access,
+# up to eight sessions
 THYME_FBC_ECO_ROUTE_ENV := ECO_BUILD=$(THYME_FBC_BUILD) ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M2-M7
 
 $(THYME_FBC_BUILD)/5_3_eco.odb: $(THYME_FBC_BUILD)/digest/eco
 	$(call thyme_fbc_stage,5_2_extract,$(THYME_FBC_FLOW)/extract.tcl)
 	$(call thyme_fbc_stage,5_3_eco,$(THYME_FBC_FLOW)/eco.tcl)
 	rm -f $(THYME_FBC_BUILD)/5_3_eco_access.txt
-	for attempt in 1 2 3 4 5; do \
+	for attempt in 1 2 3 4 5 6 7 8; do \
 	  env $(THYME_FBC_ECO_ROUTE_ENV) $(THYME_FBC_ROUTE_OPENROAD) -log $(THYME_FBC_BUILD)/logs/5_3_eco_route_$$attempt.log \
 	    flow/common/eco_route.tcl > $(THYME_FBC_BUILD)/logs/5_3_eco_route_$$attempt.out 2>&1 && status=0 || status=$$?; \
 	  [ $$status -eq 3 ] || break; \

@@ -155,9 +155,11 @@ puts "eco: $delay_index delay cells in front of hold endpoints, [llength [lsort 
 # paths out of the partitions
 # Flat timing read the partitions' outputs 20 ps earlier at the slow corner
 # than their views did (run p6-thyme_fbc-route), so the register inputs that
-# they reach through buffers alone keep that much more hold at both corners,
-# where setup allows.
-set partition_margin 25
+# they reach through buffers alone keep more hold at both corners, where setup
+# allows. A margin of 25 ps took 1,646 delay cells on the top of
+# p7-thyme_fbc-route, whose eco route then ran out of sessions on pins without
+# access, so the margin is 15 ps.
+set partition_margin 15
 set partition_delays 0
 set registers [dict create]
 foreach cell [all_registers] {
