@@ -3,7 +3,6 @@ set flow $::env(FBC_ENC_FLOW)
 source $flow/settings.tcl
 source flow/common/asap7.tcl
 source flow/common/eco_nets.tcl
-source flow/common/clock_split.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 
@@ -54,81 +53,6 @@ foreach name $route_fixed_nets {
   $net setDoNotTouch true
 }
 global_route -start_incremental
-
-# clock leaves on the extracted parasitics
-# Routed, the gated branches of the header tracker and the write former were
-# clocked up to 50 ps ahead of the mean register arrival at SS, where port
-# registers may be 44.45 ps off, and two write-former leaves reached 67.6 ps
-# of clock slew at TT against 60 (run p8-fbc_enc-route). A leaf whose slew at
-# SS is over 55 ps gets a copy of its buffer at the centroid of the half of
-# its sinks farther from it, and a leaf whose registers are early by more
-# than a quarter of the window gets delay buffers ahead of it.
-proc leaf_sinks {} {
-  set leaves [dict create]
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && is_clock"] {
-    if {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-    if {![string match BUF* [get_property $driver ref_name]]} continue
-    dict lappend leaves [get_full_name $driver] $pin
-  }
-  return $leaves
-}
-
-proc mean_arrival {pins} {
-  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
-set leaf_slew_max 55
-set leaf_copies 0
-dict for {name pins} [leaf_sinks] {
-  if {[tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]] <= $leaf_slew_max} continue
-  set driver [sta::sta_to_db_inst [get_cells [string map {[ \\[ ] \\]} $name]]]
-  lassign [$driver getLocation] driver_x driver_y
-  set sinks [lmap pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] found x y
-    list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-  }]
-  set far [lrange [lsort -integer -index 3 $sinks] [expr {[llength $sinks] / 2}] end]
-  set copy [odb::dbInst_create $block [$driver getMaster] leaf_eco_$leaf_copies]
-  set copy_net [odb::dbNet_create $block leaf_eco_net_$leaf_copies]
-  $copy_net setSigType CLOCK
-  foreach sink $far {
-    [lindex $sink 0] disconnect
-    [lindex $sink 0] connect $copy_net
-  }
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  place_at_centroid $copy $far
-  incr leaf_copies
-}
-
-# cells made outside repair leave the estimates out of step with the
-# extracted parasitics (EST-0104), so both are read again
-estimate_parasitics -placement
-read_spef -corner slow $build/5_2_route.spef
-read_spef -corner fast $build/5_2_route.spef
-
-set leaf_window [expr {0.05 * 889 / 4}]
-set leaf_stage 17
-set leaf_delays 0
-set leaves [leaf_sinks]
-set register_mean [mean_arrival [concat {*}[dict values $leaves]]]
-dict for {name pins} $leaves {
-  set lead [expr {$register_mean - [mean_arrival $pins]}]
-  if {$lead <= $leaf_window} continue
-  set driver [get_cells [string map {[ \\[ ] \\]} $name]]
-  lassign [[sta::sta_to_db_inst $driver] getLocation] x y
-  for {set count [expr {round($lead / $leaf_stage)}]} {$count > 0} {incr count -1} {
-    insert_buffer -load_pins [get_pins -of_objects $driver -filter "direction == input"] -buffer_cell BUFx12f_ASAP7_75t_L \
-      -buffer_name leaf_delay -net_name leaf_delay_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    incr leaf_delays
-  }
-}
-puts [format "eco: %d leaf copies for clock slew, %d delay buffers ahead of early leaves (mean %.1f ps)" \
-  $leaf_copies $leaf_delays $register_mean]
-
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 0
 repair_timing -hold -hold_margin $eco_hold_margin
