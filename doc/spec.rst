@@ -1010,6 +1010,8 @@ balanced against the mean register arrival: a key more than 10 ps late has its
 gate moved up one tree level where the gate's enable keeps the slack for it,
 and a key more than 10 ps early gets delay buffers ahead of its gate.
 
+On the routed top the eco gives the earliest tap's buffer the drive that
+narrows the spread of the five taps most, read on the extracted parasitics.
 The tap report (``make taps``) gives each tap's arrival at each corner. Hold between spine
 registers and partition port registers on different taps must close under 5% OCV
 at both corners. At 595 ps of insertion the OCV on the paths after the bar is
@@ -1505,12 +1507,12 @@ project's pending list:
 
 - Both levels exceed the estimated cell counts (section Floorplan). Only four
   lanes are built (section Throughput).
-- The partition of the current flow has not finished detailed routing (run
-  p4-fbc_enc-route), so its IR drop, clock balance, slew and hold are measured
-  only on the earlier routed partition, which misses them (run
-  p3-fbc_enc-route).
-- The routed top misses setup at SS, hold at FF, port-register skew, clock
-  slew on its lockup latches and the tap spread, and the deck finds markers in
-  the stacked vias from the spine's M5 straps to M8 (run p4-thyme_fbc-route).
-  Flat timing misses insertion and skew, and the top's IR drop reads 8.3%
-  against its 1.5% share.
+- The partition's gated write-former branches arrive up to 50 ps ahead of the
+  mean register arrival at SS, two of its leaves exceed the clock slew limit
+  at TT, one port driver exceeds the slew limit, and its VSS drop is 0.502%
+  against its 0.5% share (run p8-fbc_enc-route).
+- The top misses setup at SS on the eviction inputs, the slew limit on 68
+  pins, the clock slew limit on the APB clock, and its 1.5% share of the drop
+  on VSS (run p8-thyme_fbc-route).
+- Flat timing misses insertion and skew, and the drop across both levels is
+  3.61% on VSS.

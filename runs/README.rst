@@ -177,3 +177,39 @@ its own under its id.
      - die 247.9 x 304.0 um
      - long clock leaves split, partition straps in pieces; clocks, ir and drc
        pass
+   * - p7-thyme_fbc-route
+     - 2026-12-25
+     - ``thyme_fbc``
+     - eco route, stopped
+     - -95.4 before the eco
+     - -17,136
+     - -6.1 at FF before the eco
+     - 0
+     - eco route stopped after four pins without access
+     - die 247.9 x 304.0 um
+     - abstract over the whole outline, eco with estimates for changed nets,
+       tap trim; trial on the partition of p7-fbc_enc-route
+   * - p8-fbc_enc-route
+     - 2026-12-25
+     - ``fbc_enc``
+     - GDS, full sign-off with ``--record``
+     - +7.1
+     - 0
+     - +3.7
+     - 0
+     - 0 after the eco
+     - die 98.9 x 146.9 um
+     - key leaves clustered and balanced, staging strap pair; clock-leaf eco
+       tried and not kept
+   * - p8-thyme_fbc-route
+     - 2026-12-25
+     - ``thyme_fbc``
+     - GDS, full sign-off with ``--record``
+     - -228.1
+     - -48,570
+     - +3.4
+     - 0
+     - 0 after the eco, deck passes on its sample
+     - die 247.9 x 304.0 um
+     - skid-buffer RTL change; macros and tap spread met, setup, IR and slew
+       worse

@@ -2,33 +2,33 @@ name,figure,value
 fbc_enc,bench_lanes,4
 fbc_enc,bench_order_latency_cycles,10
 fbc_enc,bench_superblock_cycles,64
-fbc_enc,cell_area_um2,6005.76
+fbc_enc,cell_area_um2,5977.58
 fbc_enc,core_area_um2,14004.3
 fbc_enc,die_area_um2,14530.5
 fbc_enc,excepted_endpoints,16868
 fbc_enc,exceptions,4
-fbc_enc,hold_slack_ns,0.004123
+fbc_enc,hold_slack_ns,0.003682
 fbc_enc,multicycles,7
 fbc_enc,period_ns,0.889
-fbc_enc,power_mw,55.9596
-fbc_enc,setup_slack_ns,0.000819
+fbc_enc,power_mw,56.7037
+fbc_enc,setup_slack_ns,0.007105
 fbc_enc,synth_cells,35725
 fbc_enc,timed_endpoints,40107
-fbc_enc,wire_length_um,378062
+fbc_enc,wire_length_um,370456
 thyme_fbc,bench_lanes,4
 thyme_fbc,bench_order_latency_cycles,10
 thyme_fbc,bench_superblock_cycles,64
-thyme_fbc,cell_area_um2,10061.6
+thyme_fbc,cell_area_um2,10152.6
 thyme_fbc,core_area_um2,75354.4
 thyme_fbc,die_area_um2,75354.4
 thyme_fbc,excepted_endpoints,25672
 thyme_fbc,exceptions,15
-thyme_fbc,hold_slack_ns,-0.007011
+thyme_fbc,hold_slack_ns,0.003436
 thyme_fbc,max_delays_ns,4.445
 thyme_fbc,period_ns,0.889
-thyme_fbc,power_mw,240.311
-thyme_fbc,setup_slack_ns,-0.124995
+thyme_fbc,power_mw,245.207
+thyme_fbc,setup_slack_ns,-0.228066
 thyme_fbc,superblock_rate_ratio,1
-thyme_fbc,synth_cells,41530
+thyme_fbc,synth_cells,41564
 thyme_fbc,timed_endpoints,77626
-thyme_fbc,wire_length_um,647576
+thyme_fbc,wire_length_um,655855
