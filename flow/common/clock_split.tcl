@@ -53,27 +53,6 @@ proc place_at_centroid {inst group} {
   $inst setPlacementStatus PLACED
 }
 
-# one new buffer at the centroid of each group, all driven from the net
-proc buffer_clock_groups {net count master prefix} {
-  set block [ord::get_db_block]
-  set index 0
-  foreach group [clock_sink_groups $net $count] {
-    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
-    set leaf [odb::dbNet_create $block ${prefix}_net_$index]
-    $leaf setSigType CLOCK
-    foreach sink $group {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $leaf
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf
-    place_at_centroid $buffer $group
-    incr index
-  }
-  return $index
-}
-
 # a leaf buffer's sinks shared with copies of it at the same level
 proc clone_clock_leaf {net count prefix} {
   set block [ord::get_db_block]
