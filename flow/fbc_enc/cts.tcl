@@ -117,6 +117,59 @@ foreach net $key_nets {
 }
 puts "buffers taken off the key nets: $key_buffers_removed"
 
+# long leaves
+# Under a clock gate the builder's clusters ignore their diameter. The write
+# former's size registers got leaves up to 144 um long, and two whose buffers
+# stood 40 um from their sinks reached 67.6 ps of clock slew at TT once routed
+# (run p8-fbc_enc-route). A leaf whose buffer and sinks span more than 70 um
+# is shared with copies of its buffer at the same level, one for each k-means
+# cluster of its sinks, and each buffer stands at its cluster's centroid.
+set split_leaves 0
+set split_copies 0
+set span_limit [expr {$leaf_split_span * [$block getDbUnitsPerMicron]}]
+set group_limit [expr {$leaf_split_group_span * [$block getDbUnitsPerMicron]}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  set xs {}
+  set ys {}
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set registers_only 0
+    }
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  # leaves only: split higher up, the step made whole branches 94 ps late
+  if {$span <= $span_limit || !$registers_only} continue
+  set groups [leaf_groups $net $group_limit $leaf_split_count_max]
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  place_at_centroid $inst [lindex $groups 0]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block [$inst getMaster] leaf_split_${split_leaves}_$index]
+    set leaf [odb::dbNet_create $block leaf_split_${split_leaves}_net_$index]
+    $leaf setSigType CLOCK
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $leaf
+    place_at_centroid $copy $group
+    incr index
+    incr split_copies
+  }
+  incr split_leaves
+}
+puts "long leaves split: $split_leaves, $split_copies copies"
+
 # tracker key leaves
 # A 4x gate driving its flops directly gave them 153 ps of clock slew at TT
 # once routed, and two leaf buffers for each gate, each over half its flops
@@ -208,6 +261,63 @@ estimate_parasitics -placement
 set key_spread [lmap gate $key_gates {expr {[key_mean_arrival $gate] - $key_target}}]
 puts [format "tracker keys: target %.1f ps, %d gates moved up, %d delay buffers, keys now %.1f to %.1f ps off" \
   $key_target $key_moves $key_delays [tcl::mathfunc::min {*}$key_spread] [tcl::mathfunc::max {*}$key_spread]]
+
+# gated branches against the mean register arrival
+# The builder takes every clock gate's clock pin as a sink at a depth of its
+# own choosing, as it does the key gates. The write former's and the header
+# registers' gated branches came out 40 to 50 ps ahead of the mean register
+# arrival at SS once routed, where port registers may be 44 ps off (run
+# p8-fbc_enc-route). Each gate whose registers are early gets delay buffers
+# ahead of its clock pin, as the early keys do.
+proc gated_registers {net} {
+  set pins {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      lappend pins {*}[gated_registers [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    } elseif {[get_property $pin is_clock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+estimate_parasitics -placement
+set register_clock_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && is_clock"]
+set arrivals {}
+foreach pin $register_clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {abs($arrival) < 1e6} {
+    lappend arrivals $arrival
+  }
+}
+set gate_target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set key_gate_names [dict create]
+foreach gate $key_gates {
+  dict set key_gate_names [get_full_name $gate] 1
+}
+set gate_delays 0
+set delayed_gates 0
+set gate_leads {}
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+  if {[dict exists $key_gate_names [get_full_name $gate]]} continue
+  set pins [gated_registers [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]]
+  if {![llength $pins]} continue
+  set gate_arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set lead [expr {$gate_target - [tcl::mathop::+ {*}$gate_arrivals] / [llength $gate_arrivals]}]
+  lappend gate_leads $lead
+  if {$lead <= $gate_balance_window} continue
+  lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+  for {set count [expr {max(1, round($lead / $key_delay_stage))}]} {$count > 0} {incr count -1} {
+    insert_buffer -load_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] -buffer_cell $key_delay_buffer \
+      -buffer_name gate_delay -net_name gate_delay_net -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    incr gate_delays
+  }
+  incr delayed_gates
+}
+puts [format "gated branches: target %.1f ps, %d gates from %.1f ps early to %.1f ps late, %d gates delayed by %d buffers" \
+  $gate_target [llength $gate_leads] [tcl::mathfunc::max {*}$gate_leads] [expr {-[tcl::mathfunc::min {*}$gate_leads]}] \
+  $delayed_gates $gate_delays]
 
 # register files back on the tree
 # A register file launches its read data 200 ps after its clock and needs

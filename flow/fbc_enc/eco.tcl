@@ -53,7 +53,10 @@ foreach name $route_fixed_nets {
   $net setDoNotTouch true
 }
 global_route -start_incremental
-repair_design
+# The inverter ahead of an output port drives its 10 fF load at about the
+# 320 ps slew limit, and one came out 5.9 ps over it at sign-off (run
+# p8-fbc_enc-route), so slew is repaired with a margin here.
+repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 0
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -207,6 +207,16 @@ set staging_centre [expr {([$staging_box xMin] + [$staging_box xMax]) / 2.0 / $d
 set staging_strap_offset [expr {round(($staging_centre - $pair_width / 2 + $strap_width / 2 - $core_margin) * 1000) / 1000.0}]
 add_pdn_stripe -grid core -layer $supply_layer -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset $staging_strap_offset -number_of_straps 1
+# The last regular pair ends 4.4 um short of the core's east edge, and a clock
+# buffer on the rails beyond it, fed from the west only, dropped 0.502% on VSS
+# (run p8-fbc_enc-route). One more pair runs along the east edge.
+set core_east [expr {$width - $core_margin}]
+set last_pair [expr {$first_pair + floor(($core_east - $pair_width - $first_pair) / $strap_pitch) * $strap_pitch}]
+if {$core_east - $last_pair - $pair_width > $strap_pitch / 2} {
+  set east_strap_offset [expr {round(($core_east - $east_strap_inset - $pair_width + $strap_width / 2 - $core_margin) * 1000) / 1000.0}]
+  add_pdn_stripe -grid core -layer $supply_layer -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $east_strap_offset -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $supply_layer]
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $staging_macro $buffer_macro] -halo [list $halo_x $halo_y $halo_x $halo_y]

@@ -36,6 +36,7 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
+set east_strap_inset 0.5
 
 # routing
 set signal_layers M2-M5
@@ -56,6 +57,10 @@ set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set leaf_diameter 20
+set leaf_split_span 70
+set leaf_split_group_span 25
+set leaf_split_count_max 4
+set gate_balance_window 15
 set macro_clock_pins {wclk rclk}
 set clock_gate_master ICGx1_ASAP7_75t_R
 set key_leaf_buffer BUFx6f_ASAP7_75t_L
