@@ -285,17 +285,31 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L
 # 88 um long with 84.5 ps of clock slew at TT once routed. A leaf whose sinks
 # span more than 50 um is shared with copies of its buffer at the same level,
 # one for each 40 um of span, so that the leaf's latency stays.
+# The APB block's leaves lie along the channel toward its pins, and there
+# leaves of 43 to 50 um reached 74.3 ps of clock slew at TT (run
+# p8-thyme_fbc-route), where the spine's leaves of that length stayed under
+# 40 ps. They are split beyond 30 um, one copy for each 25 um.
 set leaf_span_max [dbu 50]
 set leaf_span_step [dbu 40]
+set apb_leaf_span_max [dbu 30]
+set apb_leaf_span_step [dbu 25]
 set split_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
   if {[lsearch -exact [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] isBlock}] 1] >= 0} continue
+  set apb_leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![string match u_apb.* [[$iterm getInst] getName]]} {
+      set apb_leaf 0
+    }
+  }
+  set span_max [expr {$apb_leaf ? $apb_leaf_span_max : $leaf_span_max}]
+  set span_step [expr {$apb_leaf ? $apb_leaf_span_step : $leaf_span_step}]
   set span [clock_sink_span $net]
-  if {$span <= $leaf_span_max} continue
-  clone_clock_leaf $net [expr {int(ceil($span / double($leaf_span_step)))}] leaf_split_$split_leaves
+  if {$span <= $span_max} continue
+  clone_clock_leaf $net [expr {int(ceil($span / double($span_step)))}] leaf_split_$split_leaves
   incr split_leaves
 }
 puts "long leaves split: $split_leaves"

@@ -119,9 +119,12 @@ repair_design
 unset_dont_use [get_lib_cells SDFH*]
 repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_buffer_removal
 set_dont_use [get_lib_cells SDFH*]
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 40
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# Hold repair here uses buffers, not the kit's delay cells, and keeps 20 ps
+# of setup. Repair judges a new net on its placement estimate, and the routed
+# wires of two HB4xp67 cells that it put on an eviction input came out at
+# 190 ps and 115 ps at the slow corner, 228 ps of setup lost (run
+# p8-thyme_fbc-route).
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 20 -max_buffer_percent 40
 
 # hold endpoints that repair leaves
 # Each endpoint still under 0 gets a delay cell of its own in front of the
@@ -201,6 +204,11 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 puts "eco: $partition_delays delay cells in front of endpoints reached from partition outputs"
+
+# slew of the new cells
+# 68 pins missed the slew limit at sign-off after the eco's 1,206 new cells
+# (run p8-thyme_fbc-route), so slew is repaired again last, with a margin.
+repair_design -slew_margin 10
 
 # nets whose pins changed
 # The changed cells alone do not name every such net when repair swaps pins

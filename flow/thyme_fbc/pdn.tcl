@@ -52,7 +52,11 @@ add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
 # A partition's supply pins are its M5 straps, joined from the M8 mesh above.
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells fbc_enc -halo {1 1 1 1}
+# The spine's M5 straps stop at the partitions' halo. At 1 um on the north and
+# south sides they stopped short of the outer rails of the channel rows, which
+# were then fed only from the spine, and a clock buffer at the channel's east
+# end dropped 3.1% on VSS (run p8-thyme_fbc-route). Those sides keep 0.3 um.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells fbc_enc -halo {1 0.3 1 0.3}
 add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 
 pdngen
