@@ -1498,6 +1498,13 @@ continue under the same rule for the outline, which stays fixed.
        from, so these enables missed setup at SS by up to 66.7 ps at global
        route.
      - p7-thyme_fbc-route
+   * - The write combiner's one-hot beat select is registered from the values
+       that the head entry and the beat register take next, in place of a
+       decode of the head entry.
+     - The decode of the head entry reached the 256 bits of the write data
+       register behind four levels of logic and a select net of 72 fF, and
+       missed setup at SS by 146.7 ps on 112 endpoints at sign-off.
+     - p8-thyme_fbc-route, p9-thyme_fbc-route
 
 Open items
 ----------
