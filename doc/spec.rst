@@ -1008,7 +1008,15 @@ header logic, up to 100 um apart. Each key gate drives one ``BUFx6f`` leaf for
 every cluster of its flops within 20 um (up to six), and each key is then
 balanced against the mean register arrival: a key more than 10 ps late has its
 gate moved up one tree level where the gate's enable keeps the slack for it,
-and a key more than 10 ps early gets delay buffers ahead of its gate.
+and a key more than 10 ps early gets delay buffers ahead of its gate. Every
+other clock gate is balanced the same way, with delay buffers only: the tree
+builder placed the write former's and the header registers' gates so that
+their registers came out 40 to 50 ps ahead of the mean at SS once routed (run
+p8-fbc_enc-route), and a gate whose registers are more than 15 ps early now
+gets one ``BUFx12f`` for each 17 ps. A leaf whose buffer and flops span more
+than 70 um is split by k-means into clusters of at most 25 um, each with a copy
+of the buffer at the same level. Under a clock gate the builder's clusters
+ignore their diameter, and two such leaves gave 67.6 ps of clock slew at TT.
 
 On the routed top the eco gives the earliest tap's buffer the drive that
 narrows the spread of the five taps most, read on the extracted parasitics.
@@ -1018,7 +1026,11 @@ at both corners. At 595 ps of insertion the OCV on the paths after the bar is
 several times the 8 ps hold uncertainty and sets the hold margin of these hops.
 
 ``pclk`` drives only the APB block, the ``pclk`` side of the crossings and scan
-chain 4. It is built by the ordinary clock tree synthesis of the spine.
+chain 4. It is built by the ordinary clock tree synthesis of the spine. The APB
+block's registers lie along the channel toward their pins, and its leaves are
+split beyond 30 um of span, where the spine's are split beyond 50 um, since
+APB leaves of 43 to 50 um gave 74.3 ps of clock slew at TT (run
+p8-thyme_fbc-route).
 
 Power
 -----
@@ -1035,7 +1047,9 @@ pitch to the place where pairs lie nearest its rows on both sides (1.6 um). At
 drop (run p3-fbc_enc-route). A 2.7 um pitch took so much of M4 and M5 between
 the middle macros that global routing did not converge. The regular pairs
 cross the staging macros' 0.1 um M4 supply bars only near their ends, so one
-more pair runs over the middle of the staging column.
+more pair runs over the middle of the staging column. The last regular pair
+ends 4.4 um short of the core's east edge, so one more pair runs 0.5 um inside
+that edge.
 
 The top owns M8 and M9 as a mesh over the whole die. Each net has 0.6 um M8
 straps, with 1.0 um between a VSS and a VDD strap, on a pitch of about 3.57 um
@@ -1044,6 +1058,11 @@ all four partitions see one pattern. Each net has 1.6 um M9 straps every 5.4 um.
 M8 reaches the partition and spine M5 straps through stacks of one column of at
 most eight cuts at a 78 nm pitch, which keeps the V6 cuts 45 nm apart and the M6
 pads within their 640 nm width limit.
+
+The spine's M5 straps stop 0.3 um short of the partitions' north and south
+edges and 1 um short of their east and west edges. At 1 um on all sides they
+missed the outer rails of the channel rows, which were then fed only from the
+spine, 80 um away at the channel's ends (run p8-thyme_fbc-route).
 
 The partition's abstract gives each M5 strap as pieces one rail pair (1.08 um)
 long, overlapping by 0.7 um. The top's drop analysis joins each pin shape of a

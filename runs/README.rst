@@ -213,3 +213,16 @@ its own under its id.
      - die 247.9 x 304.0 um
      - skid-buffer RTL change; macros and tap spread met, setup, IR and slew
        worse
+   * - p9-fbc_enc-route
+     - 2026-12-25
+     - ``fbc_enc``
+     - GDS, full sign-off with ``--record``, then a full run without the
+       pending rows
+     - +5.5
+     - 0
+     - +3.4
+     - 0
+     - 0 after the eco, deck passes on its sample
+     - die 98.9 x 146.9 um
+     - every clock gate balanced, sparse leaves split, east strap pair;
+       SIGNOFF PASS
