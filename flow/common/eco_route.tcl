@@ -33,23 +33,28 @@ foreach name $access_nets {
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1} message]
 set said [utl::teeStringEnd]
+# Every pin that the router names in one session is listed, since a session
+# on the top takes about 13 minutes before it stops (run p9-thyme_fbc-route).
 if {$failed} {
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $said -> pin]} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $said]
+  if {![llength $pins]} {
     error $message
-  }
-  set split [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} {
-    error $message
-  }
-  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-  if {[$net getName] in $access_nets} {
-    error "$message, again on [$net getName]"
   }
   set file [open $access_list a]
-  puts $file [$net getName]
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error $message
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getName] in $access_nets} {
+      error "$message, again on [$net getName]"
+    }
+    puts $file [$net getName]
+    puts "eco route: $pin has no access point, net [$net getName] listed for the next session"
+  }
   close $file
-  puts "eco route: $pin has no access point, net [$net getName] listed for the next session"
   exit 3
 }
 if {![design_is_routed]} {
