@@ -1533,12 +1533,10 @@ project's pending list:
 
 - Both levels exceed the estimated cell counts (section Floorplan). Only four
   lanes are built (section Throughput).
-- The partition's gated write-former branches arrive up to 50 ps ahead of the
-  mean register arrival at SS, two of its leaves exceed the clock slew limit
-  at TT, one port driver exceeds the slew limit, and its VSS drop is 0.502%
-  against its 0.5% share (run p8-fbc_enc-route).
-- The top misses setup at SS on the eviction inputs, the slew limit on 68
-  pins, the clock slew limit on the APB clock, and its 1.5% share of the drop
-  on VSS (run p8-thyme_fbc-route).
-- Flat timing misses insertion and skew, and the drop across both levels is
-  3.61% on VSS.
+- The top's eco did not route within its run, and the top misses setup at SS
+  on the eviction inputs of the north-east station, hold by up to 6.2 ps, and
+  the slew limit on 265 pins, all read without the eco (run
+  p9-thyme_fbc-route).
+- Flat timing misses insertion and skew.
+- The partition's utilization after routing is 55.98%, against the 53% at
+  which the outline was sized (run p9-fbc_enc-route).

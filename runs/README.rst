@@ -226,3 +226,16 @@ its own under its id.
      - die 98.9 x 146.9 um
      - every clock gate balanced, sparse leaves split, east strap pair;
        SIGNOFF PASS
+   * - p9-thyme_fbc-route
+     - 2026-12-25
+     - ``thyme_fbc``
+     - detailed route; eco route stopped at 8,383 markers; GDS and full
+       sign-off of the database without the eco, then with ``--record``
+     - -237.8
+     - -25,880
+     - -6.2
+     - 0
+     - 0 without the eco, deck passes on its sample
+     - die 247.9 x 304.0 um
+     - registered write data select, channel straps, APB leaf split, eco hold
+       repair with buffers; clocks, IR drop and levels met
