@@ -10,9 +10,10 @@ include flow/fbc_enc.mk
 include flow/fbc_enc_scan.mk
 include flow/fbc_enc_route.mk
 include flow/thyme_fbc.mk
+include flow/handoff.mk
 include model/model.mk
 
-.PHONY: test bench mutants early floorcheck xcheck scan-shift top-scan-shift taps flat-timing targets synth place signoff
+.PHONY: test bench mutants early floorcheck xcheck scan-shift top-scan-shift taps flat-timing targets synth place signoff handoff
 
 # landing checks
 test:

@@ -11,3 +11,5 @@ these documents:
   register
 - the design review, with each finding of the reviews of the plan, its fix and
   the run that covers it
+- the integration notes, with the ports and budgets, clocks, resets, power,
+  layers, scan and the hand-off views that chip integration takes
