@@ -107,7 +107,7 @@ $(THYME_FBC_BUILD)/3_scan.odb: $(THYME_FBC_BUILD)/digest/scan
 thyme_fbc-cts: $(THYME_FBC_BUILD)/4_cts.odb
 
 $(THYME_FBC_BUILD)/digest/cts: $(THYME_FBC_BUILD)/3_scan.odb FORCE
-	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/3_scan.odb $(THYME_FBC_BUILD)/scan_chains.txt $(THYME_FBC_COMMON) $(THYME_FBC_FLOW)/cts.tcl flow/common/checks.tcl flow/common/reports.tcl flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl flow/common/clock_split.tcl,)
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/3_scan.odb $(THYME_FBC_BUILD)/scan_chains.txt $(THYME_FBC_COMMON) $(THYME_FBC_FLOW)/cts.tcl flow/common/checks.tcl flow/common/reports.tcl flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl flow/common/clock_split.tcl flow/common/hold_cells.tcl,)
 
 $(THYME_FBC_BUILD)/4_cts.odb: $(THYME_FBC_BUILD)/digest/cts
 	@mkdir -p $(THYME_FBC_BUILD)/logs $(THYME_FBC_BUILD)/reports
@@ -121,7 +121,7 @@ thyme_fbc-taps: $(THYME_FBC_BUILD)/4_cts.odb
 # global route and repair, detailed route, fill and layout
 THYME_FBC_ROUTE_THREADS := 8
 THYME_FBC_ROUTE_OPENROAD = openroad -no_init -threads $(THYME_FBC_ROUTE_THREADS) -exit
-THYME_FBC_STAGE_COMMON := $(THYME_FBC_COMMON) flow/common/checks.tcl flow/common/reports.tcl
+THYME_FBC_STAGE_COMMON := $(THYME_FBC_COMMON) flow/common/checks.tcl flow/common/reports.tcl flow/common/hold_cells.tcl
 
 define thyme_fbc_stage
 	@mkdir -p $(THYME_FBC_BUILD)/logs $(THYME_FBC_BUILD)/reports

@@ -197,13 +197,18 @@ set clocked {}
 dict for {clock pins} $arrivals {
   set all {}
   set registers {}
+  set register_files {}
   set levels {}
   dict for {pin corners} $pins {
     set time [expr {[lindex [dict values $corners] 0] * 1e12}]
     set name [get_full_name $pin]
     dict set clocked $name 1
     lappend all $time
-    if {![string match fakeregfile* [get_property [$pin instance] ref_name]]} { lappend registers $time }
+    if {[string match fakeregfile* [get_property [$pin instance] ref_name]]} {
+      lappend register_files $time
+    } else {
+      lappend registers $time
+    }
     set level [lindex [split $name /] 0]
     if {$level ni $instances} { set level spine }
     dict lappend levels $level $time
@@ -214,6 +219,13 @@ dict for {clock pins} $arrivals {
   figure ${clock}_insertion_max_ps [tcl::mathfunc::max {*}$all]
   figure ${clock}_insertion_mean_ps [expr {[tcl::mathop::+ {*}$all] / $count}]
   figure ${clock}_arrival_spread_ps [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]
+  figure ${clock}_window_min_ps [tcl::mathfunc::min {*}$registers]
+  figure ${clock}_window_max_ps [tcl::mathfunc::max {*}$registers]
+  # the register files are clocked early on purpose and are reported apart
+  if {[llength $register_files]} {
+    figure ${clock}_register_file_min_ps [tcl::mathfunc::min {*}$register_files]
+    figure ${clock}_register_file_max_ps [tcl::mathfunc::max {*}$register_files]
+  }
   dict for {level times} $levels {
     note [format "  %-8s %6d pins, arrival %.1f to %.1f ps, mean %.1f ps" $level [llength $times] \
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]

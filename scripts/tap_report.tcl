@@ -37,7 +37,8 @@ set taps [dict create]
 foreach partition {u_enc0 u_enc1 u_enc2 u_enc3} {
   dict set taps $partition $partition/clk
 }
-dict set taps spine htree_tap_spine/Y
+dict set taps spine_north htree_tap_spine_north/Y
+dict set taps spine_south htree_tap_spine_south/Y
 
 set arrivals [dict create]
 set lines {}

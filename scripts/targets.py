@@ -216,6 +216,25 @@ def flat_clock(table, args):
             continue
         table.line(key, "flat", f"{worst:.1f} ps", f"at most {limit} ps", worst <= limit, f"{args.flat_summary}, {run}")
 
+    # The register files are clocked ahead of the register window for their
+    # hold time on writes (specification, section Clock tree), and only that far.
+    figures = {}
+    for figure in ("clk_window_min_ps", "clk_register_file_min_ps", "clk_register_file_max_ps"):
+        row = next((row for row in rows if row[:1] == [figure]), None)
+        figures[figure] = dict(zip(runs, row[1:])) if row else {}
+    for run in runs:
+        try:
+            window = float(figures["clk_window_min_ps"][run])
+            earliest = float(figures["clk_register_file_min_ps"][run])
+            latest = float(figures["clk_register_file_max_ps"][run])
+        except (KeyError, ValueError):
+            table.miss("register_file_clock", run, f"register file arrivals are not measured in {args.flat_summary}")
+            continue
+        lead = window - earliest
+        table.line("register_file_clock", run, f"{earliest:.1f} to {latest:.1f} ps, {lead:.1f} ps ahead",
+                   "0 to 150 ps ahead of the register window", 0 <= window - latest and lead <= 150,
+                   f"{args.flat_summary}, register window from {window:.1f} ps")
+
 
 def tap_spread(table, args):
     lines = [line.split() for line in read_text(args.taps).splitlines() if line.strip()]
@@ -268,7 +287,7 @@ def main():
     for level, path, found in ((args.partition, args.partition_odb, partition), (args.top, args.top_odb, top)):
         measure(table, ["hold_buffer_area", "slvt_share"], level, lambda found: cell_mix(table, level, path, found), found)
     measure(table, ["ir_drop"], "VDD VSS", lambda: ir_drop(table, args))
-    measure(table, ["clock_insertion", "clock_skew"], "flat", lambda: flat_clock(table, args))
+    measure(table, ["clock_insertion", "clock_skew", "register_file_clock"], "flat", lambda: flat_clock(table, args))
     measure(table, ["tap_spread"], "all", lambda: tap_spread(table, args))
 
     if table.failed:

@@ -77,3 +77,17 @@ proc clone_clock_leaf {net count prefix} {
   }
   return $index
 }
+
+# register clock pins below a clock net, through buffers
+proc gated_registers {net} {
+  set pins {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      lappend pins {*}[gated_registers [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    } elseif {[get_property $pin is_clock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}

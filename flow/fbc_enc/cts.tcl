@@ -269,18 +269,6 @@ puts [format "tracker keys: target %.1f ps, %d gates moved up, %d delay buffers,
 # arrival at SS once routed, where port registers may be 44 ps off (run
 # p8-fbc_enc-route). Each gate whose registers are early gets delay buffers
 # ahead of its clock pin, as the early keys do.
-proc gated_registers {net} {
-  set pins {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match BUF* [get_property $cell ref_name]]} {
-      lappend pins {*}[gated_registers [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
-    } elseif {[get_property $pin is_clock]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
 
 estimate_parasitics -placement
 set register_clock_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && is_clock"]

@@ -4,6 +4,7 @@ source flow/common/reports.tcl
 source flow/common/scan_stitch.tcl
 source flow/common/scan_reorder.tcl
 source flow/common/clock_split.tcl
+source flow/common/hold_cells.tcl
 set build $::env(THYME_FBC_BUILD)
 set views $::env(THYME_FBC_VIEWS)
 set input [expr {[info exists ::env(THYME_FBC_CTS_INPUT)] ? $::env(THYME_FBC_CTS_INPUT) : "$build/3_scan.odb"}]
@@ -17,21 +18,19 @@ set_kit_rc
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
 # partition insertion
-# The partition views give the insertion inside a partition as the clock tree
-# path of their clk pin. A clk pin that loads more than a few buffers means
-# that the views were written before the partition had its tree.
+# The spine's tree is matched to the mean latency of the partition's registers
+# from its clk pin, which the views' session writes beside them. A clk pin that
+# loads more than a few buffers means that the views were written before the
+# partition had its tree.
 set clock_pin_load [get_property [get_lib_pins fbc_enc_slow/fbc_enc/clk] capacitance]
 if {$clock_pin_load > 50.0} {
   error "the partition's clk pin loads $clock_pin_load fF, so its views were written without a clock tree"
 }
-set view [open $views/fbc_enc_slow.lib]
-set text [read $view]
-close $view
-set clock_pin [string first {pin("clk")} $text]
-set tree_path [string first max_clock_tree_path $text $clock_pin]
-if {$clock_pin < 0 || $tree_path < 0
-    || ![regexp -start $tree_path {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $text -> target]} {
-  error "$views/fbc_enc_slow.lib gives no max_clock_tree_path for clk"
+set stream [open $views/fbc_enc_clock_slow.txt]
+set text [read $stream]
+close $stream
+if {![regexp -line {^registers \d+ min \S+ mean (\S+) max \S+$} $text -> target]} {
+  error "$views/fbc_enc_clock_slow.txt gives no mean register latency"
 }
 
 set block [ord::get_db_block]
@@ -164,13 +163,12 @@ proc add_buffer {name x y input output} {
   return $inst
 }
 
+# Every clock sink outside the partitions hangs on the spine's tree, the
+# lockup latches too, since each is clocked at the latency of the registers
+# that launch into it and the spine's registers are matched to the partitions'.
 set spine_sinks {}
-set spine_latches {}
 foreach iterm [$clock_net getITerms] {
-  set sink [$iterm getInst]
-  if {[string match scan_lockup_spine_* [$sink getName]]} {
-    lappend spine_latches $iterm
-  } elseif {[[$sink getMaster] getName] ne "fbc_enc" && ![string match scan_lockup_u_enc* [$sink getName]]} {
+  if {[[[$iterm getInst] getMaster] getName] ne "fbc_enc"} {
     lappend spine_sinks $iterm
   }
 }
@@ -186,9 +184,8 @@ for {set segment 1} {$segment < $trunk_segments} {incr segment} {
 }
 
 # bar and legs
-# The spine's leg runs beside the trunk and ends in the spine tap at the north
-# and a dummy leaf at the south, so that it carries the same wire and loads as
-# the partitions' legs.
+# The spine's leg runs beside the trunk and ends in a tap at each end, so that
+# it carries the same wire and loads as the partitions' legs.
 set bar_net [add_net clock_bar]
 add_buffer htree_centre $trunk_x $bar_y $trunk_net $bar_net
 set leg_nets [dict create]
@@ -207,38 +204,42 @@ foreach inst $partitions {
   set iterm [$inst findITerm clk]
   $iterm disconnect
   $iterm connect $tap_net
+}
+# The spine's leg ends in a tap at each end, level with the partitions' taps,
+# and each takes the spine's sinks on its side of the bar. From one tap at the
+# north end the tree reached the notch 230 um away and its registers arrived
+# 372 ps after the tap at the slow corner, against 290 ps inside a partition.
+set spine_taps {}
+foreach {side y} [list north $north_y south $south_y] {
+  set net [odb::dbNet_create $block clock_spine_$side]
+  $net setSigType CLOCK
+  add_buffer htree_tap_spine_$side $spine_x $y [dict get $leg_nets spine] $net
+  dict set spine_taps $side $net
+}
+foreach iterm $spine_sinks {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  $iterm disconnect
+  $iterm connect [dict get $spine_taps [expr {[um $y] >= $centre_y ? "north" : "south"}]]
+}
 
-  # the lockup latches after this partition's chains launch on its clock
-  foreach latch [$clock_net getITerms] {
-    if {[string match scan_lockup_${name}_* [[$latch getInst] getName]]} {
-      $latch disconnect
-      $latch connect $tap_net
-    }
+# clock gates
+# The wrapper's ICGx1 drove its branch's first buffer over tens of um, and a
+# gate of the allocator's surface registers took 92 ps at the slow corner
+# where a station's gate beside its buffer took 32 ps. Every spine gate on clk
+# is a 4x cell before the trees are built, as the partition's key gates are.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set strong_gates 0
+foreach iterm $spine_sinks {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr strong_gates
   }
 }
-set spine_net [odb::dbNet_create $block clock_spine]
-$spine_net setSigType CLOCK
-add_buffer htree_tap_spine $spine_x $north_y [dict get $leg_nets spine] $spine_net
-set dummy_net [add_net clock_dummy_spine]
-add_buffer htree_dummy_spine $spine_x $south_y [dict get $leg_nets spine] $dummy_net
-foreach iterm $spine_sinks {
-  $iterm disconnect
-  $iterm connect $spine_net
-}
-
-# The spine's lockup latches hang on the dummy leaf, which arrives with the
-# spine tap ahead of the spine's delay buffers, and stand beside it. Clocked
-# with the spine registers, they left the half period to the first
-# partition's scan input 70 ps short at the slow corner, and standing beside
-# that input they were fed by long clock wires.
-set row 0
-foreach iterm $spine_latches {
-  incr row
-  [$iterm getInst] setLocation [expr {[dbu $spine_x] + [$tree_master getWidth]}] \
-    [expr {[dbu $south_y] + $row * [$tree_master getHeight]}]
-  $iterm disconnect
-  $iterm connect $dummy_net
-}
+puts "$strong_gates clock gates made 4x cells"
 
 # h-tree placement
 # The buffers are legalized where they were put, then fixed, so that later
@@ -270,11 +271,11 @@ set_wire_rc -clock -layers {M3 M4}
 # spine and apb trees
 # The tree builder balances gated branches against free ones only on a clock
 # that the constraints define at the root of its tree. Clock clk is therefore
-# defined at the spine tap while the trees are built, which also keeps the
+# defined at the spine taps while the trees are built, which also keeps the
 # builder off the h-tree, and the constraints are read again afterwards.
 # The trees' root nets get no wider spacing: under congestion near the notch
 # the global router gave such rules up one net per round and did not finish.
-create_clock -name clk -period 889 [get_pins htree_tap_spine/Y]
+create_clock -name clk -period 889 [get_pins {htree_tap_spine_north/Y htree_tap_spine_south/Y}]
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 -repair_clock_nets \
   -apply_ndr none
@@ -318,121 +319,158 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # spine insertion against the partitions'
-# The spine's tree gets delay buffers after its tap until its mean insertion
-# at the slow corner comes within half a buffer of the partitions', so that
-# registers on the spine and in the partitions are clocked together. Both are
-# compared without derates, which the views leave out.
+# Every register and latch on clk is aimed at one arrival: the spine taps'
+# mean plus the mean latency of the partition's registers from its clk pin.
+# A clock gate's branch counts the gate's own delay. Late gated branches move
+# up the tree, the whole spine is then delayed at both taps if it is early,
+# and early gated branches get delay buffers at the gate. Arrivals are compared
+# without derates, which the views leave out.
 set spine_clock_pins {}
 foreach pin [all_registers -clock clk -clock_pins] {
   if {![regexp {^(fbc_enc|ICG)} [get_property [get_cells -of_objects $pin] ref_name]]} {
     lappend spine_clock_pins $pin
   }
 }
+set core_clock_pins [dict create]
+foreach pin $spine_clock_pins {
+  dict set core_clock_pins [get_full_name $pin] 1
+}
 
-proc spine_insertion {} {
+proc mean_arrival {pins} {
   set total 0.0
-  foreach pin $::spine_clock_pins {
+  foreach pin $pins {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
-  return [expr {$total / [llength $::spine_clock_pins] - [get_property [get_pins htree_tap_spine/Y] arrival_max_rise]}]
+  return [expr {$total / [llength $pins]}]
+}
+
+proc target_arrival {} {
+  return [expr {[mean_arrival [get_pins {htree_tap_spine_north/Y htree_tap_spine_south/Y}]] + $::target}]
+}
+
+# clock gates on clk, each with the registers below it
+set gates [dict create]
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+  set pins [gated_registers [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]]
+  if {[llength $pins] && [dict exists $core_clock_pins [get_full_name [lindex $pins 0]]]} {
+    dict set gates $gate $pins
+  }
 }
 
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-set built [spine_insertion]
-set inserted 0
-lassign [[$block findInst htree_tap_spine] getLocation] tap_x tap_y
-while {1} {
-  set insertion [spine_insertion]
-  if {$inserted > 0} {
-    set stage [expr {($insertion - $built) / $inserted}]
-  } else {
-    set stage 15.0
+set built [expr {[mean_arrival $spine_clock_pins] - [target_arrival] + $target}]
+
+# spine taps
+# Each tap gets delay buffers until the mean of the registers and latches on
+# its side comes within half a buffer of the target.
+proc spine_side {pin} {
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  return [expr {[um $y] >= $::centre_y ? "north" : "south"}]
+}
+set side_pins [dict create north {} south {}]
+foreach pin $spine_clock_pins {
+  dict lappend side_pins [spine_side $pin] $pin
+}
+set inserted [dict create north 0 south 0]
+set stage 15.0
+foreach side {north south} {
+  set pins [dict get $side_pins $side]
+  set built_side [expr {[mean_arrival $pins] - [target_arrival]}]
+  while {[dict get $inserted $side] < 12} {
+    set lead [expr {[target_arrival] - [mean_arrival $pins]}]
+    if {$lead < $stage / 2} break
+    dict incr inserted $side
+    lassign [[$block findInst htree_tap_spine_$side] getLocation] tap_x tap_y
+    set loads [get_pins -of_objects [get_nets clock_spine_$side] -filter "direction == input"]
+    insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name spine_delay_$side \
+      -net_name clock_spine_${side}_delay -location [list [um $tap_x] [um [expr {$tap_y + (2 * [dict get $inserted $side]) * [$tree_master getHeight]}]]]
+    estimate_parasitics -placement
+    set stage [expr {([mean_arrival $pins] - [target_arrival] - $built_side) / [dict get $inserted $side]}]
   }
-  if {$target - $insertion < $stage / 2 || $inserted >= 12} break
-  set loads [get_pins -of_objects [get_nets clock_spine] -filter "direction == input"]
-  insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name spine_delay \
-    -net_name clock_spine_delay -location [list [um $tap_x] [um [expr {$tap_y - ($inserted + 1) * 2 * [$tree_master getHeight]}]]]
-  incr inserted
+}
+
+# late branches
+# The builder balanced each gate's branch with delay buffers (delaybuf_*)
+# ahead of the gate, against the branch as it stood before the long leaves
+# were split, and the allocator's and the combiner's header registers came out
+# 30 to 50 ps late. For each leaf whose registers arrive later than the target
+# by more than the window, the builder's delay buffer nearest the leaf on its
+# path is taken out, and early gated branches then get delay buffers at their
+# own gate below.
+set gate_window 15.0
+set leaves [dict create]
+foreach pin $spine_clock_pins {
+  dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set removed_delays 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set marked [dict create]
+  dict for {leaf pins} $leaves {
+    if {[mean_arrival $pins] - [target_arrival] <= $gate_window} continue
+    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match htree_* [$inst getName]]} break
+      if {[string match delaybuf_* [$inst getName]]} {
+        dict set marked [$inst getName] $inst
+        break
+      }
+      if {[string match BUF* $master]} {
+        set net [[$inst findITerm A] getNet]
+      } elseif {[string match ICG* $master]} {
+        set net [[$inst findITerm CLK] getNet]
+      } else {
+        break
+      }
+    }
+  }
+  if {![dict size $marked]} break
+  dict for {name inst} $marked {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed_delays
+  }
   estimate_parasitics -placement
 }
 
-# port registers against the mean arrival
-# Port budgets count from the mean clock arrival at the registers, and the
-# port registers must lie within 5% of the period of it. A clock cell whose
-# port registers arrive early by more than a quarter of that gets delay
-# buffers in front of it, up to its share of the mean.
-set port_window [expr {0.05 * 889}]
-set port_inputs {}
-foreach port [all_inputs] {
-  if {![regexp {^(clk|pclk|rst_n|presetn|scan_en|test_mode)$} [get_full_name $port]]} {
-    lappend port_inputs $port
+# early gated branches
+set gate_leads {}
+set gate_delays 0
+dict for {gate pins} $gates {
+  set lead [expr {[target_arrival] - [mean_arrival $pins]}]
+  if {$lead <= $gate_window} continue
+  lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+  for {set count [expr {max(1, round($lead / $stage))}]} {$count > 0} {incr count -1} {
+    insert_buffer -load_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] -buffer_cell BUFx12f_ASAP7_75t_L \
+      -buffer_name gate_delay -net_name gate_delay_net -location [list [um $x] [um $y]]
+    incr gate_delays
   }
 }
-set port_cells [dict create]
-foreach path [find_timing_paths -path_delay max -from $port_inputs -group_path_count 100000 -endpoint_path_count 1] {
-  if {![[$path pin] is_top_level_port]} {
-    dict set port_cells [get_full_name [[$path pin] instance]] 1
-  }
-}
-foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
-  set start [get_property $path startpoint]
-  if {![$start is_top_level_port]} {
-    dict set port_cells [get_full_name [$start instance]] 1
-  }
+estimate_parasitics -placement
+dict for {gate pins} $gates {
+  lappend gate_leads [expr {[target_arrival] - [mean_arrival $pins]}]
 }
 
-proc port_groups {} {
-  set total 0.0
-  foreach pin $::spine_clock_pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  set mean [expr {$total / [llength $::spine_clock_pins]}]
-  set groups [dict create]
-  foreach pin $::spine_clock_pins {
-    if {![dict exists $::port_cells [get_full_name [get_cells -of_objects $pin]]]} continue
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-    dict lappend groups [get_full_name $driver] [get_property $pin arrival_max_rise]
-  }
-  set early [dict create]
-  dict for {driver arrivals} $groups {
-    set lag [expr {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    if {$lag > $::port_window / 4} {
-      dict set early $driver $lag
-    }
-  }
-  return $early
-}
-
-set port_delays 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set early [port_groups]
-  if {![dict size $early]} break
-  dict for {driver lag} $early {
-    if {[string match htree_* $driver]} continue
-    set pattern [string map {\[ \\[ \] \\]} $driver]
-    switch -regexp [get_property [get_cells $pattern] ref_name] {
-      ^ICG { set input [get_pins $pattern/CLK] }
-      ^BUF { set input [get_pins $pattern/A] }
-      default { continue }
-    }
-    lassign [[sta::sta_to_db_inst [get_cells $pattern]] getLocation] x y
-    for {set count [expr {max(1, round($lag / $stage))}]} {$count > 0} {incr count -1} {
-      insert_buffer -load_pins $input -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name port_delay \
-        -net_name clock_port_delay -location [list [um $x] [um $y]]
-      incr port_delays
-    }
-  }
-  estimate_parasitics -placement
-  puts "port registers, pass $pass: $port_delays delay buffers"
-}
 set report [open $build/reports/4_cts_insertion.txt w]
-puts $report [format "partition insertion %.1f ps, spine insertion %.1f ps as built, %.1f ps with %d delay buffers" \
-  $target $built $insertion $inserted]
-puts $report [format "%d delay buffers ahead of early port registers, %d clock cells still early" $port_delays [dict size [port_groups]]]
-foreach pin {u_enc0/clk u_enc1/clk u_enc2/clk u_enc3/clk htree_tap_spine/Y} {
+puts $report [format "partition register mean %.1f ps, spine insertion %.1f ps as built, %.1f ps with %d and %d delay buffers at the north and south taps" \
+  $target $built [expr {[mean_arrival $spine_clock_pins] - [target_arrival] + $target}] [dict get $inserted north] [dict get $inserted south]]
+puts $report [format "%d gated branches, %d builder delay buffers taken out, %d put in, now from %.1f ps early to %.1f ps late" \
+  [dict size $gates] $removed_delays $gate_delays [tcl::mathfunc::max {*}$gate_leads] [expr {-[tcl::mathfunc::min {*}$gate_leads]}]]
+foreach pin {u_enc0/clk u_enc1/clk u_enc2/clk u_enc3/clk htree_tap_spine_north/Y htree_tap_spine_south/Y} {
   puts $report [format "tap %s %.1f ps" $pin [get_property [get_pins $pin] arrival_max_rise]]
 }
+set arrivals [lmap pin $spine_clock_pins {get_property $pin arrival_max_rise}]
+puts $report [format "spine registers and latches %d, arrival %.1f to %.1f ps, mean %.1f ps" [llength $arrivals] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_arrival $spine_clock_pins]]
 close $report
 detailed_placement
 
@@ -486,6 +524,9 @@ foreach inst [$block getInsts] {
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 8 -setup_margin 40 -max_buffer_percent 40
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+puts "hold cells moved to their registers: [hold_cells_to_sinks $before_hold]"
+detailed_placement
+estimate_parasitics -placement
 set hold_buffers 0
 set hold_area 0.0
 foreach inst [$block getInsts] {

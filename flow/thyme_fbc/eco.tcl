@@ -69,12 +69,12 @@ puts "eco: [llength $hold_cells] hold cells on missed setup paths made plain buf
 # h-tree taps
 # Routed, the spine's tap ran up to 20 ps ahead of the partitions' clock pins
 # at the slow corner (run p6-thyme_fbc-route), where the five taps may spread
-# over 20 ps. The earliest tap's buffer takes the drive that gives the
+# over 20 ps. The earliest of the six taps gets the buffer with the drive that gives the
 # smallest spread. A weaker buffer also loads the leg less, so the 12f drive
 # came out 2.6 ps earlier there and the 8x 9 ps later.
 proc tap_arrivals {} {
   set arrivals [dict create]
-  foreach {tap pin} {u_enc0 u_enc0/clk u_enc1 u_enc1/clk u_enc2 u_enc2/clk u_enc3 u_enc3/clk spine htree_tap_spine/Y} {
+  foreach {tap pin} {u_enc0 u_enc0/clk u_enc1 u_enc1/clk u_enc2 u_enc2/clk u_enc3 u_enc3/clk spine_north htree_tap_spine_north/Y spine_south htree_tap_spine_south/Y} {
     dict set arrivals $tap [get_property [get_pins $pin] arrival_max_rise]
   }
   return $arrivals

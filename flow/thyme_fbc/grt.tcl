@@ -1,6 +1,7 @@
 source flow/thyme_fbc/load.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/common/hold_cells.tcl
 set build $::env(THYME_FBC_BUILD)
 set views $::env(THYME_FBC_VIEWS)
 
@@ -55,18 +56,25 @@ pin_access
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
 # repair on routed wires
+# The router's incremental mode starts ahead of each round of edits, so that
+# it reroutes every net that the round touches.
 estimate_parasitics -global_routing
-repair_design
 global_route -start_incremental
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -repair_tns 100 -setup_margin 5
+set before_hold [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before_hold [$inst getName] 1
+}
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-global_route -start_incremental
+puts "hold cells moved to their registers: [hold_cells_to_sinks $before_hold]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
 check_placement -verbose

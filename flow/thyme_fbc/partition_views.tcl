@@ -80,6 +80,24 @@ proc split_supply_pins {source target piece overlap} {
 # A view holds one corner, because a session with several gives every view
 # the slow corner's clock-to-output.
 write_timing_model -library_name fbc_enc_$corner -cell_name fbc_enc $out/fbc_enc_$corner.lib
+
+# register latency from the clk pin
+# The spine's tree is matched to the mean of the partition's registers. The
+# register files are clocked early on purpose and are listed apart.
+set latency [dict create registers {} register_files {}]
+foreach pin [all_registers -clock_pins] {
+  set group [expr {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]] ? "register_files" : "registers"}]
+  dict lappend latency $group [get_property $pin arrival_max_rise]
+}
+set stream [open $out/fbc_enc_clock_$corner.txt w]
+dict for {group times} $latency {
+  if {![llength $times]} {
+    error "no $group clock pin in the partition"
+  }
+  puts $stream [format "%s %d min %.1f mean %.1f max %.1f" $group [llength $times] [tcl::mathfunc::min {*}$times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+}
+close $stream
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/fbc_enc.lef.full
   split_supply_pins $out/fbc_enc.lef.full $out/fbc_enc.lef 1.08 0.7

@@ -208,13 +208,14 @@ proc add_cell {master name location} {
   return $inst
 }
 
-# A partition's lockup latch stands in the spine beside the clock pin of the
-# partition that launches into it, where that partition's clock tap will be.
-# Beside the next partition's scan input it hung on up to 190 um of unbuffered
-# tap wire (243 ps of clock slew at the typical corner), while the half period
-# from its output to that input, about 200 um away, has hundreds of ps to
-# spare. The spine's latches are put beside the next scan input here and moved
-# to the spine's tap with the tree.
+# Every lockup latch stands in the spine beside the scan input that it drives,
+# and the tree stage hangs it on the spine's tree, at the latency of the
+# registers that launch into it. The long wire from the launching segment then
+# has a whole period to the latch's closing edge, and only the short wire to
+# the next scan input has the half period after the latch opens. Beside the
+# launching partition's clock pin, 160 um from the next scan input, that half
+# period missed by 42.6 ps at the slow corner once the latch was clocked with
+# the registers.
 proc beside_pin {partition pin} {
   global latch_master
   set box [$partition getBBox]
@@ -280,7 +281,7 @@ for {set k 0} {$k <= $chain_count} {incr k} {
     set name scan_lockup_spine_$k
     set source [add_latch $name [beside_pin [$block findInst [lindex $order 0]] "scan_in\[$k\]"] $source $spine_clock]
     lappend rows [list $name no [$spine_clock getName] 0]
-    foreach partition_name $order {
+    foreach partition_name $order next_name [lrange $order 1 end] {
       set partition [$block findInst $partition_name]
       set scan_in [$partition findITerm "scan_in\[$k\]"]
       detach $scan_in
@@ -292,9 +293,9 @@ for {set k 0} {$k <= $chain_count} {incr k} {
       set inverting [expr {[dict get $segment_inverting $k] % 2 ? "yes" : "no"}]
       set partition_clock [[$partition findITerm clk] getNet]
       lappend rows [list $partition_name $inverting [$partition_clock getName] [dict get $segment_flops $k]]
-      if {$partition_name ne [lindex $order end]} {
+      if {$next_name ne ""} {
         set name scan_lockup_${partition_name}_$k
-        set source [add_latch $name [beside_pin $partition clk] $source $partition_clock]
+        set source [add_latch $name [beside_pin [$block findInst $next_name] "scan_in\[$k\]"] $source $partition_clock]
         lappend rows [list $name no [$partition_clock getName] 0]
       }
     }
