@@ -964,43 +964,104 @@ The core clock is distributed by a scripted H-tree on M6 and M7. It starts at
 the ``clk`` pin on the notch's top face. A trunk on M7 runs up the spine to the
 centre of the channel, a bar on M6 spans the spine, and legs on M7 run north and
 south to the ``clk`` pins of the four partitions, at the middle of their
-spine-facing edges. A fifth tap feeds the spine's own tree. The notch puts the
-trunk's start off centre. The balance is made in the bar and legs, and the
-spine's tap is delayed to match the partition taps.
+spine-facing edges. The spine's own leg runs beside the trunk and ends in two
+taps level with the partition taps, one north and one south of the bar. Each
+spine tap feeds the spine's sinks on its side. The notch puts the trunk's start
+off centre, and the balance is made in the bar and legs.
+
+Clock budget
+~~~~~~~~~~~~
+
+Every sequential sink on ``clk`` is clocked inside one window: the partitions'
+flops, the spine's flops, gated or not, and the lockup latches. The partitions
+set the window, since their latency from the ``clk`` pin is fixed once a
+partition is routed, and the spine's tree is built to fall inside it. The
+figures below are nominal arrivals, without the 5% derates, from the tap
+report of the routed top of run p9-thyme_fbc-route and the partition views of
+run p9-fbc_enc-route.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - limit
-     - measured
-   * - spread of tap arrivals
-     - 20 ps
-     - 5.0 ps at SS before routing (p3-thyme_fbc-trial)
-   * - insertion delay (of which about 250 ps inside a partition)
-     - 595 ps
-     - 162 ps to a tap (p3-thyme_fbc-trial) and up to 429 ps inside the
-       routed partition (p3-fbc_enc-route), flat timing not run
-   * - skew between any two registers
-     - 100 ps
-     - partition register latency spans 108 to 429 ps at SS
-       (p3-fbc_enc-route), a miss
+   * - segment
+     - SS
+     - TT
+     - FF
+   * - ``clk`` port to each partition tap
+     - 192.4 to 194.0 ps
+     - 149.5 to 151.0 ps
+     - 125.4 to 126.9 ps
+   * - partition ``clk`` pin to its flops
+     - 252.9 to 318.0 ps, mean 287.1 ps
+     - 191.9 to 246.6 ps, mean 215.6 ps
+     - 157.9 to 207.1 ps, mean 176.3 ps
+   * - partition ``clk`` pin to its register files
+     - 177.7 to 206.8 ps
+     - 137.1 to 161.4 ps
+     - 113.9 to 135.8 ps
+   * - window of the partitions' flops, from the ``clk`` port
+     - 445.3 to 512.0 ps (66.7 ps)
+     - 341.4 to 397.6 ps (56.2 ps)
+     - 283.3 to 334.0 ps (50.7 ps)
+
+The limits are a window of at most 100 ps that ends at or below 595 ps at SS,
+and a tap spread of at most 20 ps at SS, TT and FF. The partitions' flops take
+66.7 ps of the window at SS, so the spine's flops and latches are held to the
+same mean and must stay below 445.3 + 100 = 545.3 ps and above
+512.0 - 100 = 412.0 ps. With the full tap spread of 20 ps the partitions' own
+window grows to about 85 ps, which leaves the spine 15 ps on either side. The
+window ends near 512 ps at SS, 83 ps inside the insertion limit.
+
+The register files stand outside the window. A register file launches its read
+data about 200 ps after its clock and needs 50 ps of hold on its write inputs,
+so it is clocked from buffers of its own that switch 90 to 150 ps ahead of the
+earliest flop of its partition at the tree stage. In the routed partition of run
+p9-fbc_enc-route the register files' clock pins lead its earliest flop by 46 to
+75 ps at SS. The target script reports the register files on a line of their
+own and holds them to at most 150 ps ahead of the window.
+
+Spine tree
+~~~~~~~~~~
 
 The H-tree is built by ``flow/thyme_fbc/cts.tcl``. Its buffers (BUFx16f, named
 ``htree_*``) are placed by query at points computed from the four partition
 ``clk`` pins, with the bar midway between the north and south pins and the
-trunk midway between the west and east ones, off the M5 and M8 straps. A dummy
-leaf on the spine's leg gives it the wire and load of a partition leg. The
+trunk midway between the west and east ones, off the M5 and M8 straps. The
 global router does not hold clock nets to a layer range, so the H-tree's nets
 are routed alone on M6 and M7 first and their guides replace the general ones.
-The spine's own tree is built from its tap by the tree builder, with delay
-buffers after the tap to match the partition's insertion from its slow view.
-Port budgets count from the mean clock arrival at the registers, so a tree
-cell whose port registers arrive more than a quarter of the 44.45 ps window
-ahead of the spine's mean gets delay buffers in front of it.
+
+The spine's tree is built from its two taps by the tree builder, on one
+latency target: the taps' mean arrival plus the mean latency of the partition's
+flops from its ``clk`` pin, which the session that writes the partition views
+records beside them (287.1 ps at SS for run p9-fbc_enc-route). Every sink of the
+spine counts toward it, and a clock gate's own delay counts inside its branch.
+The steps are these.
+
+- The spine's clock gates on ``clk`` are 4x cells before the tree is built. The
+  wrapper's ICGx1 took up to 114 ps to drive its branch at SS, where a gate
+  beside its first buffer took 32 ps.
+- Each spine tap gets delay buffers until the mean of its side's sinks is within
+  half a buffer of the target. The delay that matches the partitions therefore
+  sits once, at the tap, and not in front of individual registers.
+- The builder balances each gate's branch with delay buffers ahead of the gate,
+  against the branch as it stands before long leaves are split. A leaf whose
+  registers arrive more than 15 ps after the target loses the builder's delay
+  buffer nearest to it on its path.
+- A gate whose registers arrive more than 15 ps before the target gets one
+  ``BUFx12f`` at its clock pin for each stage of lead.
+
+At the tree stage on the placement of run p9-thyme_fbc-route, this gave spine
+arrivals of 429.3 to 508.9 ps at SS (mean 479.3 ps) against a target of
+478.4 ps, where one tap at the north end of the spine, the tree builder's own
+balance and delay buffers in front of early port registers had given 478 to
+686 ps. From one tap, the tree reached the notch 230 um away, and the spine's
+flops arrived 372 ps after the tap against 287 ps inside a partition.
+
+Lockup latches (section Test) are spine sinks like any other, so each is
+clocked at the latency of the registers that launch into it.
+
 Inside a partition, the register files are clocked from buffers of their own
-90 to 150 ps ahead of the earliest flop, which covers their 50 ps hold time on
-writes, and the chains are reordered by clock leaf after the tree. The 64
+as above, and the chains are reordered by clock leaf after the tree. The 64
 tracker key gates are 4x cells outside the tree builder, because the trees'
 buffers over the compare logic kept detailed routing from converging (run
 p6-fbc_enc-route). A key's 25 flops lie in the bit slices of the compare and
@@ -1019,11 +1080,18 @@ of the buffer at the same level. Under a clock gate the builder's clusters
 ignore their diameter, and two such leaves gave 67.6 ps of clock slew at TT.
 
 On the routed top the eco gives the earliest tap's buffer the drive that
-narrows the spread of the five taps most, read on the extracted parasitics.
-The tap report (``make taps``) gives each tap's arrival at each corner. Hold between spine
-registers and partition port registers on different taps must close under 5% OCV
-at both corners. At 595 ps of insertion the OCV on the paths after the bar is
-several times the 8 ps hold uncertainty and sets the hold margin of these hops.
+narrows the spread of the six taps most, read on the extracted parasitics.
+The tap report (``make taps``) gives each tap's arrival at SS, TT and FF, and
+flat timing (``make flat-timing``) gives the window, the insertion and the
+register files' arrivals at SS and FF across both levels.
+
+Hold between spine registers and partition port registers on different taps
+must close under 5% OCV at both corners. With every register near the same
+latency of about 480 ps at SS, the derates open about 48 ps between an early
+launch and a late capture of the same edge, several times the 8 ps hold
+uncertainty. Hold repair adds delay cells for it, and every cell that hold
+repair adds is moved onto the register or partition pin that it feeds, so that
+no delay cell drives a long wire.
 
 ``pclk`` drives only the APB block, the ``pclk`` side of the crossings and scan
 chain 4. It is built by the ordinary clock tree synthesis of the spine. The APB
@@ -1195,13 +1263,14 @@ a netlist with one SI reconnected, makes it fail. At the top (``flow/thyme_fbc/s
 into four bands and snaked like the partition's, and each chain then passes the
 four partitions in the order that gives the shortest wire, with a lockup latch
 (DLLx1, open while its clock is low) at each change of clock tap. Each latch
-takes the clock of the side that launches into it and stands beside that side's
-tap: a partition's latch beside the partition's ``clk`` pin, and the spine's on
-the spine's dummy leaf, which switches ahead of the spine's delay buffers. The
-half period from a latch to the next scan input, up to about 200 um away, leaves
-room for the wire, and a latch placed beside that input instead hung on up to
-190 um of unbuffered tap wire (243 ps of clock slew at TT, run
-p4-thyme_fbc-route). ``make top-scan-shift``
+stands in the spine beside the scan input that it drives and is clocked from
+the spine's tree, at the latency of the registers that launch into it (section
+Clock tree). The long wire from the launching segment then has a whole period
+to the latch's closing edge, and only the short wire to the next scan input
+has the half period after the latch opens. A partition's latch beside the
+launching partition's ``clk`` pin, 160 um from the next scan input, missed that
+half period by 42.6 ps at SS at the tree stage once it was clocked with the
+registers. ``make top-scan-shift``
 loads, captures and unloads every top chain in Verilator and reads every flop
 by name, and it asserts that ``scan_en`` and ``test_mode`` change at least four
 core cycles before the next active clock edge, which is the protocol behind the
