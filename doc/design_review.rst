@@ -7,7 +7,9 @@ and corners, the clock and power plans, and the design's own hazards. Each
 finding was shown on a failing case, and the design carries all the fixes. A
 second review of the ordering, busy and reset rules followed the first fixes.
 The protocol model check later refined the fixes of R3 and R6, and the rows give
-the rules in force. Testbench runs are named by their plusargs.
+the rules in force. The clock plan across both levels was reviewed again when it
+was changed, on the requirements and the changed sections alone. Testbench runs
+are named by their plusargs.
 
 First review
 ------------
@@ -211,3 +213,80 @@ Second review
        picked by the ready select, so the two never meet on one entry.
      - ``+test=reflush`` (last response in the grant cycle, re-flush with the
        header in flight), the tracker model
+
+Clock plan review
+-----------------
+
+The clock plan was changed to put every sink on ``clk`` in one window, with the
+spine's tree matched to the partitions' mean latency from two spine taps and the
+lockup latches on the spine's tree (specification, section Clock tree). The
+review worked the figures of that section through at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A partition's scan input is driven by a lockup latch, which passes its
+       bit only after the falling edge, at least 484 ps after the mean arrival
+       at SS. The partition's 45% input budget (400 ps) ended before the latch
+       opened, so a partition path from ``scan_in`` of 300 ps met its own
+       sign-off and missed in flat timing by about 65 ps. In shift mode the
+       budget (4.5 ns) ended before the latch opened at 5 ns.
+     - serious
+     - The partition's scan inputs are budgeted from half the period plus
+       150 ps for the latch and its wire, in both modes (594.5 ps in
+       functional mode, 5.15 ns in shift), in its constraints and sign-off
+       configuration.
+     - partition sign-off, flat timing in both modes
+   * - C2
+     - The spine's bounds of 412.0 to 545.3 ps accepted spine sinks from 415
+       to 540 ps, a 125 ps window. With one partition tap 18.4 ps later, or a
+       partition re-routed 17.4 ps later at its latest flop, the tree-stage
+       figures gave a window of 101.1 ps and 100.1 ps.
+     - serious
+     - The window is judged as the latest minus the earliest arrival over
+       every flop and latch on ``clk`` of both levels, at SS and FF, by flat
+       timing and the target script. The bounds in the specification guide the
+       spine's tree only. The top's tree stage is redone whenever the
+       partition's recorded latency changes.
+     - flat timing, ``make targets`` (``clock_skew``)
+   * - C3
+     - The register files arrive 370 to 401 ps at SS, so the spread over every
+       sink on ``clk`` is about 142 ps. Their lead at FF is only 22 ps against
+       a 50 ps write hold.
+     - serious
+     - The register files stand outside the window as a stated exception, for
+       their hold time on writes, and are reported on a line of their own, at
+       most 150 ps ahead of the window. Their write hold is timed by the
+       partition's sign-off at every corner, with hold cells where the lead
+       falls short.
+     - partition sign-off (hold at FF), ``make targets``
+       (``register_file_clock``)
+   * - C4
+     - Hold across spine-to-partition hops was given as 48 ps of derate at
+       480 ps. With the spine from 429.3 ps and the partitions to 512.0 ps,
+       the derates open 111 to 130 ps at SS and about 94 ps at FF, so hops
+       take up to about 75 ps of delay cells each.
+     - minor
+     - Hold repair adds the delay, and every cell it adds is moved onto the
+       register or partition pin that it feeds. Hold-cell area is measured
+       against its 10% limit.
+     - flat timing (hold), ``make targets`` (``hold_buffer_area``)
+   * - C5
+     - The text left open how the early gates' delay buffers are rounded, set
+       the lockup latches both at the spine's target and at their launching
+       registers' latency, stated the window at SS only, and aimed the spine
+       1.9 ps below the partitions' mean because the spine taps switch before
+       the partition taps.
+     - minor
+     - One buffer for each stage of lead, rounded to the nearest. The latches
+       are spine sinks on the spine's target, which lies within the launching
+       registers' window. The window is measured at SS and FF. The offset of
+       the spine taps is within the tap spread.
+     - specification, section Clock tree; flat timing at SS and FF

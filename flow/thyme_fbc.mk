@@ -107,7 +107,8 @@ $(THYME_FBC_BUILD)/3_scan.odb: $(THYME_FBC_BUILD)/digest/scan
 thyme_fbc-cts: $(THYME_FBC_BUILD)/4_cts.odb
 
 $(THYME_FBC_BUILD)/digest/cts: $(THYME_FBC_BUILD)/3_scan.odb FORCE
-	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/3_scan.odb $(THYME_FBC_BUILD)/scan_chains.txt $(THYME_FBC_COMMON) $(THYME_FBC_FLOW)/cts.tcl flow/common/checks.tcl flow/common/reports.tcl flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl flow/common/clock_split.tcl flow/common/hold_cells.tcl,)
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/3_scan.odb $(THYME_FBC_BUILD)/scan_chains.txt $(THYME_FBC_COMMON) $(THYME_FBC_FLOW)/cts.tcl flow/common/checks.tcl flow/common/reports.tcl flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl flow/common/clock_split.tcl flow/common/hold_cells.tcl \
+	  $(THYME_FBC_VIEWS)/fbc_enc_clock_slow.txt,)
 
 $(THYME_FBC_BUILD)/4_cts.odb: $(THYME_FBC_BUILD)/digest/cts
 	@mkdir -p $(THYME_FBC_BUILD)/logs $(THYME_FBC_BUILD)/reports
@@ -187,3 +188,12 @@ $(THYME_FBC_BUILD)/6_final.gds: $(THYME_FBC_BUILD)/6_final.odb $(THYME_FBC_PARTI
 	rm -f $@
 	flow/common/stream.sh $(THYME_FBC_BUILD)/6_final.def thyme_fbc $@ $(THYME_FBC_LEFS) -- $(THYME_FBC_CELL_GDS) \
 	  > $(THYME_FBC_BUILD)/logs/6_stream.log 2>&1 || { tail -20 $(THYME_FBC_BUILD)/logs/6_stream.log; exit 1; }
+
+# picture of the routed top for the readme: partitions and their register
+# files, spine cells, the h-tree on M6 and M7, and the pin groups
+.PHONY: thyme_fbc-picture
+thyme_fbc-picture: $(THYME_FBC_BUILD)/6_final.gds flow/common/layout_picture.py
+	python3 flow/common/layout_picture.py --gds $(THYME_FBC_BUILD)/6_final.gds --def $(THYME_FBC_BUILD)/6_final.def \
+	  --technology $(THYME_FBC_PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(THYME_FBC_PLATFORM)/lef/fakeregfile_64x64.lef $(THYME_FBC_PLATFORM)/lef/fakeregfile_128x64.lef \
+	  --out doc/images/thyme_fbc_route.png
