@@ -24,6 +24,10 @@ bench:
 	signoff run signoff/fbc_enc.toml --only lock,design,bench
 	signoff run signoff/thyme_fbc.toml --only lock,design,bench
 
+# short runs of the bench at each lane count (BENCH_LANES="2" for one)
+bench-lanes:
+	bash scripts/bench_lanes.sh $(or $(BENCH_LANES),2 4)
+
 mutants:
 	signoff run signoff/fbc_enc.toml --only mutants
 	signoff run signoff/thyme_fbc.toml --only mutants

@@ -25,9 +25,9 @@ Function
 
 A slice sends each line as four 128-bit beats with its line index and surface
 number. The encoder stores a superblock's sixteen lines in staging SRAM, then
-reads it back one pixel row a cycle. For each subblock it finds the minimum and
-maximum of each channel and chooses the shortest code that applies (constant,
-residual or raw). A funnel packer joins the sixteen codes into 64-byte slots.
+reads it back ``LANES`` pixels a cycle (section Throughput). For each subblock it
+finds the minimum and maximum of each channel and chooses the shortest code that
+applies (constant, residual or raw). A funnel packer joins the sixteen codes into 64-byte slots.
 
 When a superblock's code is complete, the encoder asks the spine's allocator for
 the number of slots it needs. The allocator returns the first slot's index in
@@ -151,19 +151,24 @@ from the superblock index.
        protocol-error detection, writes into the filling staging pair
    * - staging
      - four 64x64 macros as two pairs of 128-bit rows, one superblock a pair,
-       row = subblock * 4 + pixel row. One pair fills while the other is read.
+       row = subblock * 4 + pixel row. One pair fills while the other is read,
+       ``LANES`` pixels a cycle. Four lanes read both macros of a row at once,
+       and two lanes read the low macro of a row and then its high macro.
    * - subblock analyzer
-     - reads one row a cycle from the encoding pair, minimum and maximum per
-       channel, channel widths. Rows of subblocks missing from the mask read as
-       zero.
+     - takes ``LANES`` pixels a cycle from the encoding pair, minimum and
+       maximum per channel, channel widths. Rows of subblocks missing from the
+       mask read as zero.
    * - residual coder
-     - form choice, residuals and the code bytes, at most 16 bytes a cycle
+     - form choice, residuals and the code bytes, in windows of 4 * ``LANES``
+       bytes a cycle (16 bytes at four lanes, 8 at two)
    * - funnel packer
-     - byte funnel into 128-bit words, with the byte rotate split over two
-       stages, writing the payload buffer
+     - byte funnel into words of 32 * ``LANES`` bits, with the byte rotate split
+       over two stages, writing the payload buffer
    * - payload buffer
      - two 128x64 macros side by side, 128 bits by 128 rows, two halves of 64
-       rows, one superblock a half
+       rows, one superblock a half. A write is one packer word, a whole row at
+       four lanes and one macro of a row at two (packer word w in row w / 2,
+       the low macro for even w). A read is always a whole row.
    * - write former
      - allocation request once a superblock's slot count is known, then one slot
        (four link beats) whenever a credit is free, and the count of rows read
@@ -182,14 +187,18 @@ how many leading rows it has already read out (``pack_rows_free``, 0 to 64). The
 count is set to 0 when the packer hands over a superblock in that half
 (``pack_done``), becomes r + 1 when payload row r has been captured in the
 buffer's output register, and becomes 64 after the last row of the superblock's
-last slot. Staging reads its row r for half h only while r is below the count of
-h, and pauses in the middle of a superblock when it is not. A word built from
-staging row r lands at payload row r or lower, because a subblock code is at
-most 64 bytes and a word holds 16, so the packer never writes a row that the
-write former has still to read. Staging starts a superblock in a half only once
-the previous superblock of that half has been handed over. It takes ``pack_done``
-one cycle late, so that the handover and the count of 0 it causes arrive
-together.
+last slot. Staging reads its row r for half h (at two lanes, both reads of the
+row) only while r is below the count of h, and pauses in the middle of a
+superblock when it is not. The codes of subblocks 0 to k take at most 64 (k + 1)
+bytes, which is payload rows 0 to 4k + 3, and the packer writes no byte of
+subblock k before staging row 4k + 3, the last row of that subblock, has been
+read. The zero padding after subblock 15 follows the read of staging row 63,
+which waits for a count of 64. Each packer write therefore lands at a payload
+row no higher than a staging row already read, at either lane count and whatever
+the word width, so the packer never writes a row that the write former has still
+to read. Staging starts a superblock in a half only once the previous superblock
+of that half has been handed over. It takes ``pack_done`` one cycle late, so
+that the handover and the count of 0 it causes arrive together.
 
 The write former reads beat 0 of its next slot into the payload buffer's output
 register before it holds a credit, so a returning credit sends that beat in the
@@ -264,25 +273,94 @@ Throughput
 The encoder handles ``LANES`` pixels a cycle (a parameter of the package that
 the testbench also reads). The planned value is 4, and 2 to 4 are accepted. A
 superblock then takes 256 / ``LANES`` cycles, which is 64 cycles at four lanes,
-the same time that the slice needs to send its 64 beats.
+the same time that the slice needs to send its 64 beats, and 128 cycles at two
+lanes. The package takes ``LANES`` from the define ``FBC_LANES`` when one is
+given, and from its own default otherwise.
 
-The lane count also sets the size. At four lanes the first synthesis of the
-partition gave 35,716 cells (run p1-fbc_enc-place) against the estimate
-of about 24,000. Of these, the analyzer, residual coder and funnel packer take
-about 17,000 cells in a synthesis of the encode path alone, and they would
-roughly halve at two lanes, which would come nearer 24,000. The tracker, the
-write former and the staging control do not scale with lanes. Only four lanes
-are built: the encode path stops elaboration for any other value, and the
-choice of two lanes, which halves the input rate, is an open item.
+Two and four lanes are built. Three lanes are not, because a pixel row of four
+does not split into three lanes and 256 / 3 is not a whole number of cycles. The
+encode path stops elaboration with a message for 3 and for every value other
+than 2 and 4. The code format, the header, the payload layout and the partition
+pins are the same at both counts, and only the rate changes.
 
-Four encoders take 64 bytes a cycle and the AXI port carries 32. The compression
-ratio of a superblock is its 1,024 bytes over what it occupies in memory, which
-is its payload slots and its 16-byte header::
+.. list-table:: Encode path at each lane count
+   :header-rows: 1
+
+   * - unit
+     - four lanes
+     - two lanes
+   * - staging read
+     - a 128-bit row, both macros of a pair
+     - 64 bits, the low macro of a row and then its high macro
+   * - subblock analyzer
+     - four pixels a cycle, two compare stages before the running range
+     - two pixels a cycle, one compare stage before the running range
+   * - residual coder, residuals
+     - all four channels in the cycle the subblock arrives
+     - one channel a cycle, in the four cycles after the subblock arrives
+   * - residual coder, windows
+     - 16 bytes, four a subblock
+     - 8 bytes, eight a subblock
+   * - funnel packer
+     - 128-bit words, a queue of five words
+     - 64-bit words, a queue of nine words
+   * - payload buffer write
+     - a whole row
+     - one macro of a row
+
+The line ingest, the write former, the tracker and the payload buffer's 128-bit
+read side do not change with the lane count. At two lanes a subblock arrives at
+the coder at most once in eight cycles, so one residual network serves the four
+channels in turn. The packer's queue holds one slot of tail writes and one word
+more, which is nine 64-bit words at two lanes against five 128-bit words at four.
+
+The lane count also sets the size. The partition's synthesis gives these cell
+counts against the estimate of about 24,000. The tracker (about 10,700 cells),
+the write former and the ingest do not scale with lanes. The first synthesis at
+four lanes was of an earlier RTL, and the second is of the RTL that also builds
+two lanes, synthesized by the partition's flow with the package default at 4.
+
+.. list-table:: Partition cells after synthesis
+   :header-rows: 1
+
+   * - lanes
+     - cells
+     - run
+   * - 4, first synthesis
+     - 35,716
+     - p1-fbc_enc-place
+   * - 4
+     - 35,237
+     - synthesis of the two-lane RTL at four lanes, outside the runs table
+   * - 2
+     - 30,253
+     - p10-fbc_enc-route
+
+The lane count is set to 2, the built count nearest the estimate. The input rate
+of each slice is then half a beat a cycle, and a superblock takes 128 cycles.
+The partition stays about 6,000 cells over the estimate at two lanes. The
+tracker's 64 entries are kept in flops with their compare and ready-select
+logic (section Tracker depth), about 10,700 cells that no lane count changes,
+so the partition's planned size is corrected to about 30,000 cells. The
+four-lane datapath stays buildable, and CI runs a short bench run at four lanes
+(``scripts/bench_lanes.sh``) beside the full bench at two.
+
+At two lanes the partition placed 30,227 cells with a worst setup slack of
++98.5 ps at SS (run p10-fbc_enc-route). A trial placement of the four-lane RTL
+in the same flow gave 34,785 cells and +58.7 ps. The worst path at both counts
+is in the tracker.
+
+Four encoders take 16 * ``LANES`` bytes a cycle (64 at four lanes) and the AXI
+port carries 32. The compression ratio of a superblock is its 1,024 bytes over
+what it occupies in memory, which is its payload slots and its 16-byte header::
 
     ratio = 1024 / (64 * slots + 16)
 
 On the port a superblock takes two beats a slot and one beat for the header, so
-four encoders need 4 * (2 * slots + 1) of the port's 64 beats in 64 cycles.
+four encoders need 4 * (2 * slots + 1) beats in one superblock time, in which
+the port carries 256 / ``LANES`` beats. The input rate is therefore::
+
+    rate = min(1, (256 / LANES) / (4 * (2 * slots + 1)))
 
 .. list-table::
    :header-rows: 1
@@ -290,29 +368,43 @@ four encoders need 4 * (2 * slots + 1) of the port's 64 beats in 64 cycles.
    * - slots
      - ratio
      - port beats (four encoders)
-     - input rate
+     - input rate, four lanes (64 beats)
+     - input rate, two lanes (128 beats)
    * - 1
      - 12.8
      - 12
+     - full
      - full
    * - 7
      - 2.21
      - 60
      - full
+     - full
    * - 8
      - 1.94
      - 68
      - 64/68 = 94%
+     - full
+   * - 15
+     - 1.05
+     - 124
+     - 64/124 = 52%
+     - full
    * - 16
      - 0.98
      - 132
      - 64/132 = 48%
+     - 128/132 = 97%
 
 A ratio of 2:1 or better therefore means at most seven slots, and the input rate
-is full there. At eight slots the payload alone would pass as 2:1, but 17 beats
-a superblock cannot pass a 32-byte port, and the encoders run at 94% of the
-input rate. At a worse ratio the port throttles the encoders, which pass the
-back-pressure to the slices through the ``ev`` ready outputs.
+is full there at either count. At four lanes and eight slots the payload alone
+would pass as 2:1, but 17 beats a superblock cannot pass a 32-byte port, and the
+encoders run at 94% of the input rate. At two lanes the port binds only when the
+four encoders together need more than 62 slots in one superblock time, which
+takes data that is nearly all raw. Where the port binds it throttles the
+encoders, which pass the back-pressure to the slices through the ``ev`` ready
+outputs. At two lanes the encoders also take only half a beat a cycle, so each
+slice's ready output is low about half the time even where the port has room.
 
 The combiner issues W beats back to back across bursts of different encoders.
 Without contention a north encoder's credit loop (slot out, AW and W issued,
@@ -327,7 +419,7 @@ other three run at 4:1 (three slots, seven beats each), 54 beats in all.
 A raw superblock (16 slots) fills a whole payload half. Because the staging read
 is paced by the rows already read out of that half (section Partition), the
 packer refills a half while the write former is still reading it, and an
-all-raw stream keeps 64 cycles a superblock.
+all-raw stream keeps 256 / ``LANES`` cycles a superblock.
 
 The sustained workload run prints ``FIGURE superblock_cycles`` (steady-state
 cycles between accepted superblocks of one encoder, the mean over encoders),
@@ -338,17 +430,38 @@ to 256 / ``LANES`` and the last to 12.
    :header-rows: 1
 
    * - figure
-     - target
-     - measured
+     - four lanes, target
+     - four lanes, measured
+     - two lanes, target
+     - two lanes, measured
    * - superblock cycles at seven slots (``+test=workload``)
      - 64
      - 64.00
+     - 128
+     - 128.00
    * - input rate at eight slots (``+test=workload``)
      - 94%
      - 94.3% (67.85 cycles)
+     - full
+     - 100% (128.00 cycles)
    * - superblock cycles of one raw encoder, others at 4:1 (``+test=raw_one``)
      - 64
      - 64.00
+     - 128
+     - 128.00
+   * - superblock cycles with all four encoders raw (``+test=raw_one``)
+     - 132
+     - 132.00
+     - 132
+     - 132.00
+
+The expected interval is the larger of 256 / ``LANES`` and 4 * (2 * slots + 1)
+cycles. A measured interval passes when it lies no more than 0.5 cycles below
+it, and no more than 0.5 cycles above it at full rate or 5% above it where the
+port binds. In the all-raw phase the first 40 superblocks of each slice are not
+measured, since the buffers take about 30 superblocks before the port throttles.
+The ordering latency does not depend on the lane count, and the workload run
+measures 10 cycles at both.
 
 Ordering latency
 ----------------
@@ -417,9 +530,10 @@ about 50 cycles plus the memory's response latency.
    * - total
      - 51 + L
 
-An encoder allocates one entry every 64 cycles at full rate, and 64 entries last
-64 * 64 = 4,096 cycles. The tracker therefore covers a response latency of about
-4,000 cycles (3.6 us) at full rate. Longer latencies, or superseded entries
+At four lanes an encoder allocates one entry every 64 cycles at full rate, and
+64 entries last 64 * 64 = 4,096 cycles. The tracker therefore covers a response
+latency of about 4,000 cycles (3.6 us) at full rate, and twice that at two
+lanes. Longer latencies, or superseded entries
 waiting for their responses, make an allocation wait for a free entry, which
 throttles the encoder through its ready output and loses no data.
 
@@ -898,6 +1012,34 @@ gates instead of hold multiplexers, and keeping a header sequence number per
 encoder and surface in place of a queue of surfaces, brought the spine within
 sign-off's size bar at the top (1.5 times the planned 30,000 cells).
 
+The outline is frozen again for the lane count of 2 (section Throughput). The
+partition's floorplan stage now adds 8.7% to the netlist's cell area, the growth
+from the floorplan to the routed design on run p9-fbc_enc-route (5,575 um² of
+cells at the floorplan, 6,061 um² of cells and taps after routing), so that
+utilization after routing comes to 53%. The top's die follows from the
+partition by the same rule as before.
+
+.. list-table:: Outline at two lanes
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - figure
+     - value
+     - run
+   * - partition cells
+     - 30,253 synthesized, 30,227 placed
+     - p10-fbc_enc-route
+   * - partition cell area at the floorplan, macros excluded (um²)
+     - 4,894.8
+     - p10-fbc_enc-route
+   * - partition width x height (um)
+     - 96.768 x 144.720 (1:1.496)
+     - p10-fbc_enc-route
+   * - die width x height, bounding box (um)
+     - 243.54 x 299.70, 72,989 um², from the rule above with the spine at
+       50 um and the channel at 10 um; not yet built
+     - 
+
 Pins and layers
 ~~~~~~~~~~~~~~~
 
@@ -1338,10 +1480,11 @@ of the RTL and run on all twelve runs.
 
 The ``drop_pending`` set term of the tracker survived at first and is now
 caught by a sweep in ``+test=reflush`` in which a grant frees two entries in one
-cycle while another drop is pending. The sweep is centred on today's latencies
-(147 to 153 cycles of response delay), so it must be re-tuned if the path from
-line input to grant or from response to tracker moves by more than about three
-cycles.
+cycle while another drop is pending. Each round times its first flush from the
+first line to its payload address (162 cycles at four lanes, 233 at two) and
+sweeps the release of the responses from 16 to 10 cycles before that time. The
+grant path at two lanes is 71 cycles longer than at four, not the 64 that the
+superblock time alone would give.
 
 Protocol model check
 --------------------
@@ -1556,6 +1699,12 @@ write former and the staging read), the last commit that changed ``rtl/`` or
    * - die bounding box
      - 247.860 x 304.020 um, 75,354 um²
 
+The lane count was then set to 2, which changed the encode path and re-froze the
+outline (section Floorplan, table Outline at two lanes): partitions of
+96.768 x 144.720 um, and a die of 243.54 x 299.70 um (72,989 um² bounding box)
+once the top is built on them. The top's locked limits hold the die area to the
+first frozen outline's 75,355 um² at most.
+
 A later change to the RTL needs a reason from a report, a review or a failing
 test, and the run record that gives it. Changes to constraints and flow scripts
 continue under the same rule for the outline, which stays fixed.
@@ -1593,6 +1742,13 @@ continue under the same rule for the outline, which stays fixed.
        register behind four levels of logic and a select net of 72 fF, and
        missed setup at SS by 146.7 ps on 112 endpoints at sign-off.
      - p8-thyme_fbc-route, p9-thyme_fbc-route
+   * - The encode path builds at two and four lanes, and the package sets the
+       lane count to 2. Staging, analyzer, coder, packer and the payload
+       buffer's write side take ``LANES`` pixels a cycle (section Throughput).
+     - The partition had 35,716 cells against the estimate of about 24,000,
+       and the lane count sets the size. Two lanes give 30,253 cells, the count
+       nearest the estimate.
+     - p10-fbc_enc-route
 
 Open items
 ----------
@@ -1600,8 +1756,10 @@ Open items
 The following are not yet met and stand open, each with its row in the
 project's pending list:
 
-- Both levels exceed the estimated cell counts (section Floorplan). Only four
-  lanes are built (section Throughput).
+- Both levels exceed the estimated cell counts (section Floorplan). At the lane
+  count of 2 the partition has about 30,000 cells, the size to which its plan is
+  corrected (section Throughput). The top is not yet built on the two-lane
+  partition.
 - The top's eco did not route within its run, and the top misses setup at SS
   on the eviction inputs of the north-east station, hold by up to 6.2 ps, and
   the slew limit on 265 pins, all read without the eco (run

@@ -36,6 +36,8 @@ tools() {
 function_checks() {
   step function model-test make --no-print-directory model-test
   step function reset-xcheck bash scripts/reset_xcheck.sh
+  # the lane count that the package does not default to stays buildable
+  step function bench-lanes-4 bash scripts/bench_lanes.sh 4
   step function signoff-fbc_enc signoff run signoff/fbc_enc.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci_fbc_enc
   step function signoff-thyme_fbc signoff run signoff/thyme_fbc.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci_thyme_fbc
 }

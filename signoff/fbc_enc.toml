@@ -25,6 +25,18 @@ output_pct = [0.0, 45.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# Scan inputs come from lockup latches in the spine, which pass their bit
+# after the falling edge, so the spine takes half the period and 150 ps.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0.0, 66.875]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_pct = [0.0, 51.5]
+
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"

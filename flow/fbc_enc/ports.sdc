@@ -20,11 +20,18 @@ set outside [at_mean_arrival clk]
 set budget [expr {0.45 * $period}]
 
 # reset and test
-set test_inputs [get_ports {rst_n test_mode scan_en scan_in[*]}]
+set test_inputs [get_ports {rst_n test_mode scan_en}]
 set_input_delay {*}$outside -max $budget $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# A scan input is driven by a lockup latch in the spine, which passes its bit
+# only after the falling edge. The partition keeps what is left of the period
+# after half of it and 150 ps for the latch and its short wire.
+set scan_budget [expr {0.5 * $period + 150}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 
 # The test enables are static in functional operation. In test they change
 # only between shift and capture, at least four core cycles ahead of the next

@@ -6,11 +6,12 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # floorplan
-# the outline holds the cell area at the floorplan plus the share that placement
-# adds (tie cells, fanout trees and repair buffers, measured on the last run)
+# The outline holds the cell area at the floorplan plus what placement, the
+# tree and repair add up to the routed design: 8.7% on p9-fbc_enc-route, where
+# 5,575 um2 of cells at the floorplan became 6,061 um2 of cells and taps.
 set utilization 0.53
 set aspect 1.5
-set placement_growth 0.015
+set placement_growth 0.087
 set core_margin 1.08
 set width_step 0.432
 set height_step 2.16
