@@ -29,12 +29,11 @@ hand-off set.
 The lane count ``LANES`` sets the encoder's rate. An encoder takes ``LANES``
 pixels a cycle, so a superblock of 256 pixels takes 256 / ``LANES`` cycles, and
 a slice can send ``LANES`` / 4 beats a cycle on average before its ready output
-throttles it. The specification accepts 2 to 4 lanes. Only four lanes are built,
-because the encode path stops elaboration for any other value, and the
-specification lists two lanes, which halve the input rate, as an open item. A
-coming revision may set ``LANES`` to 2. Only the encode path reads
-``LANES``, so the ports of both levels keep their widths, while the partition's
-netlist and views change with it and its outline may.
+throttles it. Two and four lanes are built, and the package sets 2, the count
+whose partition comes nearest its estimated size (specification, section
+Throughput). Only the encode path reads ``LANES``, so the ports of both levels
+keep their widths, while the partition's netlist, views and outline change with
+it. The hand-off views of a build name the lane count that they were built at.
 
 .. list-table::
    :header-rows: 1
@@ -42,16 +41,16 @@ netlist and views change with it and its outline may.
 
    * - figure
      - rule
-     - at ``LANES`` = 4
+     - at ``LANES`` = 2
    * - cycles per superblock of one encoder
      - 256 / ``LANES``
-     - 64 (64.00 measured, testbench ``+test=workload``)
+     - 128 (128.00 measured, testbench ``+test=workload``)
    * - beats a cycle that one stream can sustain
      - ``LANES`` / 4
-     - 1
+     - 0.5
    * - sign-off goal ``superblock_rate_ratio``
      - cycles per superblock x ``LANES`` / 256, at most 1
-     - 1 (run p9-thyme_fbc-route)
+     - 1 (bench at two lanes)
 
 Other package settings that the chip sees are 8 surfaces, a 40-bit address,
 256-bit AXI data, 9-bit AXI IDs and 64 tracker entries per encoder. The ports,

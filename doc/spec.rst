@@ -271,8 +271,8 @@ Throughput
 ----------
 
 The encoder handles ``LANES`` pixels a cycle (a parameter of the package that
-the testbench also reads). The planned value is 4, and 2 to 4 are accepted. A
-superblock then takes 256 / ``LANES`` cycles, which is 64 cycles at four lanes,
+the testbench also reads). The plan named 4 lanes and accepted 2 to 4, and 2 and
+4 are built, with the package set to 2 (below). A superblock then takes 256 / ``LANES`` cycles, which is 64 cycles at four lanes,
 the same time that the slice needs to send its 64 beats, and 128 cycles at two
 lanes. The package takes ``LANES`` from the define ``FBC_LANES`` when one is
 given, and from its own default otherwise.
@@ -533,7 +533,9 @@ about 50 cycles plus the memory's response latency.
 At four lanes an encoder allocates one entry every 64 cycles at full rate, and
 64 entries last 64 * 64 = 4,096 cycles. The tracker therefore covers a response
 latency of about 4,000 cycles (3.6 us) at full rate, and twice that at two
-lanes. Longer latencies, or superseded entries
+lanes, where the entry is held for up to 83 cycles plus the response latency
+at 15 slots (60 link cycles), and 64 * 128 - 83 = 8,109 cycles are covered.
+Longer latencies, or superseded entries
 waiting for their responses, make an allocation wait for a free entry, which
 throttles the encoder through its ready output and loses no data.
 
@@ -995,14 +997,15 @@ and rows, with the notch cut out of the die polygon.
      - 30 x 40
      - p2-thyme_fbc-place
 
-The resized outline is the frozen outline (section RTL freeze). Its bounding box
-is 75,354 um² (0.0754 mm²), and the die polygon without the notch is 74,154 um².
-Clock trees, hold repair and routing raise the partition's utilization above the
-53% at which the outline was sized, to 58% of the core after routing (run
-p3-fbc_enc-route), without changing the outline.
+The resized outline was the frozen outline of the four-lane design until the
+lane count was set (below). Its bounding box is 75,354 um² (0.0754 mm²), and
+the die polygon without the notch is 74,154 um². Clock trees, hold repair and
+routing raised the partition's utilization above the 53% at which it was sized,
+to 58% of the core after routing (run p3-fbc_enc-route) and 55.98% on run
+p9-fbc_enc-route.
 
-Both levels are larger than planned. A partition has about 35,000 cells against
-an estimate of 24,000, and the spine has 39,118 logic cells (41,534 synthesized
+Both levels are larger than planned. A four-lane partition had about 35,000
+cells against an estimate of 24,000 (30,253 at two lanes), and the spine has 39,118 logic cells (41,534 synthesized
 cells less buffers and ties, run p2-thyme_fbc-place) against 15,000. The
 estimate did not count the spine's storage in full. The combiner's slot buffers
 and header registers alone hold 7,292 flops, and the eviction stations, the north
@@ -1010,7 +1013,9 @@ repeaters and the copies of the surface records follow. The first synthesis
 (p1-thyme_fbc-place) gave 65,997 cells. Loading the register banks through clock
 gates instead of hold multiplexers, and keeping a header sequence number per
 encoder and surface in place of a queue of surfaces, brought the spine within
-sign-off's size bar at the top (1.5 times the planned 30,000 cells).
+sign-off's size bar at the top, which is 1.5 times the 30,000 cells of the
+top's locked limits. The requirements estimate the spine at about 15,000 cells,
+so the locked figure is twice the estimate.
 
 The outline is frozen again for the lane count of 2 (section Throughput). The
 partition's floorplan stage now adds 8.7% to the netlist's cell area, the growth
