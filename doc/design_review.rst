@@ -7,8 +7,9 @@ and corners, the clock and power plans, and the design's own hazards. Each
 finding was shown on a failing case, and the design carries all the fixes. A
 second review of the ordering, busy and reset rules followed the first fixes.
 The protocol model check later refined the fixes of R3 and R6, and the rows give
-the rules in force. The clock plan across both levels was reviewed again when it
-was changed, on the requirements and the changed sections alone. Testbench runs
+the rules in force. The clock plan across both levels and the lane count were
+each reviewed again when they were changed, on the requirements and the changed
+sections alone. Testbench runs
 are named by their plusargs.
 
 First review
@@ -290,3 +291,73 @@ review worked the figures of that section through at SS and FF.
        registers' window. The window is measured at SS and FF. The offset of
        the spine taps is within the tap spread.
      - specification, section Clock tree; flat timing at SS and FF
+
+Lane count review
+-----------------
+
+The lane count was set to 2, with the encode path built at two and four lanes
+(specification, section Throughput). The review worked the rate, the staging
+and payload pacing, the packer's queue, the coder's channel sequence, the
+tracker depth, the port's beat budget and the outline through at two lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Back-to-back superblocks A (subblock 0 constant, 1 to 15 raw) and B
+       (0 to 14 raw, 15 constant) were taken to leave A's tail of eight words
+       in the packer's queue through B and to add B's tail on top, 15 words
+       against a depth of 9 at two lanes (7 against 5 at four).
+     - serious
+     - None in the RTL. B's idle windows come before its tail is captured and
+       drain A's backlog, and a cycle model and a counter in simulation both
+       put the peak at exactly the depth, 9 at two lanes and 5 at four. A
+       queue one entry shallower fails the new phase at both counts.
+     - ``+test=raw_one`` (packer phase: A, B and codes of 30 and 31 units,
+       back to back, one slice at full rate and then all four)
+   * - L2
+     - The specification called the partition's corrected size of about 30,000
+       cells and the top's locked 30,000 cells "planned", where the
+       requirements estimate 24,000 a partition and 15,000 for the spine.
+     - serious
+     - The specification gives the requirements' estimates, the locked figures
+       as the locks' own, and the partition's corrected size with its reason,
+       the tracker's 64 entries in flops.
+     - specification, sections Throughput and Floorplan
+   * - L3
+     - Two frozen outlines stood in the specification, and the growth of 8.7%
+       from the floorplan to the routed design was taken from the four-lane
+       partition.
+     - serious
+     - The four-lane outline is marked as superseded by the outline at two
+       lanes. The growth counts cells and taps after routing against cells at
+       the floorplan, since utilization counts both, and the two-lane run
+       reports its own utilization after routing.
+     - p10-fbc_enc-route (utilization after routing)
+   * - L4
+     - "2 to 4 are accepted" while 3 stops elaboration.
+     - minor
+     - The text gives the requirements' range, the built counts 2 and 4, and
+       why 3 is not built.
+     - ``scripts/bench_lanes.sh 3`` fails at elaboration
+   * - L5
+     - Zero rows of missing subblocks might bypass the payload-row pacing gate
+       and overwrite row 0 of an older superblock in the same payload half
+       before the write former reads it.
+     - minor
+     - None in the RTL, since the gate applies to every row slot. A copy with
+       the gate skipped for missing rows fails the new phase at both counts.
+     - ``+test=proto`` (missing subblocks 0 to 3 behind a held grant on a
+       16-slot ring with AXI stalls)
+   * - L6
+     - The tracker depth was derived at seven slots and four lanes only.
+     - minor
+     - At two lanes an entry is held for up to 83 cycles plus the response
+       latency at 15 slots, and 64 entries cover 8,109 cycles.
+     - specification, section Tracker depth

@@ -6,7 +6,15 @@ from pathlib import Path
 import fbc_model as fbc
 
 SEED = 0x7E1A5
-IMAGES = 64
+IMAGES = 69
+
+# channel widths that sum to W = 27, 28 and 29
+WIDTHS_27 = [[7, 7, 7, 6], [8, 8, 8, 3], [8, 8, 6, 5], [6, 7, 7, 7]]
+WIDTHS_28 = [[7, 7, 7, 7], [8, 8, 8, 4], [8, 8, 6, 6], [8, 4, 8, 8]]
+WIDTHS_29 = [[8, 8, 8, 5], [8, 7, 7, 7], [5, 8, 8, 8], [8, 8, 6, 7]]
+
+# code bytes of the directed packer images
+PACKER_BYTES = {64: 964, 65: 964, 66: 962, 67: 966, 68: 960}
 
 
 def channel_values(rng, width):
@@ -91,14 +99,12 @@ def extremes():
 
 
 def edge_case(rng, index):
-    w28 = [[7, 7, 7, 7], [8, 8, 8, 4], [8, 8, 6, 6], [8, 4, 8, 8]]
-    w29 = [[8, 8, 8, 5], [8, 7, 7, 7], [5, 8, 8, 8], [8, 8, 6, 7]]
     if index == 48:
-        return image_of_widths(rng, [w28[k % 4] for k in range(16)])
+        return image_of_widths(rng, [WIDTHS_28[k % 4] for k in range(16)])
     if index == 49:
-        return image_of_widths(rng, [w29[k % 4] for k in range(16)])
+        return image_of_widths(rng, [WIDTHS_29[k % 4] for k in range(16)])
     if index == 50:
-        return image_of_widths(rng, [(w28 if k % 2 else w29)[k // 2 % 4] for k in range(16)])
+        return image_of_widths(rng, [(WIDTHS_28 if k % 2 else WIDTHS_29)[k // 2 % 4] for k in range(16)])
     if 51 <= index <= 54:
         return image_of_widths(rng, [single_channel(index - 51)] * 16)
     if index == 55:
@@ -112,7 +118,22 @@ def edge_case(rng, index):
     return image_of_widths(rng, [split_width(rng, 13) for _ in range(16)])
 
 
+def packer_image(rng, index):
+    # directed at the packer's word queue
+    if index == 64:
+        return [subblock_of_size(rng, 4)] + [subblock_of_size(rng, 64) for _ in range(15)]
+    if index == 65:
+        return [subblock_of_size(rng, 64) for _ in range(15)] + [subblock_of_size(rng, 4)]
+    if index == 66:
+        return image_of_widths(rng, [WIDTHS_28[0]] + [WIDTHS_27[k % 4] for k in range(1, 16)])
+    if index == 67:
+        return image_of_widths(rng, [(WIDTHS_28 if k >= 13 else WIDTHS_27)[k % 4] for k in range(16)])
+    return image_of_widths(rng, [WIDTHS_27[k % 4] for k in range(16)])
+
+
 def make_image(rng, index):
+    if index >= 64:
+        return packer_image(rng, index)
     if index < 16:
         return image_of_slots(rng, 7)
     if index < 32:
@@ -143,7 +164,9 @@ def expected_slots(index):
         return 6
     if index < 61:
         return index - 54
-    return {61: 6, 62: 7, 63: 8}[index]
+    if index < 64:
+        return {61: 6, 62: 7, 63: 8}[index]
+    return 16 if index < 68 else 15
 
 
 def main():
@@ -164,6 +187,8 @@ def main():
             raise SystemExit(f"image {index}: a subblock is not raw")
         if 40 <= index < 48 and any(len(c) != 4 for c in image_codes):
             raise SystemExit(f"image {index}: a subblock is not constant")
+        if index >= 64 and sum(len(c) for c in image_codes) != PACKER_BYTES[index]:
+            raise SystemExit(f"image {index}: payload is not {PACKER_BYTES[index]} bytes")
         for subblock, code in zip(image, image_codes):
             if fbc.decode_subblock(code) != subblock:
                 raise SystemExit(f"image {index}: code does not decode to its pixels")
