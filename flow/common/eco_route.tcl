@@ -29,6 +29,20 @@ foreach name $access_nets {
   puts "eco route: wires of $name taken off for pin access"
 }
 
+# signal wires
+# The router's first pass takes every net from its guides again, and on the
+# wires that it kept, scan enable pins that the eco had not touched lost their
+# access point (DRT-1231) in both ecos of run p10, each after about ten
+# minutes. Every signal net is therefore routed afresh from its guides. Clock
+# and supply wires stay.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "eco route: wires of $cleared signal nets taken off"
+
 # detailed route
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1} message]
