@@ -1202,7 +1202,11 @@ arrivals of 429.3 to 508.9 ps at SS (mean 479.3 ps) against a target of
 478.4 ps, where one tap at the north end of the spine, the tree builder's own
 balance and delay buffers in front of early port registers had given 478 to
 686 ps. From one tap, the tree reached the notch 230 um away, and the spine's
-flops arrived 372 ps after the tap against 287 ps inside a partition.
+flops arrived 372 ps after the tap against 287 ps inside a partition. Routed,
+flat timing read the spine's flops and latches at 404.9 to 527.1 ps at SS, and
+the window over every flop and latch of both levels at 122.2 ps at SS and
+77.4 ps at FF, with a largest insertion of 527.1 ps (run p10-thyme_fbc-route).
+The routed spread is about 40 ps wider than the estimate of the tree stage.
 
 Lockup latches (section Test) are spine sinks like any other, so each is
 clocked at the latency of the registers that launch into it.
@@ -1763,12 +1767,13 @@ project's pending list:
 
 - Both levels exceed the estimated cell counts (section Floorplan). At the lane
   count of 2 the partition has about 30,000 cells, the size to which its plan is
-  corrected (section Throughput). The top is not yet built on the two-lane
-  partition.
-- The top's eco did not route within its run, and the top misses setup at SS
-  on the eviction inputs of the north-east station, hold by up to 6.2 ps, and
-  the slew limit on 265 pins, all read without the eco (run
-  p9-thyme_fbc-route).
-- Flat timing misses insertion and skew.
-- The partition's utilization after routing is 55.98%, against the 53% at
-  which the outline was sized (run p9-fbc_enc-route).
+  corrected (section Throughput).
+- The top is not yet built on the two-lane partition. The top of run
+  p10-thyme_fbc-route is built on the four-lane partition of p9-fbc_enc-route.
+- On that top, setup misses by 20.6 ps at SS on the allocator's open-write
+  counts, 26 pins of the south repeaters' outputs exceed the slew limit after
+  the eco's route, and five response router registers arrive 50.0 ps ahead of
+  the mean at SS against the 44.45 ps port window.
+- The register and latch window is 122.2 ps at SS in flat timing, against
+  100 ps. The spine's leaves are balanced on estimated wires at the tree stage,
+  and the routed spread is about 40 ps wider.

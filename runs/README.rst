@@ -239,3 +239,18 @@ its own under its id.
      - die 247.9 x 304.0 um
      - registered write data select, channel straps, APB leaf split, eco hold
        repair with buffers; clocks, IR drop and levels met
+   * - p10-thyme_fbc-route
+     - 2026-12-25
+     - ``thyme_fbc``
+     - GDS on the partition of p9-fbc_enc-route, full sign-off with
+       ``--record``, flat timing, taps
+     - -20.6
+     - -515.5
+     - +3.2
+     - 0
+     - 0 after the eco, deck passes on its sample
+     - die 247.9 x 304.0 um
+     - one clock plan across both levels (two spine taps, spine matched to
+       the partitions' mean, 4x gates, latches on the spine's tree), hold
+       cells at their registers, eco route from guides; insertion met, window
+       122.2 ps at SS

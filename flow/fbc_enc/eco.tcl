@@ -55,8 +55,11 @@ foreach name $route_fixed_nets {
 global_route -start_incremental
 # The inverter ahead of an output port drives its 10 fF load at about the
 # 320 ps slew limit, and one came out 5.9 ps over it at sign-off (run
-# p8-fbc_enc-route), so slew is repaired with a margin here.
-repair_design -slew_margin 10
+# p8-fbc_enc-route), so slew is repaired with a margin here. The eco's route
+# takes every signal net from its guides again, and a 53 um net of an AND5x1
+# repaired to within 10% came out 11.3 ps over the limit (run
+# p10-fbc_enc-route), so the margin is 20%.
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 0
 repair_timing -hold -hold_margin $eco_hold_margin
 
