@@ -79,7 +79,7 @@ def main():
             sys.exit(f"check_floorplan: {path} does not exist")
     settings = read_settings(args.settings)
     limits = tomllib.loads(Path(args.limits).read_text())
-    needed = ["utilization", "aspect", "halo_x", "halo_y", "pin_edge", "pin_layers", "signal_layers",
+    needed = ["utilization", "placement_growth", "aspect", "halo_x", "halo_y", "pin_edge", "pin_layers", "signal_layers",
               "clock_layers", "supply_layer", "macro_orientation", "middle_column", "scan_keep", "core_margin"]
     missing = [name for name in needed if name not in settings]
     if missing or "routing" not in limits:
@@ -125,8 +125,15 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
     utilization = 100.0 * used / core_area
-    found.check(abs(utilization - args.utilization) <= args.tolerance,
-                f"utilization {utilization:.2f}% of the core, cells, taps and macros (target {args.utilization} +- {args.tolerance})")
+    # The outline is sized for the target after routing, with the growth from
+    # the floorplan to the routed design that the settings give, so a placed
+    # design lies between the target less that growth and the target.
+    growth = float(settings["placement_growth"])
+    lowest = args.utilization / (1 + growth) - args.tolerance
+    highest = args.utilization + args.tolerance
+    found.check(lowest <= utilization <= highest,
+                f"utilization {utilization:.2f}% of the core, cells, taps and macros "
+                f"({lowest:.2f} to {highest:.2f}, the target {args.utilization}% after a growth of {100 * growth:.1f}%)")
     unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
     found.check(not unplaced, f"every instance placed ({len(unplaced)} not, first {unplaced[:3]})")
 
