@@ -71,7 +71,7 @@ echo "=== summary"
 cat "$logs"/*.result
 passed=$(cat "$logs"/*.result | grep -c "^pass")
 failed=$(cat "$logs"/*.result | grep -c "^FAIL")
-expected=18
+expected=19
 if ((passed + failed != expected)); then
   echo "expected $expected steps, $((passed + failed)) reported"
   failed=$((failed + expected - passed - failed))
