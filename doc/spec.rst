@@ -1433,7 +1433,8 @@ Mutation check
 Sign-off's mutation check (``signoff run --only mutants``) runs in every landing
 at both levels, on the top testbench. With the deep tracker phase of
 ``+test=reflush`` and the 8192-slot phase of ``+test=wrap`` it gives the
-following.
+following at two lanes (the CI run of the commit that added the packer and
+missing-subblock phases).
 
 .. list-table::
    :header-rows: 1
@@ -1442,11 +1443,11 @@ following.
      - all modules
      - control logic
    * - ``thyme_fbc``
-     - 27 of 30 (bar 26)
-     - 19 of 20 (bar 14)
+     - 28 of 30 (bar 26), one more proved equivalent
+     - 17 of 20 (bar 14)
    * - ``fbc_enc``
      - 26 of 30, one more proved equivalent
-     - 17 of 20, one set aside
+     - 18 of 20, one more proved equivalent, one set aside
 
 The surviving mutants were each read, and most were applied by hand to a copy
 of the RTL and run on all twelve runs.
@@ -1486,6 +1487,13 @@ of the RTL and run on all twelve runs.
    * - packer ``pop`` on ``pack_write_row`` (control)
      - The row is used only with ``pack_write``, in cycles where the loaded value
        is the same.
+   * - coder ``taken_first`` inverted (two lanes, control)
+     - The mutation inverts both the register's output and the value that it
+       holds, and the register is always read exactly four cycles after it
+       loads, so the two inversions cancel. A plain inversion of its output in
+       a copy of the RTL fails the bench.
+   * - ``entry_sent[53]`` set term (tracker)
+     - Not yet read. It survived first at two lanes, and a test for it is open.
 
 The ``drop_pending`` set term of the tracker survived at first and is now
 caught by a sweep in ``+test=reflush`` in which a grant frees two entries in one
