@@ -1040,6 +1040,9 @@ partition by the same rule as before.
    * - partition width x height (um)
      - 96.768 x 144.720 (1:1.496)
      - p10-fbc_enc-route
+   * - partition utilization after routing (cells, taps and macros)
+     - 53.26%
+     - p10-fbc_enc-route
    * - die width x height, bounding box (um)
      - 243.54 x 299.70, 72,989 um², from the rule above with the spine at
        50 um and the channel at 10 um; not yet built

@@ -239,6 +239,21 @@ its own under its id.
      - die 247.9 x 304.0 um
      - registered write data select, channel straps, APB leaf split, eco hold
        repair with buffers; clocks, IR drop and levels met
+   * - p10-fbc_enc-route
+     - 2026-12-25
+     - ``fbc_enc``
+     - GDS at two lanes, full sign-off with ``--record`` (FAIL on one slew
+       pin), eco again with a 20% slew margin, full sign-off with
+       ``--record``
+     - +15.7
+     - 0
+     - +3.1
+     - 0
+     - 0 after the eco, deck passes on its sample
+     - die 96.8 x 144.7 um
+     - lane count 2, outline for 53% after routing (53.26%), scan inputs
+       budgeted from the latch's falling edge, eco route from guides;
+       SIGNOFF PASS
    * - p10-thyme_fbc-route
      - 2026-12-25
      - ``thyme_fbc``

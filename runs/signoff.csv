@@ -1,20 +1,20 @@
 name,figure,value
-fbc_enc,bench_lanes,4
+fbc_enc,bench_lanes,2
 fbc_enc,bench_order_latency_cycles,10
-fbc_enc,bench_superblock_cycles,64
-fbc_enc,cell_area_um2,5988.25
-fbc_enc,core_area_um2,14004.3
-fbc_enc,die_area_um2,14530.5
-fbc_enc,excepted_endpoints,16868
+fbc_enc,bench_superblock_cycles,128
+fbc_enc,cell_area_um2,5331.76
+fbc_enc,core_area_um2,13487.3
+fbc_enc,die_area_um2,14004.3
+fbc_enc,excepted_endpoints,16248
 fbc_enc,exceptions,4
-fbc_enc,hold_slack_ns,0.003416
+fbc_enc,hold_slack_ns,0.003122
 fbc_enc,multicycles,7
 fbc_enc,period_ns,0.889
-fbc_enc,power_mw,56.7938
-fbc_enc,setup_slack_ns,0.005472
-fbc_enc,synth_cells,35725
-fbc_enc,timed_endpoints,40107
-fbc_enc,wire_length_um,369958
+fbc_enc,power_mw,54.8301
+fbc_enc,setup_slack_ns,0.015702
+fbc_enc,synth_cells,30246
+fbc_enc,timed_endpoints,38456
+fbc_enc,wire_length_um,314521
 thyme_fbc,bench_lanes,2
 thyme_fbc,bench_order_latency_cycles,10
 thyme_fbc,bench_superblock_cycles,128

@@ -4,44 +4,46 @@ Thyme-FBC is the lossless framebuffer-compression writeback encoder of a mobile 
 
 ![routed top](doc/images/thyme_fbc_route.png)
 
-The design is **not signed off**. The partition `fbc_enc` is signed off: a full `signoff run` on its routed layout of run p9-fbc_enc-route gave SIGNOFF PASS. The top is not: its full `signoff run` on the routed database of run p9-thyme_fbc-route, without the eco, whose route did not converge, leaves setup and slew open, as listed in `signoff/pending`. The picture shows that top, rendered by `flow/common/layout_image.py`: the four partitions as blocks, drawn as their abstract's obstruction, the filled spine between them, the channel across, and the legs beside the notch, which hold no cells.
+The picture is the streamed GDS of the routed top of run p10-thyme_fbc-route with the partitions' layouts in place, drawn by `flow/common/layout_picture.py` (`make thyme_fbc-picture`): the spine's cells in orange, the partitions' cells in light blue with their seven register files each in dark blue, the H-tree on M6 and M7 and its buffers in red, and the eviction, AXI and APB pins in green.
+
+The design is **not signed off**. The encoder runs two pixel lanes (section Throughput of the specification). The partition at two lanes is signed off: a full `signoff run` on its routed layout of run p10-fbc_enc-route gave SIGNOFF PASS. The top of run p10-thyme_fbc-route is built on the four-lane partition of p9-fbc_enc-route, and its full `signoff run` ended in SIGNOFF FAIL on port skew and on the partition's changed RTL, with setup and slew open; every miss stands in `signoff/pending`. The top on the two-lane partition is the next run.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock period, core | 889 ps | `fbc_enc`: setup +5.5 ps at SS; top without its eco: -237.8 ps at SS on 523 endpoints | p9-fbc_enc-route, p9-thyme_fbc-route |
-| hold | met at every corner | `fbc_enc`: met (+3.4 ps); top without its eco: -5.6 ps at SS, -6.2 ps at FF | p9-fbc_enc-route, p9-thyme_fbc-route |
-| superblock interval, 4 lanes | 64 cycles (256 / lanes) | 64.00 cycles | testbench `+test=workload` |
-| raw slice at full input rate | 64 cycles | 64.00 cycles | testbench `+test=raw_one` |
-| input rate at eight slots | 94% (64/68) | 94.3% (67.85 cycles) | testbench `+test=workload` |
+| clock period, core | 889 ps | `fbc_enc`: setup +15.7 ps at SS; top: setup -20.6 ps at SS on 72 endpoints; flat -25.8 ps at SS | p10-fbc_enc-route, p10-thyme_fbc-route |
+| hold | met at every corner | `fbc_enc`: met (+3.1 ps at FF); top: met (+4.3 ps); flat: met (+6.7 ps at SS, +3.4 ps at FF) | p10-fbc_enc-route, p10-thyme_fbc-route |
+| lane count | 2 to 4, nearest the partition estimate | 2 lanes: 30,253 cells against 35,237 at four lanes | p10-fbc_enc-route |
+| superblock interval | 256 / lanes | 128.00 cycles at two lanes, 64.00 at four | testbench `+test=workload`, `scripts/bench_lanes.sh 4` |
+| raw slice at full input rate | 256 / lanes | 128.00 cycles | testbench `+test=raw_one` |
+| input rate at eight slots | full at two lanes (94% at four) | 100% (128.00 cycles) | testbench `+test=workload` |
 | ordering latency | at most 12 cycles | 10 cycles | testbench `+test=workload` |
-| partition utilization | 53% | 53.0% at the floorplan, 55.98% after routing | p2-fbc_enc-place, p9-fbc_enc-route |
-| partition aspect | about 1:1.5 | 98.9 x 146.9 um (1:1.48) | p2-fbc_enc-place |
-| channel between partitions | at most 12 um | 10.224 um | p2-thyme_fbc-place |
-| SLVT share | at most 28% of cells | 11.0% (`fbc_enc`), 8.0% (spine) | p9-fbc_enc-route, p9-thyme_fbc-route |
-| hold buffers | under 10% of cell area | 1.9% (`fbc_enc`), 5.9% (spine) | p9-fbc_enc-route, p9-thyme_fbc-route |
-| H-tree tap spread | at most 20 ps | 15.6 ps at SS, 14.5 at TT, 13.6 at FF on the routed top without the eco's tap trim | p9-thyme_fbc-route |
-| clock insertion | at most 595 ps | 680.6 ps at SS in flat timing | p9-thyme_fbc-route |
-| register-to-register skew | at most 100 ps | register arrivals span 494.1 ps at SS in flat timing | p9-thyme_fbc-route |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | VDD 1.13% (partition 0.38%, top 0.75%); VSS 1.21% (partition 0.42%, top 0.79%) | p9-fbc_enc-route, p9-thyme_fbc-route |
-| scan shift | every chain loads and unloads | partition routed netlist: 0 mismatches; routed top with that partition: 879,815 bits checked with capture, 0 mismatches | p9-fbc_enc-route, p9-thyme_fbc-route |
-| flat timing across both levels | met | setup -176.4 ps at SS, hold -17.9 ps at SS and -31.5 ps at FF, on the top without its eco | p9-thyme_fbc-route |
-| coverage | 90% of lines and branches | lines 100%, branches 99.7% (`fbc_enc`) and 99.8% (`thyme_fbc`) | `signoff run --only coverage` |
-| mutation check | 26 of 30 and 14 of 20 caught | top 28 and 17, partition 26 and 18 | sign-off of p9-thyme_fbc-route and p9-fbc_enc-route |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | `fbc_enc`: SIGNOFF PASS; `thyme_fbc` without its eco: SIGNOFF OPEN, open slack and electrical, with clocks, IR drop, levels, macros, drc, LVS, gatesim, power, rtl and equiv passing | p9-fbc_enc-route, p9-thyme_fbc-route |
+| partition utilization | 53% | 53.26% after routing | p10-fbc_enc-route |
+| partition aspect | about 1:1.5 | 96.768 x 144.720 um (1:1.496) | p10-fbc_enc-route |
+| channel between partitions | at most 12 um | 10.224 um (four-lane outline) | p10-thyme_fbc-route |
+| SLVT share | at most 28% of cells | 9.56% (`fbc_enc`), 8.65% (spine) | p10-fbc_enc-route, p10-thyme_fbc-route |
+| hold buffers | under 10% of cell area | 2.14% (`fbc_enc`), 2.80% (spine) | p10-fbc_enc-route, p10-thyme_fbc-route |
+| H-tree tap spread | at most 20 ps | 16.0 ps at SS, 14.0 at TT, 14.4 at FF | p10-thyme_fbc-route |
+| clock insertion | at most 595 ps | 527.1 ps at SS in flat timing | p10-thyme_fbc-route |
+| register and latch window | at most 100 ps | 122.2 ps at SS (404.9 to 527.1 ps), 77.4 ps at FF, in flat timing; register files 349.2 to 387.9 ps at SS, outside the window as specified | p10-thyme_fbc-route |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | VDD 0.90% (partition 0.41%, top 0.49%); VSS 0.88% (partition 0.36%, top 0.52%) | p10-fbc_enc-route, p10-thyme_fbc-route |
+| scan shift | every chain loads and unloads | partition at two lanes: 123,526 bits, 0 mismatches; top of p10 with the four-lane partition: 879,815 bits with capture, 0 mismatches | p10-fbc_enc-route, p10-thyme_fbc-route |
+| coverage | 90% of lines and branches | lines 100%, branches 496 of 497 (`thyme_fbc` bench at two lanes) | `signoff run --only coverage` |
+| mutation check | 26 of 30 and 14 of 20 caught | top 28 and 17, partition 26 and 18 | sign-off of p10-thyme_fbc-route and p10-fbc_enc-route |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | `fbc_enc`: SIGNOFF PASS (27 passed); `thyme_fbc`: SIGNOFF FAIL, failed clocks (port skew 50.0 ps against 44.45 ps) and levels (the partition's RTL changed), open slack and electrical | p10-fbc_enc-route, p10-thyme_fbc-route |
 
 ## Status
 
-The RTL is frozen at commit `ec9cdbd` with the outline given in the specification, section RTL freeze: partitions of 98.928 x 146.880 um, a 10.224 um channel, a 50.004 um spine, a 30 x 40 um notch, and a die of 247.860 x 304.020 um (75,354 um² bounding box). Four later changes are listed in that section with the report and run that called for each: two from the signoff command's RTL comparison, the skid buffer's loads, which no longer take the eviction valid inputs into clock-gate enables, and the write combiner's registered beat select, whose decode missed setup by 146.7 ps.
+The RTL was frozen at commit `ec9cdbd`, and the lane count was set to 2 afterwards, which re-froze the partition's outline at 96.768 x 144.720 um (specification, section RTL freeze). The top's die follows from the partition once the top is built on it (243.54 x 299.70 um, 72,989 um² bounding box, within the locked 75,355 um²). The later RTL changes are listed in that section with the report and run that called for each.
 
-Closed: the specification, interface and design-review documents; the reference model and Murphi models; the RTL and its self-checking testbench; coverage and mutants in CI; the partition from synthesis to GDS, signed off with SIGNOFF PASS (p9-fbc_enc-route), with every clock gate balanced against the mean register arrival, sparse leaves split and a strap pair along its east edge; the top from synthesis to a routed database and GDS on that partition, with its H-tree, scan chains reordered by clock leaf, and a full `signoff run` (p9-thyme_fbc-route), in which clocks, IR drop, levels, macros, DRC on its sample, LVS, gatesim, power, rtl and equiv pass; IR drop across both levels (1.13% on VDD, 1.21% on VSS); the tap report, flat timing and the scripts for the project's targets (`make targets`) and the top's scan shift (`make top-scan-shift`), each seen to fail on a bad input.
+Closed: the specification, interface, design-review and integration documents, with reviews of the changed clock plan and lane count; the reference model and Murphi models; the RTL at two and four lanes and its self-checking testbench; coverage, mutants and a short bench at four lanes in CI; the partition at two lanes from synthesis to GDS, signed off with SIGNOFF PASS (p10-fbc_enc-route) at 53.26% utilization after routing; one clock plan across both levels, which took clock insertion from 680.6 ps to 527.1 ps and the register window from 494.1 ps to 122.2 ps in flat timing, with hold met across both levels; the top from synthesis to a routed database and GDS whose eco now changes 239 nets and routes in one session; the hand-off views (`make handoff`) and their check.
 
 Open, each with its row in `signoff/pending`:
-- The top's eco did not route: its detailed route started at 24,512 markers and stood at 8,383 after seven passes, when it was stopped. The top was signed off without it. Setup misses by 237.8 ps at SS on eviction inputs of the north-east station, through delay cells that the tree stage's hold repair put on long wires, and by 76.5 ps on the write data register, hold misses by up to 6.2 ps, and 265 pins are over the slew limit; the eco addresses all three, and on the routed database of p8-thyme_fbc-route it estimated setup at -66 ps.
-- Clock insertion (680.6 ps) and register arrival spread (494.1 ps) across both levels miss in flat timing. The spread runs from the lockup latches at the taps to the spine's gated registers behind their port delay buffers.
-- Partition utilization after routing is 55.98% against the 53% at which the outline was sized.
-- The cell counts exceed the estimates (partition about 35,000 against 24,000, spine about 39,000 logic cells against 15,000), and only four lanes are built (see the specification, section Floorplan).
+- The top is not yet built on the two-lane partition, so its `levels` check fails.
+- The top misses setup by 20.6 ps at SS on the allocator's open-write counts, and 26 pins of the south repeaters' outputs exceed the slew limit after the eco's route.
+- Five response router registers arrive 50.0 ps ahead of the mean at SS, against the 44.45 ps port window, and the register window is 122.2 ps at SS in flat timing against 100 ps, since the spine's leaves were balanced on estimated wires only.
+- The cell counts exceed the estimates (partition about 30,000 at two lanes against 24,000, spine about 39,000 logic cells against 15,000).
 
 ## Layout of the repository
 
@@ -66,9 +68,10 @@ The flow needs the tools of this machine: OpenROAD-flow-scripts (`$FLOW_HOME`) w
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks that CI runs (`.ci/run`): model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the four-state reset check, the partition flow through global placement, the floorplan check, and `signoff run --early` at both levels |
+| `make test` | the landing checks that CI runs (`.ci/run`): model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, a short bench at four lanes, the four-state reset check, the partition flow through global placement, the floorplan check, and `signoff run --early` at both levels |
 | `make fbc_enc-place`, `make thyme_fbc-place` | synthesis, floorplan and placement of one level |
 | `make model` | the Murphi protocol models (not in CI) |
+| `make bench-lanes` | a short bench run at two and four lanes (`scripts/bench_lanes.sh`, CI runs it at four, the count that the package does not set) |
 | `make xcheck` | four-state reset simulation (Icarus) |
 | `make fbc_enc-gds`, `make thyme_fbc-gds` | one level through clock tree, global and detailed route, eco (partition), fill and GDS |
 | `make scan-shift`, `make top-scan-shift` | gate-level shift through every chain of the partition (Icarus, about 4 minutes) and of the top (Verilator, about 6 minutes) |
