@@ -10,12 +10,13 @@ queue sits. Software programs it over APB on its east edge. It is built in
 ASAP7 for 1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C) and timed
 at TT and FF as well.
 
-The block is **not signed off at the top**. The partition is signed off
-(SIGNOFF PASS, run p9-fbc_enc-route). The top's routed database of run
-p9-thyme_fbc-route, without its eco, gives SIGNOFF OPEN, with setup, hold and
-slew open. The hand-off views are written from these two databases, so they
-are the best routed state and not a signed-off release. Section Sign-off status
-lists what is open.
+The block is **not signed off at the top**. The partition at two lanes is
+signed off (SIGNOFF PASS, run p10-fbc_enc-route). The top of run
+p10-thyme_fbc-route is built on the earlier four-lane partition and gives
+SIGNOFF FAIL, with port skew and the partition's changed RTL failing and setup
+and slew open. The hand-off views are written from the final databases in the
+build folder, so they are the best routed state and not a signed-off release.
+Section Sign-off status lists what is open.
 
 Instantiation and parameters
 ----------------------------
@@ -195,9 +196,9 @@ relation between the two clocks.
 
 Because the budgets count from the mean register arrival, the chip's registers
 on the other side of a port must be clocked at that arrival. At sign-off of run
-p9-thyme_fbc-route the mean arrival at the port registers of ``clk`` was
-551.4 ps after the ``clk`` pin at SS, and the port registers lay within 37.0 ps
-of it. These figures will move with the next top run.
+p10-thyme_fbc-route the mean arrival at the port registers of ``clk`` was
+454.9 ps after the ``clk`` pin at SS, and five of them lay 50.0 ps ahead of it,
+against a window of 44.45 ps. These figures will move with the next top run.
 
 H-tree and taps
 ---------------
@@ -206,11 +207,12 @@ The core clock is distributed by a scripted H-tree on M6 and M7
 (``flow/thyme_fbc/cts.tcl``). From the ``clk`` pin a trunk on M7 runs up the
 spine to the centre of the channel, a bar on M6 spans the spine, and legs on M7
 run north and south to the four partitions' ``clk`` pins, which sit at the
-middle of their spine-facing edges. A fifth tap feeds the spine's own tree, and
-a dummy leaf on the spine's leg gives that leg the wire and load of a partition
-leg. The tree's buffers are ``BUFx16f`` cells named ``htree_*``. The taps are
-the partition pins ``u_enc0/clk`` to ``u_enc3/clk``, each driven by its
-``htree_tap_*`` buffer, and the output of ``htree_tap_spine``.
+middle of their spine-facing edges. The spine's own leg runs beside the trunk
+and ends in two taps level with the partition taps, each feeding the spine's
+sinks on its side of the bar. The tree's buffers are ``BUFx16f`` cells named
+``htree_*``. The taps are the partition pins ``u_enc0/clk`` to ``u_enc3/clk``,
+each driven by its ``htree_tap_*`` buffer, and the outputs of
+``htree_tap_spine_north`` and ``htree_tap_spine_south``.
 
 .. list-table::
    :header-rows: 1
@@ -219,18 +221,18 @@ the partition pins ``u_enc0/clk`` to ``u_enc3/clk``, each driven by its
      - limit
      - result
      - run
-   * - spread of the five tap arrivals, SS, TT, FF
+   * - spread of the six tap arrivals, SS, TT, FF
      - 20 ps
-     - 15.6, 14.5, 13.6 ps
-     - p9-thyme_fbc-route, without the eco's tap trim
+     - 16.0, 14.0, 14.4 ps
+     - p10-thyme_fbc-route
    * - clock insertion, flat across both levels, SS
      - 595 ps
-     - 680.6 ps (open)
-     - p9-thyme_fbc-route
-   * - spread of register arrivals, flat, SS
+     - 527.1 ps
+     - p10-thyme_fbc-route
+   * - window of register and latch arrivals, flat, SS and FF
      - 100 ps
-     - 494.1 ps (open)
-     - p9-thyme_fbc-route
+     - 122.2 ps (open) and 77.4 ps
+     - p10-thyme_fbc-route
 
 ``make taps`` reports each tap's arrival at each corner on the routed top.
 
@@ -293,24 +295,24 @@ because their drops add.
      - drop limit
      - drop, VDD and VSS (estimate)
      - run
-   * - one ``fbc_enc``
-     - 56.8 mW
+   * - one ``fbc_enc`` at two lanes
+     - 54.8 mW
      - 0.5%
-     - 0.38%, 0.42%
-     - p9-fbc_enc-route
-   * - ``thyme_fbc``, partitions included
-     - 246.5 mW
+     - 0.41%, 0.36%
+     - p10-fbc_enc-route
+   * - ``thyme_fbc``, four-lane partitions included
+     - 239.2 mW
      - 1.5%
-     - 0.75%, 0.79%
-     - p9-thyme_fbc-route
+     - 0.49%, 0.52%
+     - p10-thyme_fbc-route
    * - both levels together
      -
      - 2%
-     - 1.13%, 1.21%
-     - p9-thyme_fbc-route, ``make targets``
+     - 0.90%, 0.88%
+     - p10-fbc_enc-route and p10-thyme_fbc-route, ``make targets``
 
-The block draws about 352 mA on each net at 0.7 V, of which each partition
-draws about 81 mA. The power comes from sign-off's power check on the workload
+On the p9 databases the block drew about 352 mA on each net at 0.7 V, of which
+each partition drew about 81 mA; the p10 figures are a few percent lower. The power comes from sign-off's power check on the workload
 run's activity. Each register file counts with at least 3 mW, taken from its
 typical-only view, so the power, the currents and the drops are estimates.
 
@@ -397,8 +399,8 @@ two clocks, and the reset synchronizer flops are left off the chains.
    * - 0 to 3
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk``
-     - a spine segment and four partition chains of 1,901 flops each
-       (p9-fbc_enc-route)
+     - a spine segment and four partition chains of 1,816 or 1,817 flops
+       each at two lanes (p10-fbc_enc-route)
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``pclk``
@@ -407,9 +409,9 @@ two clocks, and the reset synchronizer flops are left off the chains.
 The chain file of the routed top (``build/thyme_fbc/4_cts_scan_chains.txt``,
 written by ``make thyme_fbc-cts``) lists every flop and latch of each chain in
 order with its inversion, and is the reference for the chains' lengths in the
-final database. The last recorded lengths are those of the trial
-p3-thyme_fbc-trial (10,887 to 10,892 flops on chains 0 to 3, 1,767 on chain 4),
-and the spine has changed since. ASAP7's scan flop has only an inverting
+final database. On the top of p10-thyme_fbc-route, with the four-lane
+partition, chains 0 to 3 held 10,894 or 10,895 flops (3,290 or 3,291 of them
+in the spine) and chain 4 held 1,767. ASAP7's scan flop has only an inverting
 output, so a chain may invert overall.
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
@@ -418,7 +420,7 @@ clock gates. ``scan_en`` and ``test_mode`` may change only between shift and
 capture, at least four core cycles before the next active clock edge, and are
 held at 0 in functional operation. ``make top-scan-shift`` loaded, captured and
 unloaded every chain of the routed top with 879,815 bits checked and no
-mismatch (run p9-thyme_fbc-route).
+mismatch (run p10-thyme_fbc-route).
 
 Hand-off views
 --------------
@@ -527,26 +529,24 @@ Sign-off status
      - run
      - verdict
      - open
-   * - ``fbc_enc``
-     - p9-fbc_enc-route
+   * - ``fbc_enc``, two lanes
+     - p10-fbc_enc-route
      - SIGNOFF PASS
-     - utilization after routing 55.98%, against the 53% at which the outline
-       was sized
-   * - ``thyme_fbc``
-     - p9-thyme_fbc-route, without the eco
-     - SIGNOFF OPEN
-     - setup -237.8 ps at SS on 523 endpoints, hold -6.2 ps at FF, 265 pins
-       over the 320 ps slew limit at SS
+     - none
+   * - ``thyme_fbc``, on the four-lane partition
+     - p10-thyme_fbc-route
+     - SIGNOFF FAIL
+     - setup -20.6 ps at SS on 72 endpoints, 26 pins over the 320 ps slew
+       limit at SS, port skew 50.0 ps on five registers, and the partition's
+       RTL changed since its sign-off
    * - both levels, flat
-     - p9-thyme_fbc-route
+     - p10-thyme_fbc-route
      - not met
-     - setup -176.4 ps at SS, hold -31.5 ps at FF, insertion and register
-       arrival spread as in section H-tree and taps
+     - setup -25.8 ps at SS and the register window at SS, as in section
+       H-tree and taps; hold met
 
-The top's eco, which addresses its setup, hold and slew misses, did not
-converge in detailed routing and was stopped, so the top was signed off
-without it. Clocks, IR drop, levels, macros, DRC on its sample, LVS, gate-level
-simulation, power, RTL comparison and equivalence pass at the top. Every open
+At the top, IR drop, macros, DRC on its sample, LVS, gate-level simulation,
+power, RTL comparison and equivalence pass, and hold is met at every corner. Every open
 miss stands in ``signoff/pending`` with its figure. A later top run will replace
 the figures of this section and of section Clocks, and the views must then be
 written again with ``make handoff``.
@@ -556,7 +556,6 @@ the chip team:
 
 - the chip's bump plan against the one that the block was signed off with
   (section Power)
-- the lane count of the coming revision (section Instantiation and parameters)
 - the chain lengths of the final database, which no run record gives (section
   Scan)
 - the clock latency with which the chip drives ``clk`` at the notch, and the
