@@ -1044,9 +1044,9 @@ partition by the same rule as before.
      - 53.26%
      - p10-fbc_enc-route
    * - die width x height, bounding box (um)
-     - 243.54 x 299.70, 72,989 um², from the rule above with the spine at
-       50 um and the channel at 10 um; not yet built
-     - 
+     - 243.54 x 299.70, 72,989 um², with a 50.004 um spine and a 10.224 um
+       channel
+     - p11-thyme_fbc-grt
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -1720,9 +1720,9 @@ write former and the staging read), the last commit that changed ``rtl/`` or
      - 247.860 x 304.020 um, 75,354 um²
 
 The lane count was then set to 2, which changed the encode path and re-froze the
-outline (section Floorplan, table Outline at two lanes): partitions of
-96.768 x 144.720 um, and a die of 243.54 x 299.70 um (72,989 um² bounding box)
-once the top is built on them. The top's locked limits hold the die area to the
+outline (section Floorplan, table Outline at two lanes) at commit ``5a75ed7``:
+partitions of 96.768 x 144.720 um (run p10-fbc_enc-route), and a die of
+243.54 x 299.70 um (72,989 um² bounding box, run p11-thyme_fbc-grt). The top's locked limits hold the die area to the
 first frozen outline's 75,355 um² at most.
 
 A later change to the RTL needs a reason from a report, a review or a failing
@@ -1779,8 +1779,9 @@ project's pending list:
 - Both levels exceed the estimated cell counts (section Floorplan). At the lane
   count of 2 the partition has about 30,000 cells, the size to which its plan is
   corrected (section Throughput).
-- The top is not yet built on the two-lane partition. The top of run
-  p10-thyme_fbc-route is built on the four-lane partition of p9-fbc_enc-route.
+- The top on the two-lane partition has reached global route only (run
+  p11-thyme_fbc-grt). The signed-off top run, p10-thyme_fbc-route, is built on
+  the four-lane partition of p9-fbc_enc-route.
 - On that top, setup misses by 20.6 ps at SS on the allocator's open-write
   counts, 26 pins of the south repeaters' outputs exceed the slew limit after
   the eco's route, and five response router registers arrive 50.0 ps ahead of

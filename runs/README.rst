@@ -269,3 +269,16 @@ its own under its id.
        the partitions' mean, 4x gates, latches on the spine's tree), hold
        cells at their registers, eco route from guides; insertion met, window
        122.2 ps at SS
+   * - p11-thyme_fbc-grt
+     - 2026-12-25
+     - ``thyme_fbc``
+     - global route on the two-lane partition of p10-fbc_enc-route, stopped
+       there
+     - +1.4
+     - 0
+     - +7.2
+     - 0
+     - not run
+     - die 243.5 x 299.7 um
+     - early leaves delayed at their buffers, slew margins at global route
+       and in the eco; spine window 68.7 ps at the tree stage

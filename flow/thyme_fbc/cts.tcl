@@ -456,6 +456,31 @@ dict for {gate pins} $gates {
   }
 }
 estimate_parasitics -placement
+
+# early leaves
+# Every leaf, gated or not, is balanced the same way at its own buffer. Five
+# response router registers on a south leaf came out 50.0 ps ahead of the mean
+# at SS once routed, against the 44.45 ps port window (run p10-thyme_fbc-route).
+set leaf_groups [dict create]
+foreach pin $spine_clock_pins {
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  dict lappend leaf_groups [[$driver getInst] getName] $pin
+}
+set leaf_delays 0
+dict for {name pins} $leaf_groups {
+  set lead [expr {[target_arrival] - [mean_arrival $pins]}]
+  if {$lead <= $gate_window} continue
+  set inst [$block findInst $name]
+  if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^(htree_|spine_delay)} $name]} continue
+  lassign [$inst getLocation] x y
+  for {set count [expr {max(1, round($lead / $stage))}]} {$count > 0} {incr count -1} {
+    insert_buffer -load_pins [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $name]] -filter "direction == input"] \
+      -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name leaf_delay -net_name leaf_delay_net -location [list [um $x] [um $y]]
+    incr leaf_delays
+  }
+}
+estimate_parasitics -placement
 dict for {gate pins} $gates {
   lappend gate_leads [expr {[target_arrival] - [mean_arrival $pins]}]
 }
@@ -465,6 +490,7 @@ puts $report [format "partition register mean %.1f ps, spine insertion %.1f ps a
   $target $built [expr {[mean_arrival $spine_clock_pins] - [target_arrival] + $target}] [dict get $inserted north] [dict get $inserted south]]
 puts $report [format "%d gated branches, %d builder delay buffers taken out, %d put in, now from %.1f ps early to %.1f ps late" \
   [dict size $gates] $removed_delays $gate_delays [tcl::mathfunc::max {*}$gate_leads] [expr {-[tcl::mathfunc::min {*}$gate_leads]}]]
+puts $report [format "%d leaves, %d delay buffers at early leaves" [dict size $leaf_groups] $leaf_delays]
 foreach pin {u_enc0/clk u_enc1/clk u_enc2/clk u_enc3/clk htree_tap_spine_north/Y htree_tap_spine_south/Y} {
   puts $report [format "tap %s %.1f ps" $pin [get_property [get_pins $pin] arrival_max_rise]]
 }

@@ -207,8 +207,11 @@ puts "eco: $partition_delays delay cells in front of endpoints reached from part
 
 # slew of the new cells
 # 68 pins missed the slew limit at sign-off after the eco's 1,206 new cells
-# (run p8-thyme_fbc-route), so slew is repaired again last, with a margin.
-repair_design -slew_margin 10
+# (run p8-thyme_fbc-route), so slew is repaired again last, with a margin. The
+# eco's route takes every signal net from its guides again, and 26 pins came
+# out over the limit on the new wires after a 10% margin (run
+# p10-thyme_fbc-route), so the margin is 20%.
+repair_design -slew_margin 20
 
 # nets whose pins changed
 # The changed cells alone do not name every such net when repair swaps pins

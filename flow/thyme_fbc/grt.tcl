@@ -60,7 +60,10 @@ global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 # it reroutes every net that the round touches.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# The south repeaters' outputs run tens of um to the south partitions' pins,
+# and 26 of them ended over the slew limit on the eco's new wires (run
+# p10-thyme_fbc-route), so slew is repaired with a margin from here on.
+repair_design -slew_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
 
