@@ -6,7 +6,7 @@ Thyme-FBC is the lossless framebuffer-compression writeback encoder of a mobile 
 
 The picture is the streamed GDS of the routed top of run p10-thyme_fbc-route with the partitions' layouts in place, drawn by `flow/common/layout_picture.py` (`make thyme_fbc-picture`): the spine's cells in orange, the partitions' cells in light blue with their seven register files each in dark blue, the H-tree on M6 and M7 and its buffers in red, and the eviction, AXI and APB pins in green.
 
-The design is **not signed off**. The encoder runs two pixel lanes (section Throughput of the specification). The partition at two lanes is signed off: a full `signoff run` on its routed layout of run p10-fbc_enc-route gave SIGNOFF PASS. The top of run p10-thyme_fbc-route is built on the four-lane partition of p9-fbc_enc-route, and its full `signoff run` ended in SIGNOFF FAIL on port skew and on the partition's changed RTL, with setup and slew open; every miss stands in `signoff/pending`. The top on the two-lane partition is the next run.
+The design is **not signed off**. The encoder runs two pixel lanes (section Throughput of the specification). The partition at two lanes is signed off: a full `signoff run` on its routed layout of run p10-fbc_enc-route gave SIGNOFF PASS. The top of run p10-thyme_fbc-route is built on the four-lane partition of p9-fbc_enc-route, and its full `signoff run` ended in SIGNOFF FAIL on port skew and on the partition's changed RTL, with setup and slew open; every miss stands in `signoff/pending`. The top on the two-lane partition reached global route with setup and hold met and no overflow (run p11-thyme_fbc-grt); its detailed route and sign-off are the next run.
 
 ## Targets and results
 
@@ -35,12 +35,12 @@ The design is **not signed off**. The encoder runs two pixel lanes (section Thro
 
 ## Status
 
-The RTL was frozen at commit `ec9cdbd`, and the lane count was set to 2 afterwards, which re-froze the partition's outline at 96.768 x 144.720 um (specification, section RTL freeze). The top's die follows from the partition once the top is built on it (243.54 x 299.70 um, 72,989 um² bounding box, within the locked 75,355 um²). The later RTL changes are listed in that section with the report and run that called for each.
+The RTL was frozen at commit `ec9cdbd`, and the lane count was set to 2 afterwards, which re-froze the partition's outline at 96.768 x 144.720 um (specification, section RTL freeze). The top's die follows from the partition: 243.54 x 299.70 um, a 72,989 um² bounding box within the locked 75,355 um², built through global route by run p11-thyme_fbc-grt. The later RTL changes are listed in that section with the report and run that called for each.
 
 Closed: the specification, interface, design-review and integration documents, with reviews of the changed clock plan and lane count; the reference model and Murphi models; the RTL at two and four lanes and its self-checking testbench; coverage, mutants and a short bench at four lanes in CI; the partition at two lanes from synthesis to GDS, signed off with SIGNOFF PASS (p10-fbc_enc-route) at 53.26% utilization after routing; one clock plan across both levels, which took clock insertion from 680.6 ps to 527.1 ps and the register window from 494.1 ps to 122.2 ps in flat timing, with hold met across both levels; the top from synthesis to a routed database and GDS whose eco now changes 239 nets and routes in one session; the hand-off views (`make handoff`) and their check.
 
 Open, each with its row in `signoff/pending`:
-- The top is not yet built on the two-lane partition, so its `levels` check fails.
+- The top on the two-lane partition has reached global route only, so the signed-off top (p10) still carries the four-lane partition and its `levels` check fails.
 - The top misses setup by 20.6 ps at SS on the allocator's open-write counts, and 26 pins of the south repeaters' outputs exceed the slew limit after the eco's route.
 - Five response router registers arrive 50.0 ps ahead of the mean at SS, against the 44.45 ps port window, and the register window is 122.2 ps at SS in flat timing against 100 ps, since the spine's leaves were balanced on estimated wires only.
 - The cell counts exceed the estimates (partition about 30,000 at two lanes against 24,000, spine about 39,000 logic cells against 15,000).
