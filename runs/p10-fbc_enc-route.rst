@@ -91,7 +91,7 @@ Sign-off
 --------
 
 ``signoff run signoff/fbc_enc.toml --record`` on the final layout ended in
-SIGNOFF PASS after 18 minutes, with 27 checks passed::
+SIGNOFF PASS after 7 minutes, with 27 checks passed::
 
     pass setup/func/SS: 0.015702 ns (at least 0), u_encode_path.u_coder.g_serial.channel_step[2]$_SDFF_PN0_/QN to u_encode_path.u_coder.g_serial.g_channel[3].channel_block[87]$_DFF_P_/D
     pass hold/func/FF: 0.003122 ns (at least 0)
