@@ -272,8 +272,8 @@ its own under its id.
    * - p11-thyme_fbc-grt
      - 2026-12-25
      - ``thyme_fbc``
-     - global route on the two-lane partition of p10-fbc_enc-route, stopped
-       there
+     - global route on the two-lane partition of p10-fbc_enc-route, then
+       detailed route (0 markers) and the eco's repair; eco route not finished
      - +1.4
      - 0
      - +7.2

@@ -3,8 +3,9 @@ p11-thyme_fbc-grt
 
 The top was built on the two-lane partition of p10-fbc_enc-route, from
 synthesis to global route, on 2026-12-25, with three changes that answer the
-misses of p10-thyme_fbc-route. It was stopped after global route to land the
-session; detailed route, eco and sign-off are the next run. Four threads ran up
+misses of p10-thyme_fbc-route. It was judged at global route, and its detailed
+route and the eco's repair ran before the session ended; the eco's route, the
+final stage and sign-off are the next run. Four threads ran up
 to the tree stage and eight for global route, in ``build/thyme_p11``.
 
 Changes
@@ -71,5 +72,28 @@ cells take 59.4% of its rows at placement.
 Global route took 8.8 minutes with no overflow, and every endpoint meets setup
 and hold on its parasitics. The spine's window at the tree stage is 68.7 ps;
 in p10 the routed window came out about 40 ps wider than the tree stage's, so
-the routed figure is what the next run must show. Nothing after global route
-was run.
+the routed figure is what the next run must show.
+
+Detailed route and the eco's repair
+-----------------------------------
+
+The detailed route was started after the stage above and took 32.8 minutes,
+28,160 markers down to 0 in eight passes. On the extracted parasitics, before
+its repair, the eco read::
+
+    slow  setup worst slack -22.9 ps
+    fast  hold  worst slack -0.2 ps
+    -22.9     24  htree_root/A -> u_combiner.g_encoder[2].stored_header_addr[35]$_DFF_P_/D
+    -21.9     29  htree_root/A -> u_combiner.awaddr[16]$_DFFE_PP_/D
+    _40638_/Y                             320.00  387.12  -67.12 (VIOLATED)
+
+Setup misses by 22.9 ps at SS (total -546.2 ps) on the combiner's header
+address registers and AW address, and the allocator's open-write counts of p10
+no longer lead. Slew is over the limit on the same kind of ``INVx2`` drivers
+of the south repeaters' outputs as in p10, so the 15% margin at global route
+did not reach them, and why ``repair_design`` leaves these nets is not yet
+found. The eco's repair then brought the north spine tap to ``BUFx8`` (tap
+spread 5.8 ps at SS, 9.3 ps before), added 101 cells and changed 447 nets, 36
+of the cells being delay cells after partition outputs. Its route was started
+and ended with the session, so the eco's result, the final stage and sign-off
+of this top are the next run.
