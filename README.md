@@ -6,7 +6,7 @@ Thyme-FBC is the lossless framebuffer-compression writeback encoder of a mobile 
 
 The picture is the streamed GDS of the routed top of run p10-thyme_fbc-route with the partitions' layouts in place, drawn by `flow/common/layout_picture.py` (`make thyme_fbc-picture`): the spine's cells in orange, the partitions' cells in light blue with their seven register files each in dark blue, the H-tree on M6 and M7 and its buffers in red, and the eviction, AXI and APB pins in green.
 
-The design is **not signed off**. The encoder runs two pixel lanes (section Throughput of the specification). The partition at two lanes is signed off: a full `signoff run` on its routed layout of run p10-fbc_enc-route gave SIGNOFF PASS. The top of run p10-thyme_fbc-route is built on the four-lane partition of p9-fbc_enc-route, and its full `signoff run` ended in SIGNOFF FAIL on port skew and on the partition's changed RTL, with setup and slew open; every miss stands in `signoff/pending`. The top on the two-lane partition reached global route with setup and hold met and no overflow (run p11-thyme_fbc-grt); its detailed route and sign-off are the next run.
+The design is **not signed off**. The encoder runs two pixel lanes (section Throughput of the specification). The partition at two lanes is signed off: a full `signoff run` on its routed layout of run p10-fbc_enc-route gave SIGNOFF PASS. The top of run p10-thyme_fbc-route is built on the four-lane partition of p9-fbc_enc-route, and its full `signoff run` ended in SIGNOFF FAIL on port skew and on the partition's changed RTL, with setup and slew open; every miss stands in `signoff/pending`. The top on the two-lane partition met setup and hold at global route with no overflow and routed to 0 markers, and reads -22.9 ps of setup at SS before its eco (run p11-thyme_fbc-grt); its eco, final stage and sign-off are the next run.
 
 ## Targets and results
 
