@@ -71,6 +71,13 @@ port may take the budget, and the block keeps the rest of the period less the
 27 ps setup uncertainty. The minimum delay is 0 on every port. Inputs are timed
 with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 4 fF load.
 
+The order, side, layers and stretch of each group of top pins are set in
+``flow/thyme_fbc/pin_order.tcl``, which the floorplan stage reads. The
+partition's pins follow ``flow/fbc_enc/pin_order.tcl`` down its spine-facing
+edge, with the edge, layer and gap between groups in ``flow/fbc_enc/settings.tcl``.
+The hand-off's pin table gives the final location of every pin, read from the
+routed databases.
+
 .. list-table:: Functional mode (``func``)
    :header-rows: 1
    :widths: 24 15 14 13 11 11 12
@@ -204,7 +211,7 @@ H-tree and taps
 ---------------
 
 The core clock is distributed by a scripted H-tree on M6 and M7
-(``flow/thyme_fbc/cts.tcl``). From the ``clk`` pin a trunk on M7 runs up the
+(``flow/thyme_fbc/htree.tcl``, sourced by the tree stage). From the ``clk`` pin a trunk on M7 runs up the
 spine to the centre of the channel, a bar on M6 spans the spine, and legs on M7
 run north and south to the four partitions' ``clk`` pins, which sit at the
 middle of their spine-facing edges. The spine's own leg runs beside the trunk

@@ -1173,12 +1173,13 @@ own and holds them to at most 150 ps ahead of the window.
 Spine tree
 ~~~~~~~~~~
 
-The H-tree is built by ``flow/thyme_fbc/cts.tcl``. Its buffers (BUFx16f, named
-``htree_*``) are placed by query at points computed from the four partition
-``clk`` pins, with the bar midway between the north and south pins and the
-trunk midway between the west and east ones, off the M5 and M8 straps. The
-global router does not hold clock nets to a layer range, so the H-tree's nets
-are routed alone on M6 and M7 first and their guides replace the general ones.
+The H-tree is built by ``flow/thyme_fbc/htree.tcl``, which the tree stage
+sources. Its buffers (BUFx16f, named ``htree_*``) are placed by query at points
+computed from the four partition ``clk`` pins, with the bar midway between the
+north and south pins and the trunk midway between the west and east ones, off
+the M5 and M8 straps. The global router does not hold clock nets to a layer
+range, so the H-tree's nets are routed alone on M6 and M7 first and their guides
+replace the general ones.
 
 The spine's tree is built from its two taps by the tree builder, on one
 latency target: the taps' mean arrival plus the mean latency of the partition's

@@ -93,6 +93,15 @@ handoff:
 	  --report $(HANDOFF_SIGNOFF)/thyme_fbc/report.json $(basename $(HANDOFF_TOP_DB)).gds $(HANDOFF_TOP)/thyme_fbc.gds \
 	  $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/thyme_fbc/parasitics/$(corner).spef $(HANDOFF_TOP)/thyme_fbc_$(corner).spef)
 
+# h-tree script, tap report and pin orders as the flow reads them
+	mkdir -p $(HANDOFF)/scripts
+	cp flow/thyme_fbc/htree.tcl flow/thyme_fbc/pin_order.tcl $(HANDOFF)/scripts/
+	cp flow/fbc_enc/pin_order.tcl $(HANDOFF)/scripts/fbc_enc_pin_order.tcl
+	for corner in slow typical fast; do \
+	  [ -s build/thyme_fbc/reports/taps_$$corner.txt ] || { echo "FAIL handoff: no tap report at $$corner (make taps)"; exit 1; }; \
+	  cp build/thyme_fbc/reports/taps_$$corner.txt $(HANDOFF)/scripts/; \
+	done
+
 	@for file in $(HANDOFF)/logs/*.time; do printf '%-18s %s\n' $$(basename $$file .time) "$$(cat $$file)"; done
 	python3 scripts/check_handoff.py --handoff $(HANDOFF) --partition-database $(HANDOFF_PARTITION_DB) \
 	  --top-database $(HANDOFF_TOP_DB) 2>&1 | tee $(HANDOFF)/logs/check.log

@@ -58,7 +58,7 @@ THYME_FBC_COMMON := $(THYME_FBC_FLOW)/load.tcl $(THYME_FBC_FLOW)/thyme_fbc.sdc $
 	$(foreach corner,$(THYME_FBC_CORNERS),$(THYME_FBC_VIEWS)/fbc_enc_$(corner).lib)
 
 $(THYME_FBC_BUILD)/digest/floorplan: $(THYME_FBC_BUILD)/1_synth.v $(THYME_FBC_VIEWS)/fbc_enc.lef FORCE
-	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/1_synth.v $(THYME_FBC_COMMON) $(THYME_FBC_FLOW)/floorplan.tcl $(THYME_FBC_FLOW)/pins.tcl $(THYME_FBC_FLOW)/pdn.tcl flow/common/scan_swap.tcl flow/common/checks.tcl,)
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/1_synth.v $(THYME_FBC_COMMON) $(THYME_FBC_FLOW)/floorplan.tcl $(THYME_FBC_FLOW)/pins.tcl $(THYME_FBC_FLOW)/pin_order.tcl $(THYME_FBC_FLOW)/pdn.tcl flow/common/scan_swap.tcl flow/common/checks.tcl,)
 
 $(THYME_FBC_BUILD)/2_floorplan.odb: $(THYME_FBC_BUILD)/digest/floorplan
 	@mkdir -p $(THYME_FBC_BUILD)/logs $(THYME_FBC_BUILD)/reports
@@ -107,7 +107,7 @@ $(THYME_FBC_BUILD)/3_scan.odb: $(THYME_FBC_BUILD)/digest/scan
 thyme_fbc-cts: $(THYME_FBC_BUILD)/4_cts.odb
 
 $(THYME_FBC_BUILD)/digest/cts: $(THYME_FBC_BUILD)/3_scan.odb FORCE
-	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/3_scan.odb $(THYME_FBC_BUILD)/scan_chains.txt $(THYME_FBC_COMMON) $(THYME_FBC_FLOW)/cts.tcl flow/common/checks.tcl flow/common/reports.tcl flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl flow/common/clock_split.tcl flow/common/hold_cells.tcl \
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/3_scan.odb $(THYME_FBC_BUILD)/scan_chains.txt $(THYME_FBC_COMMON) $(THYME_FBC_FLOW)/cts.tcl $(THYME_FBC_FLOW)/htree.tcl flow/common/checks.tcl flow/common/reports.tcl flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl flow/common/clock_split.tcl flow/common/hold_cells.tcl \
 	  $(THYME_FBC_VIEWS)/fbc_enc_clock_slow.txt,)
 
 $(THYME_FBC_BUILD)/4_cts.odb: $(THYME_FBC_BUILD)/digest/cts

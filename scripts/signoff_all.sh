@@ -26,18 +26,21 @@ step() {
 
 # partition
 step fbc_enc-gds make --no-print-directory fbc_enc-gds
-step signoff-fbc_enc signoff run signoff/fbc_enc.toml -j "$jobs" --out build/signoff/fbc_enc
+step signoff-fbc_enc signoff run signoff/fbc_enc.toml -j "$jobs" --record --out build/signoff/fbc_enc
 step scan-shift-fbc_enc make --no-print-directory scan-shift
 
 # top
 step thyme_fbc-gds make --no-print-directory thyme_fbc-gds
-step signoff-thyme_fbc signoff run signoff/thyme_fbc.toml -j "$jobs" --out build/signoff/thyme_fbc
+step signoff-thyme_fbc signoff run signoff/thyme_fbc.toml -j "$jobs" --record --out build/signoff/thyme_fbc
 step scan-shift-thyme_fbc make --no-print-directory top-scan-shift
 step taps make --no-print-directory taps
 
 # across both levels
 step flat-timing make --no-print-directory flat-timing
 step targets make --no-print-directory targets
+
+# hand-off views from the final databases
+step handoff make --no-print-directory handoff
 
 echo "=== summary"
 cat "$logs/result"
