@@ -1435,10 +1435,10 @@ Mutation check
 ~~~~~~~~~~~~~~
 
 Sign-off's mutation check (``signoff run --only mutants``) runs in every landing
-at both levels, on the top testbench. With the deep tracker phase of
-``+test=reflush`` and the 8192-slot phase of ``+test=wrap`` it gives the
-following at two lanes (the CI run of the commit that added the packer and
-missing-subblock phases).
+at both levels, on the top testbench. With the deep tracker and full tracker
+phases of ``+test=reflush`` and the 8192-slot phase of ``+test=wrap`` it gives
+the following at two lanes (a run on the commit that added the full tracker
+phase).
 
 .. list-table::
    :header-rows: 1
@@ -1450,7 +1450,7 @@ missing-subblock phases).
      - 28 of 30 (bar 26), one more proved equivalent
      - 17 of 20 (bar 14)
    * - ``fbc_enc``
-     - 26 of 30, one more proved equivalent
+     - 27 of 30, one more proved equivalent
      - 18 of 20, one more proved equivalent, one set aside
 
 The surviving mutants were each read, and most were applied by hand to a copy
@@ -1497,7 +1497,20 @@ of the RTL and run on all twelve runs.
        loads, so the two inversions cancel. A plain inversion of its output in
        a copy of the RTL fails the bench.
    * - ``entry_sent[53]`` set term (tracker)
-     - Not yet read. It survived first at two lanes, and a test for it is open.
+     - Now caught by the full tracker phase of ``+test=reflush``. The drawn
+       mutant holds the flag's own value at 1 where the set term is ORed in,
+       so entry 53 counts as sent from the second cycle after its grant. It
+       never joins the ready headers and is never superseded. The free-entry
+       search takes the lowest free entry, so entry 53 is used only while 54
+       flushes of one encoder are open, and the deep tracker phase reaches
+       entry 50 at most. The full tracker phase keeps 64 one-slot flushes open
+       on every encoder, lets the first flush of each take the header credit
+       while AW is held closed, and retires the other 63 behind it. The flush
+       on entry 53 then never gets a header, and the phase fails with "4
+       retired flushes still without a header". With the set term removed
+       instead, entry 53 stays ready while its header is in flight and is sent
+       again after ``hdr_done``, which the scoreboard reports as a header for
+       a flush that already has one.
 
 The ``drop_pending`` set term of the tracker survived at first and is now
 caught by a sweep in ``+test=reflush`` in which a grant frees two entries in one
