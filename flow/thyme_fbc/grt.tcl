@@ -69,7 +69,10 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -setup_margin 5
+# Setup on the routed wires came out 24.3 ps below this stage's estimate on
+# the header address and AW address paths (+1.4 ps here, -22.9 ps extracted,
+# run p11-thyme_fbc-grt), so setup is repaired with a 20 ps margin here.
+repair_timing -setup -repair_tns 100 -setup_margin 20
 set before_hold [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before_hold [$inst getName] 1

@@ -41,6 +41,34 @@ $scan_enable_net setDoNotTouch 1
 global_placement -timing_driven -routability_driven -density $density
 $scan_enable_net setDoNotTouch 0
 
+# south stream buffers halfway down the spine
+# Each south partition's stream takes a skid stage beside its station at the
+# north edge, and the stage's outputs run about 150 um to the partition's pins.
+# Their INVx2 drivers came out over the slew limit after routing, 26 to 32 of
+# them (runs p10-thyme_fbc-route and p11-thyme_fbc-grt), where the placement
+# estimate had them under it. Moving the whole stage to the middle of the spine
+# left global routing with overflow there (run p12-thyme_fbc-grt), so each such
+# net longer than 100 um gets a buffer halfway along instead.
+set dbu [$block getDbUnitsPerMicron]
+set stream_buffers 0
+foreach partition {u_enc2 u_enc3} {
+  foreach iterm [[$block findInst $partition] getITerms] {
+    set net [$iterm getNet]
+    if {![regexp {^(in_valid|in_data|in_line|in_surf)} [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu) <= 100.0} continue
+    set pin [get_pins -of_objects [get_cells $partition] -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name stream_buffer_$stream_buffers -net_name stream_buffer_net_$stream_buffers \
+      -location [list [expr {($pin_x + $driver_x) / 2.0 / $dbu}] [expr {($pin_y + $driver_y) / 2.0 / $dbu}]]
+    incr stream_buffers
+  }
+}
+puts "$stream_buffers south stream nets given a buffer halfway"
+
 # tie cells at the ports
 # Synthesis gives every constant output port one shared tie cell, which the
 # placer put at the far end of the spine. Each such port now gets a tie cell
@@ -66,7 +94,6 @@ puts "$tie_index constant ports given a tie cell at their pin"
 # A net that reached both south partitions low on their edges, test_mode among
 # them, was routed straight across the notch. Each of its partition pins gets a
 # buffer of its own in the spine beside the pin.
-set dbu [$block getDbUnitsPerMicron]
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
@@ -90,6 +117,40 @@ foreach net [$block getNets] {
   }
 }
 puts "$split partition pins of nets to both south partitions given a buffer of their own"
+
+# partition output buffers
+# A partition drives its output pins from small cells (6.4 ps/fF at SS in its
+# view), and the wire from such a pin to its first load in the spine ran up to
+# 41 um (u_enc3/hdr_surf[0], 10.1 fF, 450.7 ps after clk at the tree stage of
+# run p12-thyme_fbc-route). Each output pin whose nearest load lies more than
+# 8 um away gets a buffer of its own beside the pin, so that the partition drives
+# only that buffer. Beside a nearer load the buffer's own delay outweighs the
+# few femtofarads that it takes off the pin.
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set output_buffers 0
+foreach partition [$block getInsts] {
+  if {![[$partition getMaster] isBlock]} continue
+  set side [expr {[lindex [$partition getLocation] 0] < $centre_x ? 1 : -1}]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} continue
+    lassign [$iterm getAvgXY] found x y
+    set nearest inf
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      lassign [[$load getInst] getLocation] load_x load_y
+      set nearest [expr {min($nearest, (abs($load_x - $x) + abs($load_y - $y)) / double($dbu))}]
+    }
+    if {$nearest <= 8.0} continue
+    set pin [get_pins -of_objects [get_cells [$partition getName]] -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $pin] \
+      -buffer_name partition_out_$output_buffers -net_name partition_out_net_$output_buffers \
+      -location [list [expr {double($x) / $dbu + $side * 3}] [expr {double($y) / $dbu}]]
+    incr output_buffers
+  }
+}
+puts "$output_buffers partition output pins given a buffer of their own"
 global_connect
 estimate_parasitics -placement
 
