@@ -272,13 +272,26 @@ its own under its id.
    * - p11-thyme_fbc-grt
      - 2026-12-25
      - ``thyme_fbc``
-     - global route on the two-lane partition of p10-fbc_enc-route, then
-       detailed route (0 markers) and the eco's repair; eco route not finished
-     - +1.4
+     - final database and GDS on the two-lane partition of p10-fbc_enc-route
+       (sign-off not run)
+     - -53.8
+     - -295.3
+     - +4.7
      - 0
-     - +7.2
-     - 0
-     - not run
+     - 0 after the eco route
      - die 243.5 x 299.7 um
      - early leaves delayed at their buffers, slew margins at global route
-       and in the eco; spine window 68.7 ps at the tree stage
+       and in the eco; global route +1.4 ps setup and +7.2 ps hold; final
+       setup from the flow's own report, 4 slew pins over
+   * - p12-thyme_fbc-grt
+     - 2026-12-26
+     - ``thyme_fbc``
+     - stopped in the first global route
+     - -32.2 at the tree stage
+     - not run
+     - -19.3 at the tree stage
+     - not converging
+     - not run
+     - die 243.5 x 299.7 um
+     - south stream skid stages moved halfway down the spine; the router was
+       still removing overflow after 21 extra iterations and was stopped

@@ -94,6 +94,52 @@ of the south repeaters' outputs as in p10, so the 15% margin at global route
 did not reach them, and why ``repair_design`` leaves these nets is not yet
 found. The eco's repair then brought the north spine tap to ``BUFx8`` (tap
 spread 5.8 ps at SS, 9.3 ps before), added 101 cells and changed 447 nets, 36
-of the cells being delay cells after partition outputs. Its route was started
-and ended with the session, so the eco's result, the final stage and sign-off
-of this top are the next run.
+of the cells being delay cells after partition outputs. Its route, stopped
+with one session, was run again from the repair on the next: 33,529 markers at
+the first pass, 0 after eight passes, 33.0 minutes on eight threads.
+
+Final stage
+-----------
+
+The final database and GDS were built (``make thyme_fbc-gds``), and sign-off
+was not run on them, since the flow's own final report already shows the
+misses below. On the extracted parasitics of the final database::
+
+    slow  setup worst slack -53.8 ps
+    slow  hold  worst slack 5.6 ps
+    fast  hold  worst slack 4.7 ps
+    tns max -295.3
+    _43716_/Y                             320.00  357.74  -37.74 (VIOLATED)
+    -53.8     29  htree_root/A -> u_combiner.awaddr[16]$_DFFE_PP_/D
+
+Hold is met at both corners. Four south repeater drivers are still over the
+slew limit, all of them nets that the eco did not touch and that its route
+took a new way: the route from guides gives every net new wires, and these
+came out longer than before. Setup got worse through the eco route, to
+-53.8 ps on the AW address. Its path runs from the busy counts through a cone
+placed at y 150 to 200 um, far from the register at the notch. Its last two
+stages drive 50 um and 105 um of wire from an ``OR3x1`` and an ``OA211x2``
+(86.4 ps and 131.1 ps). Run p14-thyme_fbc-route adds buffers at the long partition
+outputs and on the south stream nets, and a 20 ps setup margin at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the eco (extracted)
+     - final
+   * - setup at SS
+     - -22.9 ps
+     - -53.8 ps
+   * - hold at FF
+     - -0.2 ps
+     - +4.7 ps
+   * - slew pins over the limit
+     - 32
+     - 4
+   * - cells
+     - not reported
+     - 91,301 (8.1% SLVT)
+   * - hold buffers
+     - not reported
+     - 2,730, 2.9% of cell area
