@@ -73,8 +73,8 @@ with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 4 fF load.
 
 The order, side, layers and stretch of each group of top pins are set in
 ``flow/thyme_fbc/pin_order.tcl``, which the floorplan stage reads. The
-partition's pins follow ``flow/fbc_enc/pin_order.tcl`` down its spine-facing
-edge, with the edge, layer and gap between groups in ``flow/fbc_enc/settings.tcl``.
+partition's edge, layer, gap between groups and order are set in
+``flow/fbc_enc/pin_order.tcl``.
 The hand-off's pin table gives the final location of every pin, read from the
 routed databases.
 

@@ -66,18 +66,20 @@ def main():
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("odb")
     parser.add_argument("--settings", help="default flow/LEVEL/settings.tcl")
+    parser.add_argument("--pin-order", help="default flow/LEVEL/pin_order.tcl")
     parser.add_argument("--limits", help="default signoff/LEVEL.limits.toml")
     parser.add_argument("--tolerance", type=float, default=1.0, help="utilization points")
     args = parser.parse_args()
     args.settings = args.settings or f"flow/{args.level}/settings.tcl"
+    args.pin_order = args.pin_order or f"flow/{args.level}/pin_order.tcl"
     args.limits = args.limits or f"signoff/{args.level}.limits.toml"
     target = TARGETS[args.level]
     args.utilization, args.aspect, args.pin_edge = target["utilization"], target["aspect"], target["pin_edge"]
 
-    for path in (args.odb, args.settings, args.limits):
+    for path in (args.odb, args.settings, args.pin_order, args.limits):
         if not Path(path).is_file():
             sys.exit(f"check_floorplan: {path} does not exist")
-    settings = read_settings(args.settings)
+    settings = read_settings(args.settings) | read_settings(args.pin_order)
     limits = tomllib.loads(Path(args.limits).read_text())
     needed = ["utilization", "placement_growth", "aspect", "halo_x", "halo_y", "pin_edge", "pin_layers", "signal_layers",
               "clock_layers", "supply_layer", "macro_orientation", "middle_column", "scan_keep", "core_margin"]

@@ -1,4 +1,10 @@
-# east edge, north to south
+# pins on the east edge on M4, spread evenly over its tracks with a gap of four
+# pin places between groups, in this order from north to south
+set pin_edge east
+set pin_layers {M4}
+set pin_length 0.24
+set pin_group_gap 4
+
 set pin_order {
   {in_valid in_ready in_surf in_line in_data}
   {alloc_req alloc_slots alloc_surf alloc_gnt alloc_ptr alloc_addr alloc_half}

@@ -25,12 +25,6 @@ set macro_orientation MY
 set halo_x 2.16
 set halo_y 1.08
 
-# pins
-set pin_edge east
-set pin_layers {M4}
-set pin_length 0.24
-set pin_group_gap 4
-
 # power
 set supply_layer M5
 set strap_width 0.12
