@@ -1088,6 +1088,15 @@ were joined by nets that the global router took straight through the notch,
 where there is no track (run p4-thyme_fbc-route). A constant output port gets a
 tie cell of its own beside its pin.
 
+Three kinds of buffer are placed by the top's placement stage after global
+placement. A net that reaches both south partitions gets a buffer beside each
+of their pins. A partition output whose nearest load lies more than 8 um from
+the pin gets a buffer beside the pin, because the partitions drive their
+outputs from small cells (6.4 ps/fF at SS in the view). A south stream net
+longer than 100 um, from the skid stage beside its station to the partition's
+pin, gets a buffer halfway, because its INVx2 driver went over the slew limit
+on the routed wire (runs p10-thyme_fbc-route and p11-thyme_fbc-grt).
+
 Within a partition the pins are ordered along the edge by link, with each group
 facing its spine unit. The ``in_`` pins lie toward the north end of the edge,
 where the eviction stations are, and the allocation, write, header and response
