@@ -171,8 +171,16 @@ $(THYME_FBC_BUILD)/5_3_eco.odb: $(THYME_FBC_BUILD)/digest/eco
 	done; \
 	[ $$status -eq 0 ] || { tail -20 $(THYME_FBC_BUILD)/logs/5_3_eco_route_$$attempt.out; exit 1; }
 
-$(THYME_FBC_BUILD)/digest/final: $(THYME_FBC_BUILD)/5_3_eco.odb FORCE
-	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/5_3_eco.odb $(THYME_FBC_STAGE_COMMON) $(THYME_FBC_FLOW)/finish.tcl,$(THYME_FBC_ROUTE_THREADS))
+# threshold swaps for the last misses, chosen on the eco route's parasitics
+$(THYME_FBC_BUILD)/digest/vt: $(THYME_FBC_BUILD)/5_3_eco.odb FORCE
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/5_3_eco.odb $(THYME_FBC_STAGE_COMMON) $(THYME_FBC_FLOW)/vt_swap.tcl $(THYME_FBC_FLOW)/vt_apply.tcl,$(THYME_FBC_ROUTE_THREADS))
+
+$(THYME_FBC_BUILD)/5_4_vt.odb: $(THYME_FBC_BUILD)/digest/vt
+	$(call thyme_fbc_stage,5_4_vt_choose,$(THYME_FBC_FLOW)/vt_swap.tcl)
+	$(call thyme_fbc_stage,5_4_vt,$(THYME_FBC_FLOW)/vt_apply.tcl)
+
+$(THYME_FBC_BUILD)/digest/final: $(THYME_FBC_BUILD)/5_4_vt.odb FORCE
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/5_4_vt.odb $(THYME_FBC_STAGE_COMMON) $(THYME_FBC_FLOW)/finish.tcl,$(THYME_FBC_ROUTE_THREADS))
 
 $(THYME_FBC_BUILD)/6_final.odb: $(THYME_FBC_BUILD)/digest/final
 	$(call thyme_fbc_stage,6_final,$(THYME_FBC_FLOW)/finish.tcl)

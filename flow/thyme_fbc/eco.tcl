@@ -26,6 +26,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_dont_use [get_lib_cells $dont_use]
 
 set eco_hold_margin 4
+# The route after the eco moves slack by a few ps both ways: the eco's setup
+# repair ended at +0.1 ps and sign-off read -4.9 ps on the routed result (run
+# p14-thyme_fbc-route). Setup is therefore repaired, and hold cells judged,
+# with a margin.
+set eco_setup_margin 10
 utl::redirectFileBegin $build/reports/5_3_eco_before.rpt
 report_corner_slack
 report_tns -digits 1
@@ -46,12 +51,12 @@ set net_pins [signal_net_pins $block]
 # W data register, where the head pointer's select and the slot buffers'
 # short paths meet, and the select path misses setup by their delay on these
 # parasitics. The eviction inputs' delay cells, 138 ps each at the slow
-# corner, likewise took their setup. Such cells on missed setup paths become
-# plain buffers, and hold repair below puts its delay where setup allows, on
-# the short branch. Removing them instead merges nets that the global
+# corner, likewise took their setup. Such cells on paths that miss setup, or
+# come within the margin, become plain buffers, and hold repair below puts its
+# delay where setup allows, on the short branch. Removing them instead merges nets that the global
 # router's incremental mode and the extracted parasitics both lose track of.
 set hold_cells {}
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
   foreach pin [[$path path] pins] {
     if {[$pin is_top_level_port]} continue
     set name [get_full_name [$pin instance]]
@@ -117,7 +122,7 @@ repair_design
 # Scan flops may be resized here, since the head pointer's flops drive the
 # write data select at the size that synthesis gave them.
 unset_dont_use [get_lib_cells SDFH*]
-repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_buffer_removal
 set_dont_use [get_lib_cells SDFH*]
 # Hold repair here uses buffers, not the kit's delay cells, and keeps 20 ps
 # of setup. Repair judges a new net on its placement estimate, and the routed

@@ -6,7 +6,7 @@ set views $::env(THYME_FBC_VIEWS)
 
 # design
 read_repair_corners $views
-read_db $build/5_3_eco.odb
+read_db $build/5_4_vt.odb
 set ::clock_tree_built 1
 read_sdc_strictly flow/thyme_fbc/thyme_fbc.sdc
 set_propagated_clock [all_clocks]

@@ -1,0 +1,136 @@
+source flow/thyme_fbc/load.tcl
+set build $::env(THYME_FBC_BUILD)
+set views $::env(THYME_FBC_VIEWS)
+set swaps $build/5_4_vt_swaps.txt
+
+# last misses by threshold swaps
+# The eco's route moves slack by up to 13 ps, and p14-thyme_fbc-route ended
+# 3.0 ps short of setup on four header address registers and 0.14 ps short of
+# hold on one scan input after it. A cell of another threshold flavour has the
+# same layout in this kit, so a swap needs no new wire, and these last misses
+# are closed by swaps on the routed database. This session extracts the eco's
+# routed database and chooses the swaps, and vt_apply.tcl applies them in a
+# session of its own, since extraction drops the router's patches from the
+# database it runs on.
+
+# parasitics of the eco's route
+read_repair_corners $views
+read_db $build/5_3_eco.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+set ::clock_tree_built 1
+read_sdc flow/thyme_fbc/thyme_fbc.sdc
+set_propagated_clock [all_clocks]
+read_spef -corner slow $build/5_3_eco.spef
+read_spef -corner fast $build/5_3_eco.spef
+
+set margin 2.0
+set chosen [dict create]
+
+# the same cell in another flavour, or nothing where the kit has none
+proc flavour {cell to} {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.+_ASAP7_75t_)(L|R|SL)$} $master -> stem from] || $from eq $to} {
+    return ""
+  }
+  set found [get_lib_cells -quiet */$stem$to]
+  return [expr {[llength $found] ? "$stem$to" : ""}]
+}
+
+proc worst {kind corner} {
+  set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack]
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
+# data cells of a path, in path order
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$master eq "fbc_enc" || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] || [string match {htree_*} [get_full_name $cell]]} continue
+    lappend cells $cell
+  }
+  return $cells
+}
+
+proc swap {cell master} {
+  global chosen
+  set old [get_property $cell ref_name]
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  dict set chosen [get_full_name $cell] $master
+  return $old
+}
+
+# Paths are read before any swap, since a swap updates timing and leaves the
+# path objects stale.
+proc missed {delay corner} {
+  global margin
+  set found {}
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+    lappend found [list [get_property $path endpoint] [path_cells $path]]
+  }
+  return $found
+}
+
+# setup at the slow corner, faster flavours along each missed path
+set hold_before [worst min fast]
+foreach item [missed max slow] {
+  lassign $item pin cells
+  foreach cell $cells {
+    if {[get_property $pin slack_max] >= $margin} break
+    set master [flavour $cell SL]
+    if {$master eq ""} continue
+    set old [swap $cell $master]
+    if {[worst min fast] < min(0.0, $hold_before)} {
+      replace_cell $cell [lindex [get_lib_cells */$old] 0]
+      dict unset chosen [get_full_name $cell]
+    }
+  }
+}
+
+# hold at the fast corner, slower flavours along each missed path
+set setup_before [worst max slow]
+foreach item [missed min fast] {
+  lassign $item pin cells
+  foreach to {R L} {
+    foreach cell $cells {
+      if {[get_property $pin slack_min] >= $margin} break
+      set master [flavour $cell $to]
+      if {$master eq "" || ($to eq "R" && ![string match *_SL [get_property $cell ref_name]])} continue
+      set old [swap $cell $master]
+      if {[worst max slow] < min(0.0, $setup_before)} {
+        replace_cell $cell [lindex [get_lib_cells */$old] 0]
+        dict unset chosen [get_full_name $cell]
+      }
+    }
+  }
+  # A path with no cell left to slow down, such as a register's output into
+  # the next scan input through one buffer, takes the capturing register in
+  # the flavour with the least hold time, where timing elsewhere allows.
+  if {[get_property $pin slack_min] >= $margin} continue
+  set capture [get_cells -of_objects $pin]
+  foreach to {R SL} {
+    set master [flavour $capture $to]
+    if {$master eq ""} continue
+    set before [get_property $pin slack_min]
+    set hold_worst [worst min fast]
+    set old [swap $capture $master]
+    if {[get_property $pin slack_min] <= $before || [worst min fast] < $hold_worst
+        || [worst max slow] < min(0.0, $setup_before)} {
+      replace_cell $capture [lindex [get_lib_cells */$old] 0]
+      dict unset chosen [get_full_name $capture]
+    }
+  }
+}
+
+set file [open $swaps w]
+dict for {name master} $chosen {
+  puts $file [list $name $master]
+}
+close $file
+puts [format "threshold swaps chosen: %d; setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" \
+  [dict size $chosen] [worst max slow] [worst min fast]]
