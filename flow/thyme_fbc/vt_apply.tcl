@@ -9,7 +9,11 @@ set count 0
 foreach line [split [string trim [read $file]] "\n"] {
   if {$line eq ""} continue
   lassign $line name master
+  # the database keeps the brackets of a name escaped
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
   set cell [[ord::get_db] findMaster $master]
   if {$inst eq "NULL" || $cell eq "NULL"} {
     error "threshold swap names $name and $master, which the database lacks"

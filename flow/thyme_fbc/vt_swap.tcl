@@ -110,19 +110,24 @@ foreach item [missed min fast] {
   }
   # A path with no cell left to slow down, such as a register's output into
   # the next scan input through one buffer, takes the capturing register in
-  # the flavour with the least hold time, where timing elsewhere allows.
+  # the flavour with the least hold time, where timing elsewhere allows, and
+  # then the clock buffer that drives that register in a faster flavour, so
+  # that the register is clocked a little earlier.
   if {[get_property $pin slack_min] >= $margin} continue
   set capture [get_cells -of_objects $pin]
-  foreach to {R SL} {
-    set master [flavour $capture $to]
+  set clock_pin [get_pins -of_objects $capture -filter "lib_pin_name == CLK"]
+  set clock_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+  foreach {cell to} [list $capture R $capture SL $clock_driver R $clock_driver SL] {
+    if {[get_property $pin slack_min] >= $margin} break
+    set master [flavour $cell $to]
     if {$master eq ""} continue
     set before [get_property $pin slack_min]
     set hold_worst [worst min fast]
-    set old [swap $capture $master]
+    set old [swap $cell $master]
     if {[get_property $pin slack_min] <= $before || [worst min fast] < $hold_worst
         || [worst max slow] < min(0.0, $setup_before)} {
-      replace_cell $capture [lindex [get_lib_cells */$old] 0]
-      dict unset chosen [get_full_name $capture]
+      replace_cell $cell [lindex [get_lib_cells */$old] 0]
+      dict unset chosen [get_full_name $cell]
     }
   }
 }
