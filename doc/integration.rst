@@ -10,12 +10,14 @@ queue sits. Software programs it over APB on its east edge. It is built in
 ASAP7 for 1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C) and timed
 at TT and FF as well.
 
-The block is **not signed off at the top**. The partition at two lanes is
-signed off (SIGNOFF PASS, run p10-fbc_enc-route). The top of run
-p10-thyme_fbc-route is built on the earlier four-lane partition and gives
-SIGNOFF FAIL, with port skew and the partition's changed RTL failing and setup
-and slew open. The hand-off views are written from the final databases in the
-build folder, so they are the best routed state and not a signed-off release.
+The block is **not signed off at the top**, by 0.7 ps. The partition at two
+lanes is signed off (SIGNOFF PASS, run p10-fbc_enc-route). The top of run
+p14-thyme_fbc-route is built on that partition. Its first eco failed sign-off
+on setup alone (-4.9 ps at SS on 28 eviction inputs) with every other check
+passed, and after a second eco and two threshold swaps sign-off's timing
+checks read setup -0.7 ps at SS on one endpoint with hold met. The hand-off
+views are written from the final databases in the build folder, so they are
+the best routed state and not a signed-off release.
 Section Sign-off status lists what is open.
 
 Instantiation and parameters
@@ -205,7 +207,8 @@ Because the budgets count from the mean register arrival, the chip's registers
 on the other side of a port must be clocked at that arrival. At sign-off of run
 p10-thyme_fbc-route the mean arrival at the port registers of ``clk`` was
 454.9 ps after the ``clk`` pin at SS, and five of them lay 50.0 ps ahead of it,
-against a window of 44.45 ps. These figures will move with the next top run.
+against a window of 44.45 ps. The first eco of run p14-thyme_fbc-route, on
+the two-lane partition, passed sign-off's port skew check.
 
 H-tree and taps
 ---------------
@@ -230,16 +233,16 @@ each driven by its ``htree_tap_*`` buffer, and the outputs of
      - run
    * - spread of the six tap arrivals, SS, TT, FF
      - 20 ps
-     - 16.0, 14.0, 14.4 ps
-     - p10-thyme_fbc-route
+     - 13.5, 12.9, 12.3 ps
+     - p14-thyme_fbc-route
    * - clock insertion, flat across both levels, SS
      - 595 ps
-     - 527.1 ps
-     - p10-thyme_fbc-route
+     - 513.2 ps
+     - p14-thyme_fbc-route, first eco
    * - window of register and latch arrivals, flat, SS and FF
      - 100 ps
-     - 122.2 ps (open) and 77.4 ps
-     - p10-thyme_fbc-route
+     - 99.1 ps and 65.8 ps
+     - p14-thyme_fbc-route, first eco
 
 ``make taps`` reports each tap's arrival at each corner on the routed top.
 
@@ -307,16 +310,16 @@ because their drops add.
      - 0.5%
      - 0.41%, 0.36%
      - p10-fbc_enc-route
-   * - ``thyme_fbc``, four-lane partitions included
-     - 239.2 mW
+   * - ``thyme_fbc``, partitions included
+     - 232.1 mW
      - 1.5%
-     - 0.49%, 0.52%
-     - p10-thyme_fbc-route
+     - 0.79%, 0.70%
+     - p14-thyme_fbc-route, first eco
    * - both levels together
      -
      - 2%
-     - 0.90%, 0.88%
-     - p10-fbc_enc-route and p10-thyme_fbc-route, ``make targets``
+     - 1.20%, 1.06%
+     - p10-fbc_enc-route and p14-thyme_fbc-route (sum of the two)
 
 On the p9 databases the block drew about 352 mA on each net at 0.7 V, of which
 each partition drew about 81 mA; the p10 figures are a few percent lower. The power comes from sign-off's power check on the workload
@@ -416,9 +419,9 @@ two clocks, and the reset synchronizer flops are left off the chains.
 The chain file of the routed top (``build/thyme_fbc/4_cts_scan_chains.txt``,
 written by ``make thyme_fbc-cts``) lists every flop and latch of each chain in
 order with its inversion, and is the reference for the chains' lengths in the
-final database. On the top of p10-thyme_fbc-route, with the four-lane
-partition, chains 0 to 3 held 10,894 or 10,895 flops (3,290 or 3,291 of them
-in the spine) and chain 4 held 1,767. ASAP7's scan flop has only an inverting
+final database. On the top of p14-thyme_fbc-route, chains 0 to 3 held 10,554
+or 10,559 flops (3,290 or 3,291 of them in the spine, four partition segments
+and four lockup latches each) and chain 4 held 1,767. ASAP7's scan flop has only an inverting
 output, so a chain may invert overall.
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
@@ -426,8 +429,8 @@ Shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
 clock gates. ``scan_en`` and ``test_mode`` may change only between shift and
 capture, at least four core cycles before the next active clock edge, and are
 held at 0 in functional operation. ``make top-scan-shift`` loaded, captured and
-unloaded every chain of the routed top with 879,815 bits checked and no
-mismatch (run p10-thyme_fbc-route).
+unloaded every chain of the routed top with 853,471 bits checked and no
+mismatch (run p14-thyme_fbc-route).
 
 Hand-off views
 --------------
@@ -540,23 +543,24 @@ Sign-off status
      - p10-fbc_enc-route
      - SIGNOFF PASS
      - none
-   * - ``thyme_fbc``, on the four-lane partition
-     - p10-thyme_fbc-route
+   * - ``thyme_fbc``, two lanes
+     - p14-thyme_fbc-route
      - SIGNOFF FAIL
-     - setup -20.6 ps at SS on 72 endpoints, 26 pins over the 320 ps slew
-       limit at SS, port skew 50.0 ps on five registers, and the partition's
-       RTL changed since its sign-off
+     - setup -0.7 ps at SS on one endpoint after the threshold swaps (-4.9 ps
+       on 28 eviction inputs after the first eco, whose full run passed every
+       other check)
    * - both levels, flat
-     - p10-thyme_fbc-route
+     - p14-thyme_fbc-route, first eco
      - not met
-     - setup -25.8 ps at SS and the register window at SS, as in section
-       H-tree and taps; hold met
+     - setup -5.6 ps at SS; hold met; insertion 513.2 ps and register window
+       99.1 ps at SS, both met
 
-At the top, IR drop, macros, DRC on its sample, LVS, gate-level simulation,
-power, RTL comparison and equivalence pass, and hold is met at every corner. Every open
-miss stands in ``signoff/pending`` with its figure. A later top run will replace
-the figures of this section and of section Clocks, and the views must then be
-written again with ``make handoff``.
+At the top, the first eco's full run passed levels, electrical, clocks, IR
+drop, macros, DRC on its sample, LVS, gate-level simulation, power, mutants,
+RTL comparison and equivalence. The run after the threshold swaps was stopped
+after its timing checks. Every open miss stands in ``signoff/pending`` with its
+figure, and the views must be written again with ``make handoff`` from the
+final databases.
 
 The following are not settled by anything in the repository and stay open for
 the chip team:

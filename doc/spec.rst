@@ -1520,6 +1520,11 @@ of the RTL and run on all twelve runs.
        instead, entry 53 stays ready while its header is in flight and is sent
        again after ``hdr_done``, which the scoreboard reports as a header for
        a flush that already has one.
+   * - ``count_next`` bit 2 on allocation and ``entry_count`` bit 4 in the
+       increment (tracker, top draw)
+     - Not yet read. They survived the top's draw in the sign-off of run
+       p14-thyme_fbc-route. Only an entry with four or more slots outstanding
+       reaches these bits, and the full tracker phase opens one-slot flushes.
 
 The ``drop_pending`` set term of the tracker survived at first and is now
 caught by a sweep in ``+test=reflush`` in which a grant frees two entries in one
@@ -1796,19 +1801,15 @@ continue under the same rule for the outline, which stays fixed.
 Open items
 ----------
 
-The following are not yet met and stand open, each with its row in the
-project's pending list:
+The following stand open. Each miss that sign-off judges has its row in the
+project's pending list.
 
 - Both levels exceed the estimated cell counts (section Floorplan). At the lane
   count of 2 the partition has about 30,000 cells, the size to which its plan is
   corrected (section Throughput).
-- The top on the two-lane partition has reached global route only (run
-  p11-thyme_fbc-grt). The signed-off top run, p10-thyme_fbc-route, is built on
-  the four-lane partition of p9-fbc_enc-route.
-- On that top, setup misses by 20.6 ps at SS on the allocator's open-write
-  counts, 26 pins of the south repeaters' outputs exceed the slew limit after
-  the eco's route, and five response router registers arrive 50.0 ps ahead of
-  the mean at SS against the 44.45 ps port window.
-- The register and latch window is 122.2 ps at SS in flat timing, against
-  100 ps. The spine's leaves are balanced on estimated wires at the tree stage,
-  and the routed spread is about 40 ps wider.
+- The top on the two-lane partition (run p14-thyme_fbc-route) misses setup by
+  0.7 ps at SS on one endpoint after its eco and two threshold swaps. Its
+  first eco passed every other sign-off check.
+- The stations' registers are clocked about 57 ps before the mean register
+  arrival at SS and after it at FF, so the eviction inputs need hold cells
+  that cost setup at SS.

@@ -295,3 +295,18 @@ its own under its id.
      - die 243.5 x 299.7 um
      - south stream skid stages moved halfway down the spine; the router was
        still removing overflow after 21 extra iterations and was stopped
+   * - p14-thyme_fbc-route
+     - 2026-12-26
+     - ``thyme_fbc``
+     - sign-off of the final database on the two-lane partition of
+       p10-fbc_enc-route, after a second eco and threshold swaps
+     - -0.7
+     - -0.7
+     - met
+     - 0
+     - 0
+     - die 243.5 x 299.7 um, spine cells 9,758.8 um²
+     - buffers on long south stream nets and at far partition outputs, 20 ps
+       setup margin at global route; first eco SIGNOFF FAIL on slack alone
+       (-4.9 ps, 28 eviction inputs), every other check passed; flat window
+       99.1 ps at SS

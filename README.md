@@ -4,16 +4,16 @@ Thyme-FBC is the lossless framebuffer-compression writeback encoder of a mobile 
 
 ![routed top](doc/images/thyme_fbc_route.png)
 
-The picture is the streamed GDS of the routed top of run p10-thyme_fbc-route with the partitions' layouts in place, drawn by `flow/common/layout_picture.py` (`make thyme_fbc-picture`): the spine's cells in orange, the partitions' cells in light blue with their seven register files each in dark blue, the H-tree on M6 and M7 and its buffers in red, and the eviction, AXI and APB pins in green.
+The picture is the streamed GDS of the routed top of run p14-thyme_fbc-route with the partitions' layouts in place, drawn by `flow/common/layout_picture.py` (`make thyme_fbc-picture`): the spine's cells in orange, the partitions' cells in light blue with their seven register files each in dark blue, the H-tree on M6 and M7 and its buffers in red, and the eviction, AXI and APB pins in green.
 
-The design is **not signed off**. The encoder runs two pixel lanes (section Throughput of the specification). The partition at two lanes is signed off: a full `signoff run` on its routed layout of run p10-fbc_enc-route gave SIGNOFF PASS. The top of run p10-thyme_fbc-route is built on the four-lane partition of p9-fbc_enc-route, and its full `signoff run` ended in SIGNOFF FAIL on port skew and on the partition's changed RTL, with setup and slew open; every miss stands in `signoff/pending`. The top on the two-lane partition met setup and hold at global route with no overflow and routed to 0 markers, and reads -22.9 ps of setup at SS before its eco (run p11-thyme_fbc-grt); its eco, final stage and sign-off are the next run.
+The design is **not signed off**, by 0.7 ps. The encoder runs two pixel lanes (section Throughput of the specification). The partition at two lanes is signed off: a full `signoff run` on its routed layout of run p10-fbc_enc-route gave SIGNOFF PASS. The top of run p14-thyme_fbc-route is built on that partition. A full `signoff run` of its first eco failed on slack alone (setup -4.9 ps at SS on 28 eviction inputs), with every other check passed, levels, electrical, clocks, IR, DRC and LVS among them. After a second eco with a setup margin and two threshold swaps on the routed database, sign-off's timing checks read setup -0.7 ps at SS on one endpoint (`m_axi_wready` to `u_combiner.slot_select[9]`) and hold met; that run was stopped after its timing checks. The miss stands in `signoff/pending`. Flat timing across both levels meets the clock targets (insertion 513.2 ps, register window 99.1 ps at SS).
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock period, core | 889 ps | `fbc_enc`: setup +15.7 ps at SS; top: setup -20.6 ps at SS on 72 endpoints; flat -25.8 ps at SS | p10-fbc_enc-route, p10-thyme_fbc-route |
-| hold | met at every corner | `fbc_enc`: met (+3.1 ps at FF); top: met (+4.3 ps); flat: met (+6.7 ps at SS, +3.4 ps at FF) | p10-fbc_enc-route, p10-thyme_fbc-route |
+| clock period, core | 889 ps | `fbc_enc`: setup +15.7 ps at SS; top: setup -0.7 ps at SS on one endpoint after the threshold swaps (-4.9 ps on 28 endpoints after the first eco); flat -5.6 ps at SS (first eco) | p10-fbc_enc-route, p14-thyme_fbc-route |
+| hold | met at every corner | `fbc_enc`: met (+3.1 ps at FF); top: met after the threshold swaps; flat: met (+6.6 ps at SS, +0.5 ps at FF, first eco) | p10-fbc_enc-route, p14-thyme_fbc-route |
 | lane count | 2 to 4, nearest the partition estimate | 2 lanes: 30,253 cells against 35,237 at four lanes | p10-fbc_enc-route |
 | superblock interval | 256 / lanes | 128.00 cycles at two lanes, 64.00 at four | testbench `+test=workload`, `scripts/bench_lanes.sh 4` |
 | raw slice at full input rate | 256 / lanes | 128.00 cycles | testbench `+test=raw_one` |
@@ -21,28 +21,29 @@ The design is **not signed off**. The encoder runs two pixel lanes (section Thro
 | ordering latency | at most 12 cycles | 10 cycles | testbench `+test=workload` |
 | partition utilization | 53% | 53.26% after routing | p10-fbc_enc-route |
 | partition aspect | about 1:1.5 | 96.768 x 144.720 um (1:1.496) | p10-fbc_enc-route |
-| channel between partitions | at most 12 um | 10.224 um (four-lane outline) | p10-thyme_fbc-route |
-| SLVT share | at most 28% of cells | 9.56% (`fbc_enc`), 8.65% (spine) | p10-fbc_enc-route, p10-thyme_fbc-route |
-| hold buffers | under 10% of cell area | 2.14% (`fbc_enc`), 2.80% (spine) | p10-fbc_enc-route, p10-thyme_fbc-route |
-| H-tree tap spread | at most 20 ps | 16.0 ps at SS, 14.0 at TT, 14.4 at FF | p10-thyme_fbc-route |
-| clock insertion | at most 595 ps | 527.1 ps at SS in flat timing | p10-thyme_fbc-route |
-| register and latch window | at most 100 ps | 122.2 ps at SS (404.9 to 527.1 ps), 77.4 ps at FF, in flat timing; register files 349.2 to 387.9 ps at SS, outside the window as specified | p10-thyme_fbc-route |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | VDD 0.90% (partition 0.41%, top 0.49%); VSS 0.88% (partition 0.36%, top 0.52%) | p10-fbc_enc-route, p10-thyme_fbc-route |
-| scan shift | every chain loads and unloads | partition at two lanes: 123,526 bits, 0 mismatches; top of p10 with the four-lane partition: 879,815 bits with capture, 0 mismatches | p10-fbc_enc-route, p10-thyme_fbc-route |
+| channel between partitions | at most 12 um | 10.224 um | p14-thyme_fbc-route |
+| SLVT share | at most 28% of cells | 9.56% (`fbc_enc`), 8.2% (top, final database) | p10-fbc_enc-route, p14-thyme_fbc-route |
+| hold buffers | under 10% of cell area | 2.14% (`fbc_enc`), 3.1% (top, final database) | p10-fbc_enc-route, p14-thyme_fbc-route |
+| H-tree tap spread | at most 20 ps | 13.5 ps at SS, 12.9 at TT, 12.3 at FF | p14-thyme_fbc-route |
+| clock insertion | at most 595 ps | 513.2 ps at SS in flat timing | p14-thyme_fbc-route (first eco) |
+| register and latch window | at most 100 ps | 99.1 ps at SS (414.2 to 513.2 ps), 65.8 ps at FF, in flat timing; register files 344.8 to 390.9 ps at SS, outside the window as specified | p14-thyme_fbc-route (first eco) |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | VDD 1.20% (partition 0.41%, top 0.79%); VSS 1.06% (partition 0.36%, top 0.70%) | p10-fbc_enc-route, p14-thyme_fbc-route (first eco) |
+| scan shift | every chain loads and unloads | partition: 123,526 bits, 0 mismatches; top: 853,471 bits with capture, 0 mismatches | p10-fbc_enc-route, p14-thyme_fbc-route |
 | coverage | 90% of lines and branches | lines 100%, branches 496 of 497 (`thyme_fbc` bench at two lanes) | `signoff run --only coverage` |
-| mutation check | 26 of 30 and 14 of 20 caught | top 28 and 17, partition 26 and 18 | sign-off of p10-thyme_fbc-route and p10-fbc_enc-route |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | `fbc_enc`: SIGNOFF PASS (27 passed); `thyme_fbc`: SIGNOFF FAIL, failed clocks (port skew 50.0 ps against 44.45 ps) and levels (the partition's RTL changed), open slack and electrical | p10-fbc_enc-route, p10-thyme_fbc-route |
+| mutation check | 26 of 30 and 14 of 20 caught | top 28 and 17, partition 27 and 18 | sign-off of p14-thyme_fbc-route (first eco); `signoff run --only mutants` of the partition at commit `9db2b08` |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | `fbc_enc`: SIGNOFF PASS (27 passed); `thyme_fbc`: SIGNOFF FAIL on slack alone (28 passed), setup -0.7 ps at SS after the threshold swaps | p10-fbc_enc-route, p14-thyme_fbc-route |
 
 ## Status
 
-The RTL was frozen at commit `ec9cdbd`, and the lane count was set to 2 afterwards, which re-froze the partition's outline at 96.768 x 144.720 um (specification, section RTL freeze). The top's die follows from the partition: 243.54 x 299.70 um, a 72,989 um² bounding box within the locked 75,355 um², built through global route by run p11-thyme_fbc-grt. The later RTL changes are listed in that section with the report and run that called for each.
+The RTL was frozen at commit `ec9cdbd`, and the lane count was set to 2 afterwards, which re-froze the partition's outline at 96.768 x 144.720 um (specification, section RTL freeze). The top's die follows from the partition: 243.54 x 299.70 um, a 72,989 um² bounding box within the locked 75,355 um² (run p14-thyme_fbc-route). The later RTL changes are listed in that section with the report and run that called for each.
 
-Closed: the specification, interface, design-review and integration documents, with reviews of the changed clock plan and lane count; the reference model and Murphi models; the RTL at two and four lanes and its self-checking testbench; coverage, mutants and a short bench at four lanes in CI; the partition at two lanes from synthesis to GDS, signed off with SIGNOFF PASS (p10-fbc_enc-route) at 53.26% utilization after routing; one clock plan across both levels, which took clock insertion from 680.6 ps to 527.1 ps and the register window from 494.1 ps to 122.2 ps in flat timing, with hold met across both levels; the top from synthesis to a routed database and GDS whose eco now changes 239 nets and routes in one session; the hand-off views (`make handoff`) and their check.
+Closed: the specification, interface, design-review and integration documents, with reviews of the changed clock plan and lane count; the reference model and Murphi models; the RTL at two and four lanes and its self-checking testbench; coverage, mutants and a short bench at four lanes in CI; the partition at two lanes from synthesis to GDS, signed off with SIGNOFF PASS (p10-fbc_enc-route) at 53.26% utilization after routing; one clock plan across both levels, with insertion 513.2 ps, a register window of 99.1 ps at SS and a tap spread of 13.5 ps; the top on the two-lane partition from synthesis to GDS, whose sign-off passes every check but slack; the hand-off views (`make handoff`) and their check; the H-tree script (`flow/thyme_fbc/htree.tcl`) and one pin-order file for each level.
 
-Open, each with its row in `signoff/pending`:
-- The top on the two-lane partition has reached global route only, so the signed-off top (p10) still carries the four-lane partition and its `levels` check fails.
-- The top misses setup by 20.6 ps at SS on the allocator's open-write counts, and 26 pins of the south repeaters' outputs exceed the slew limit after the eco's route.
-- Five response router registers arrive 50.0 ps ahead of the mean at SS, against the 44.45 ps port window, and the register window is 122.2 ps at SS in flat timing against 100 ps, since the spine's leaves were balanced on estimated wires only.
+Open, each with its row in `signoff/pending` where sign-off judges it:
+- The top misses setup by 0.7 ps at SS on one endpoint after the threshold swaps (run p14-thyme_fbc-route). The final database has had sign-off's timing checks only; every other check passed on the database of its first eco.
+- The stations' registers are clocked early at SS and late at FF against the mean arrival that the eviction budget counts from, so their inputs carry hold cells that cost setup at SS.
+- Release 1.0 is not made: a clean-checkout `make signoff` was started and stopped in the partition's route to free the cores for the top, after its partition had matched p10-fbc_enc-route byte for byte through global route.
+- Two control mutants of the tracker's outstanding counts survive the top's draw (specification, section Mutation check).
 - The cell counts exceed the estimates (partition about 30,000 at two lanes against 24,000, spine about 39,000 logic cells against 15,000).
 
 ## Layout of the repository
@@ -73,7 +74,7 @@ The flow needs the tools of this machine: OpenROAD-flow-scripts (`$FLOW_HOME`) w
 | `make model` | the Murphi protocol models (not in CI) |
 | `make bench-lanes` | a short bench run at two and four lanes (`scripts/bench_lanes.sh`, CI runs it at four, the count that the package does not set) |
 | `make xcheck` | four-state reset simulation (Icarus) |
-| `make fbc_enc-gds`, `make thyme_fbc-gds` | one level through clock tree, global and detailed route, eco (partition), fill and GDS |
+| `make fbc_enc-gds`, `make thyme_fbc-gds` | one level through clock tree, global and detailed route, eco, threshold swaps (top), fill and GDS |
 | `make scan-shift`, `make top-scan-shift` | gate-level shift through every chain of the partition (Icarus, about 4 minutes) and of the top (Verilator, about 6 minutes) |
 | `make taps`, `make flat-timing`, `make targets` | tap arrivals at every corner, flat timing across both levels in sta, and the specification's targets that the signoff command does not measure |
 | `make signoff` | every level to GDS, `signoff run` in full at each level, and the project's own checks (hours, outside CI) |
