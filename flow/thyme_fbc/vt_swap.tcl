@@ -25,7 +25,12 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $build/5_3_eco.spef
 read_spef -corner fast $build/5_3_eco.spef
 
-set margin 2.0
+# Sign-off's own extraction read one endpoint 0.7 ps short of setup where this
+# stage's read +2.2 ps (run p14-thyme_fbc-route), so setup swaps aim at 5 ps.
+# Hold swaps take only endpoints under 1 ps, since faster clock buffers for a
+# hold miss move the registers' other paths too.
+set margin 5.0
+set hold_margin 1.0
 set chosen [dict create]
 
 # the same cell in another flavour, or nothing where the kit has none
@@ -67,10 +72,9 @@ proc swap {cell master} {
 
 # Paths are read before any swap, since a swap updates timing and leaves the
 # path objects stale.
-proc missed {delay corner} {
-  global margin
+proc missed {delay corner limit} {
   set found {}
-  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 200 -endpoint_path_count 1 -slack_max $limit] {
     lappend found [list [get_property $path endpoint] [path_cells $path]]
   }
   return $found
@@ -78,7 +82,7 @@ proc missed {delay corner} {
 
 # setup at the slow corner, faster flavours along each missed path
 set hold_before [worst min fast]
-foreach item [missed max slow] {
+foreach item [missed max slow $margin] {
   lassign $item pin cells
   foreach cell $cells {
     if {[get_property $pin slack_max] >= $margin} break
@@ -94,11 +98,11 @@ foreach item [missed max slow] {
 
 # hold at the fast corner, slower flavours along each missed path
 set setup_before [worst max slow]
-foreach item [missed min fast] {
+foreach item [missed min fast $hold_margin] {
   lassign $item pin cells
   foreach to {R L} {
     foreach cell $cells {
-      if {[get_property $pin slack_min] >= $margin} break
+      if {[get_property $pin slack_min] >= $hold_margin} break
       set master [flavour $cell $to]
       if {$master eq "" || ($to eq "R" && ![string match *_SL [get_property $cell ref_name]])} continue
       set old [swap $cell $master]
@@ -113,12 +117,12 @@ foreach item [missed min fast] {
   # the flavour with the least hold time, where timing elsewhere allows, and
   # then the clock buffer that drives that register in a faster flavour, so
   # that the register is clocked a little earlier.
-  if {[get_property $pin slack_min] >= $margin} continue
+  if {[get_property $pin slack_min] >= $hold_margin} continue
   set capture [get_cells -of_objects $pin]
   set clock_pin [get_pins -of_objects $capture -filter "lib_pin_name == CLK"]
   set clock_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
   foreach {cell to} [list $capture R $capture SL $clock_driver R $clock_driver SL] {
-    if {[get_property $pin slack_min] >= $margin} break
+    if {[get_property $pin slack_min] >= $hold_margin} break
     set master [flavour $cell $to]
     if {$master eq ""} continue
     set before [get_property $pin slack_min]
