@@ -27,8 +27,8 @@ read_spef -corner fast $build/5_3_eco.spef
 
 # Sign-off's own extraction read one endpoint 0.7 ps short of setup where this
 # stage's read +2.2 ps (run p14-thyme_fbc-route), so setup swaps aim at 5 ps.
-# Hold swaps take only endpoints under 1 ps, since faster clock buffers for a
-# hold miss move the registers' other paths too.
+# Hold swaps take only endpoints under 1 ps: with 5 ps for hold as well, the
+# stage left hold at -0.9 ps in the same run.
 set margin 5.0
 set hold_margin 1.0
 set chosen [dict create]
