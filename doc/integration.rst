@@ -237,12 +237,12 @@ each driven by its ``htree_tap_*`` buffer, and the outputs of
      - p14-thyme_fbc-route
    * - clock insertion, flat across both levels, SS
      - 595 ps
-     - 513.2 ps
-     - p14-thyme_fbc-route, first eco
+     - 513.1 ps
+     - p14-thyme_fbc-route
    * - window of register and latch arrivals, flat, SS and FF
      - 100 ps
-     - 99.1 ps and 65.8 ps
-     - p14-thyme_fbc-route, first eco
+     - 99.3 ps and 65.4 ps
+     - p14-thyme_fbc-route
 
 ``make taps`` reports each tap's arrival at each corner on the routed top.
 
@@ -550,10 +550,10 @@ Sign-off status
        on 28 eviction inputs after the first eco, whose full run passed every
        other check)
    * - both levels, flat
-     - p14-thyme_fbc-route, first eco
-     - not met
-     - setup -5.6 ps at SS; hold met; insertion 513.2 ps and register window
-       99.1 ps at SS, both met
+     - p14-thyme_fbc-route
+     - met
+     - none: setup +0.9 ps at SS, hold +5.1 ps at SS and +1.4 ps at FF,
+       insertion 513.1 ps and register window 99.3 ps at SS
 
 At the top, the first eco's full run passed levels, electrical, clocks, IR
 drop, macros, DRC on its sample, LVS, gate-level simulation, power, mutants,

@@ -88,27 +88,48 @@ Threshold swaps
 
 A new stage (``flow/thyme_fbc/vt_swap.tcl`` and ``vt_apply.tcl``) extracts the
 eco's routed database and swaps cells to another threshold flavour, which in
-this kit has the same layout and needs no new wire. It chose two swaps: the
-buffer ``place6510`` on the header address path to ``BUFx10_ASAP7_75t_SL``, and
-the clock buffer of the scan input's capturing register to
-``BUFx16f_ASAP7_75t_SL``, after the register itself and slower data cells gave
-nothing::
+this kit has the same layout and needs no new wire. Aimed at a 2 ps margin, it
+chose two swaps: the buffer ``place6510`` on the header address path to
+``BUFx10_ASAP7_75t_SL``, and the clock buffer of the scan input's capturing
+register to ``BUFx16f_ASAP7_75t_SL``, after the register itself and slower
+data cells gave nothing::
 
     threshold swaps chosen: 2; setup 2.2 ps at the slow corner, hold 2.1 ps at the fast corner
 
-Sign-off's timing checks on the final database, in a run stopped after them::
+Sign-off's timing checks on that database, in a run stopped after them::
 
     FAIL  slack        41 of 42 items passed, 313 s
             fail setup/func/SS: -0.000729 ns (at least 0), m_axi_wready to u_combiner.slot_select[9]$_DFF_P_/D; 1 of 46035 endpoints miss, by 0.000729 ns in all
-    PASS  electrical   13 of 13 items passed, 311 s
 
-Hold is met and one endpoint misses setup by 0.7 ps, which the stage's own
-extraction had read at +2.2 ps or more. A margin of 5 ps in the stage was
-tried once: it chose 16 swaps, reached +5.0 ps of setup and left hold at
--0.9 ps at the fast corner, so it was not kept, and the cause of that hold
-loss is not yet read. The tap spread on the final database is 13.5 ps at SS,
-12.9 ps at TT and 12.3 ps at FF (``scripts/tap_report.sh``), and top scan
-shift passed again, 853,471 bits with no mismatch.
+A 5 ps margin for setup and hold alike chose 16 swaps, reached +5.0 ps of
+setup and left hold at -0.9 ps at the fast corner, whose cause was not read.
+The stage now aims at 5 ps for setup and takes hold endpoints under 1 ps only.
+It chose five swaps (setup +5.0 ps, hold +2.1 ps on its own extraction), and
+the final database of this run is that one. Sign-off read the same endpoint
+at -0.7 ps again::
+
+    fail setup/func/SS: -0.000729 ns (at least 0), m_axi_wready to u_combiner.slot_select[9]$_DFF_P_/D; 1 of 46035 endpoints miss, by 0.000729 ns in all
+
+The stage reads this path at +5 ps or more, so it never touches it. On
+sign-off's path the port ``m_axi_wready`` drives 21.6 fF to its port buffer
+(49.5 ps at SS), so the port buffer lies far from the pin on the notch's top
+face, and the input delay counts from a register clocked at 475.8 ps. Why the
+stage's session reads the path 5.7 ps better is not yet found. The tap spread
+on the final database is 13.5 ps at SS, 12.9 ps at TT and 12.3 ps at FF
+(``scripts/tap_report.sh``), and top scan shift passed again on the database
+with two swaps, 853,471 bits with no mismatch.
+
+Flat timing across both levels on the final database, with the partitions'
+routed netlists and parasitics (``scripts/flat_timing.sh``), meets setup and
+hold in both modes at both corners::
+
+    setup_wns_ps                            0.9        192.3        683.4        788.0
+    hold_wns_ps                             5.1          1.4          5.1          1.4
+    PASS clock_insertion func_slow 513.1 ps (at most 595)
+    PASS clock_skew func_slow 99.3 ps (at most 100)
+    PASS flat timing
+
+@FINALSIGNOFF@
 
 .. list-table::
    :header-rows: 1
@@ -137,10 +158,9 @@ shift passed again, 853,471 bits with no mismatch.
      - 101, 447
      - 138, 433
      - 244, 847
-     - 2 swaps, no net
+     - 5 swaps, no net
 
-Still open: the last 0.7 ps, the full sign-off run of the final database
-(every check but timing was run on the first eco's database only), and the
-stations' clock arrival, which is early at SS and late at FF against the mean
-that the eviction budget counts from, and is the cause of the hold cells on
-those inputs.
+Still open: the last 0.7 ps and the cause of the two extractions' difference
+on it, and the stations' clock arrival, which is early at SS and late at FF
+against the mean that the eviction budget counts from, and is the cause of the
+hold cells on those inputs.
