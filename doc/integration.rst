@@ -14,8 +14,9 @@ The block is **not signed off at the top**, by 0.7 ps. The partition at two
 lanes is signed off (SIGNOFF PASS, run p10-fbc_enc-route). The top of run
 p14-thyme_fbc-route is built on that partition. Its first eco failed sign-off
 on setup alone (-4.9 ps at SS on 28 eviction inputs) with every other check
-passed, and after a second eco and two threshold swaps sign-off's timing
-checks read setup -0.7 ps at SS on one endpoint with hold met. The hand-off
+passed, and after a second eco and five threshold swaps the full run on the
+final database read setup -0.7 ps at SS on one endpoint with hold met and
+every other check passed. The hand-off
 views are written from the final databases in the build folder, so they are
 the best routed state and not a signed-off release.
 Section Sign-off status lists what is open.
@@ -546,19 +547,17 @@ Sign-off status
    * - ``thyme_fbc``, two lanes
      - p14-thyme_fbc-route
      - SIGNOFF FAIL
-     - setup -0.7 ps at SS on one endpoint after the threshold swaps (-4.9 ps
-       on 28 eviction inputs after the first eco, whose full run passed every
-       other check)
+     - setup -0.7 ps at SS on one endpoint of the final database, whose full
+       run passed every other check
    * - both levels, flat
      - p14-thyme_fbc-route
      - met
      - none: setup +0.9 ps at SS, hold +5.1 ps at SS and +1.4 ps at FF,
        insertion 513.1 ps and register window 99.3 ps at SS
 
-At the top, the first eco's full run passed levels, electrical, clocks, IR
-drop, macros, DRC on its sample, LVS, gate-level simulation, power, mutants,
-RTL comparison and equivalence. The run after the threshold swaps was stopped
-after its timing checks. Every open miss stands in ``signoff/pending`` with its
+At the top, the full run on the final database passed levels, electrical,
+clocks, IR drop, macros, DRC on its sample, LVS, gate-level simulation, power,
+mutants, RTL comparison and equivalence. Every open miss stands in ``signoff/pending`` with its
 figure, and the views must be written again with ``make handoff`` from the
 final databases.
 

@@ -129,7 +129,21 @@ hold in both modes at both corners::
     PASS clock_skew func_slow 99.3 ps (at most 100)
     PASS flat timing
 
-@FINALSIGNOFF@
+The full sign-off run of the final database (``signoff run
+signoff/thyme_fbc.toml -j 8 --record``, 36 minutes)::
+
+    PASS  electrical   13 of 13 items passed, 300 s
+    FAIL  slack        41 of 42 items passed, 302 s
+    PASS  clocks       16 of 16 items passed, 953 s
+    PASS  drc          3 of 3 items passed, 2117 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL thyme_fbc (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+IR drop is 0.79% on VDD and 0.70% on VSS, and the mutation check left the same
+five survivors as the first eco's run. ``scripts/targets.py`` passes every
+target but one: the latest register file clock arrives at 251.4 ps at FF,
+0.8 ps inside the register window that starts at 250.6 ps, where the
+specification places the register files ahead of it (68.9 ps ahead at SS).
 
 .. list-table::
    :header-rows: 1

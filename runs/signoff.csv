@@ -18,17 +18,17 @@ fbc_enc,wire_length_um,314521
 thyme_fbc,bench_lanes,2
 thyme_fbc,bench_order_latency_cycles,10
 thyme_fbc,bench_superblock_cycles,128
-thyme_fbc,cell_area_um2,9617.92
-thyme_fbc,core_area_um2,75354.4
-thyme_fbc,die_area_um2,75354.4
+thyme_fbc,cell_area_um2,9762.86
+thyme_fbc,core_area_um2,72988.9
+thyme_fbc,die_area_um2,72988.9
 thyme_fbc,excepted_endpoints,25728
 thyme_fbc,exceptions,15
-thyme_fbc,hold_slack_ns,0.004287
+thyme_fbc,hold_slack_ns,0.00212
 thyme_fbc,max_delays_ns,4.445
 thyme_fbc,period_ns,0.889
-thyme_fbc,power_mw,239.177
-thyme_fbc,setup_slack_ns,-0.020607
+thyme_fbc,power_mw,232.144
+thyme_fbc,setup_slack_ns,-0.000729
 thyme_fbc,superblock_rate_ratio,1
 thyme_fbc,synth_cells,41563
 thyme_fbc,timed_endpoints,77766
-thyme_fbc,wire_length_um,597320
+thyme_fbc,wire_length_um,606509
