@@ -1808,8 +1808,11 @@ project's pending list.
   count of 2 the partition has about 30,000 cells, the size to which its plan is
   corrected (section Throughput).
 - The top on the two-lane partition (run p14-thyme_fbc-route) misses setup by
-  0.7 ps at SS on one endpoint after its eco and two threshold swaps. Its
-  first eco passed every other sign-off check.
+  0.7 ps at SS on one endpoint of its final database, a path that flat timing
+  across both levels meets. Every other sign-off check passes.
+- The latest register file clock arrives 0.8 ps inside the register window at
+  FF (251.4 ps against 250.6 ps), where this specification places the register
+  files ahead of the window. At SS they are 68.9 ps ahead.
 - The stations' registers are clocked about 57 ps before the mean register
   arrival at SS and after it at FF, so the eviction inputs need hold cells
   that cost setup at SS.
