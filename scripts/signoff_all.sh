@@ -25,15 +25,27 @@ step() {
 }
 
 # partition
+# Its sign-off and scan shift run beside the top's flow, which needs only the
+# partition's layout. The top's sign-off takes the partition's power from the
+# partition's own sign-off, so it waits for both.
 step fbc_enc-gds make --no-print-directory fbc_enc-gds
-step signoff-fbc_enc signoff run signoff/fbc_enc.toml -j "$jobs" --record --out build/signoff/fbc_enc
-step scan-shift-fbc_enc make --no-print-directory scan-shift
+{
+  step signoff-fbc_enc signoff run signoff/fbc_enc.toml -j "$jobs" --record --out build/signoff/fbc_enc
+  # the script of make scan-shift, called without make, which the top's flow
+  # runs at the same time
+  step scan-shift-fbc_enc bash scripts/scan_shift.sh --netlist build/fbc_enc/6_final.v \
+    --chains build/fbc_enc/4_cts_scan_chains.txt
+} &
+partition=$!
 
 # top
 step thyme_fbc-gds make --no-print-directory thyme_fbc-gds
-step signoff-thyme_fbc signoff run signoff/thyme_fbc.toml -j "$jobs" --record --out build/signoff/thyme_fbc
+wait $partition
+step signoff-thyme_fbc signoff run signoff/thyme_fbc.toml -j "$jobs" --record --out build/signoff/thyme_fbc &
+top=$!
 step scan-shift-thyme_fbc make --no-print-directory top-scan-shift
 step taps make --no-print-directory taps
+wait $top
 
 # across both levels
 step flat-timing make --no-print-directory flat-timing

@@ -216,24 +216,27 @@ def flat_clock(table, args):
             continue
         table.line(key, "flat", f"{worst:.1f} ps", f"at most {limit} ps", worst <= limit, f"{args.flat_summary}, {run}")
 
-    # The register files are clocked ahead of the register window for their
-    # hold time on writes (specification, section Clock tree), and only that far.
+    # The register files are clocked early for their hold time on writes
+    # (specification, section Clock tree). One may stand ahead of the register
+    # window by at most 150 ps, or inside it, but never after it.
     figures = {}
-    for figure in ("clk_window_min_ps", "clk_register_file_min_ps", "clk_register_file_max_ps"):
+    for figure in ("clk_window_min_ps", "clk_window_max_ps", "clk_register_file_min_ps", "clk_register_file_max_ps"):
         row = next((row for row in rows if row[:1] == [figure]), None)
         figures[figure] = dict(zip(runs, row[1:])) if row else {}
     for run in runs:
         try:
-            window = float(figures["clk_window_min_ps"][run])
+            start = float(figures["clk_window_min_ps"][run])
+            end = float(figures["clk_window_max_ps"][run])
             earliest = float(figures["clk_register_file_min_ps"][run])
             latest = float(figures["clk_register_file_max_ps"][run])
         except (KeyError, ValueError):
             table.miss("register_file_clock", run, f"register file arrivals are not measured in {args.flat_summary}")
             continue
-        lead = window - earliest
-        table.line("register_file_clock", run, f"{earliest:.1f} to {latest:.1f} ps, {lead:.1f} ps ahead",
-                   "0 to 150 ps ahead of the register window", 0 <= window - latest and lead <= 150,
-                   f"{args.flat_summary}, register window from {window:.1f} ps")
+        lead = start - earliest
+        placed = "after the window" if latest > end else "inside the window" if latest > start else "ahead of the window"
+        table.line("register_file_clock", run, f"{earliest:.1f} to {latest:.1f} ps, up to {lead:.1f} ps ahead, the latest {placed}",
+                   "at most 150 ps ahead of the register window, none after it", lead <= 150 and latest <= end,
+                   f"{args.flat_summary}, register window {start:.1f} to {end:.1f} ps")
 
 
 def tap_spread(table, args):

@@ -7,9 +7,6 @@ set views $::env(THYME_FBC_VIEWS)
 # design
 read_repair_corners $views
 read_db $build/5_4_vt.odb
-set ::clock_tree_built 1
-read_sdc_strictly flow/thyme_fbc/thyme_fbc.sdc
-set_propagated_clock [all_clocks]
 
 # fill
 # rows of each threshold flavour need fillers of that flavour
@@ -45,6 +42,13 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
+
+# constraints
+# read after the parasitics, so that the port budgets count from the routed
+# mean clock arrival
+set ::clock_tree_built 1
+read_sdc_strictly flow/thyme_fbc/thyme_fbc.sdc
+set_propagated_clock [all_clocks]
 
 # reports
 utl::redirectFileBegin $build/reports/6_final.rpt

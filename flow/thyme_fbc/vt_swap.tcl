@@ -19,16 +19,22 @@ read_db $build/5_3_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_3_eco.spef
-set ::clock_tree_built 1
-read_sdc flow/thyme_fbc/thyme_fbc.sdc
-set_propagated_clock [all_clocks]
 read_spef -corner slow $build/5_3_eco.spef
 read_spef -corner fast $build/5_3_eco.spef
 
-# Sign-off's own extraction read one endpoint 0.7 ps short of setup where this
-# stage's read +2.2 ps (run p14-thyme_fbc-route), so setup swaps aim at 5 ps.
-# Hold swaps take only endpoints under 1 ps: with 5 ps for hold as well, the
-# stage left hold at -0.9 ps in the same run.
+# The port budgets count from the register whose clock arrives nearest the
+# mean, and the SDC picks that register when it is read, so it is read after
+# the parasitics. Read ahead of them, it picked a register 6 ps early on the
+# routed tree. On the final database of run p14-thyme_fbc-route this stage
+# then read +5.2 ps on m_axi_wready where sign-off read -0.7 ps.
+set ::clock_tree_built 1
+read_sdc flow/thyme_fbc/thyme_fbc.sdc
+set_propagated_clock [all_clocks]
+
+# With both corners loaded the SDC picks one register for both, and the same
+# path read -1.4 ps. Setup swaps aim at 5 ps, and hold swaps take only
+# endpoints under 1 ps: with 5 ps for hold as well, the stage left hold at
+# -0.9 ps in run p14-thyme_fbc-route.
 set margin 5.0
 set hold_margin 1.0
 set chosen [dict create]
