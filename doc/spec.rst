@@ -1445,9 +1445,9 @@ Mutation check
 
 Sign-off's mutation check (``signoff run --only mutants``) runs in every landing
 at both levels, on the top testbench. With the deep tracker and full tracker
-phases of ``+test=reflush`` and the 8192-slot phase of ``+test=wrap`` it gives
-the following at two lanes (a run on the commit that added the full tracker
-phase).
+phases of ``+test=reflush``, the 8192-slot phase of ``+test=wrap`` and the
+twin-encoder phase of ``+test=stalls`` it gives the following at two lanes (a
+run on the commit that added the twin-encoder phase).
 
 .. list-table::
    :header-rows: 1
@@ -1457,7 +1457,7 @@ phase).
      - control logic
    * - ``thyme_fbc``
      - 28 of 30 (bar 26), one more proved equivalent
-     - 17 of 20 (bar 14)
+     - 19 of 20 (bar 14)
    * - ``fbc_enc``
      - 27 of 30, one more proved equivalent
      - 18 of 20, one more proved equivalent, one set aside
@@ -1474,16 +1474,24 @@ of the RTL and run on all twelve runs.
    * - ``write_ptr`` reset value (allocator)
      - Applying a record sets the pointer to 0, every core reset reloads and
        applies all eight records, and nothing is granted while the ring size is
-       0. The reset value cannot reach an output.
+       0. An attempt reads the pointer and the ring size in the same cycle, and
+       the size leaves 0 only at an apply, which also clears the pointer. The
+       reset value cannot reach an output. A copy of the RTL with bit 3 of the
+       reset value set on every surface passes all twelve runs.
    * - ``grant_ptr`` hold path, bits 13 and 20 (partition)
      - The pointer is read only in the cycle after it loads, when the header row
        is written. A fault on the load itself is caught by the 8192-slot phase.
+       A copy with bit 13 cleared in every cycle without a grant, in
+       ``u_enc3`` alone, passes all twelve runs.
    * - ``entry_count`` bit 0 in ``last_next`` (tracker)
      - It differs only for an entry with nothing outstanding, which no response
        can reach before the entry is freed and cleared.
    * - ``pack_rows_free`` low bit stuck (write former, control)
      - The count reads one row low, so staging can lag one row. Data and rate
-       stay the same (64.00 cycles on a raw slice).
+       stay the same (64.00 cycles on a raw slice). In one instance alone, as
+       the top draws it, the fault is caught by the twin-encoder phase of
+       ``+test=stalls`` (below). The same fault in all four instances, as the
+       partition draws it, still reaches no check.
    * - ``read_go`` stuck in a staging read enable (partition)
      - The extra reads fall in cycles without a real read, and the output
        register takes macro data only in the cycle after a real read.
@@ -1512,7 +1520,7 @@ of the RTL and run on all twelve runs.
        never joins the ready headers and is never superseded. The free-entry
        search takes the lowest free entry, so entry 53 is used only while 54
        flushes of one encoder are open, and the deep tracker phase reaches
-       entry 50 at most. The full tracker phase keeps 64 one-slot flushes open
+       entry 50 at most. The full tracker phase keeps 64 flushes open
        on every encoder, lets the first flush of each take the header credit
        while AW is held closed, and retires the other 63 behind it. The flush
        on entry 53 then never gets a header, and the phase fails with "4
@@ -1520,11 +1528,34 @@ of the RTL and run on all twelve runs.
        instead, entry 53 stays ready while its header is in flight and is sent
        again after ``hdr_done``, which the scoreboard reports as a header for
        a flush that already has one.
-   * - ``count_next`` bit 2 on allocation and ``entry_count`` bit 4 in the
-       increment (tracker, top draw)
-     - Not yet read. They survived the top's draw in the sign-off of run
-       p14-thyme_fbc-route. Only an entry with four or more slots outstanding
-       reaches these bits, and the full tracker phase opens one-slot flushes.
+   * - ``count_next`` bit 2 on allocation (tracker, top draw)
+     - Now caught by the full tracker phase of ``+test=reflush``, whose flushes
+       are raw, so every entry of every encoder counts 16 slots outstanding.
+       With bit 2 of entry 48 of ``u_enc3`` held at 0, the count wraps from 3
+       to 0 at every fourth slot and reads 0 once all 16 slots are sent. The
+       entry then counts as retired while all its responses are held, and the
+       scoreboard reports its header "while the write of slot 768 is still
+       open".
+   * - ``entry_count`` bit 4 in the increment (tracker, top draw)
+     - The increment is used only when a slot of the entry is sent, and bit 4
+       is set only at a count of 16. An entry reaches 16 only when all 16 slots
+       of a raw superblock are out with no response back, and no slot of that
+       entry follows. The count is cleared at allocation, and every response
+       answers a slot already counted. A copy with the bit held at 0 on entry
+       14 of ``u_enc1`` passes all twelve runs, the full tracker phase
+       included.
+
+The four partitions are one netlist, the two north ones have the same links to
+the spine, and so have the two south ones. The twin-encoder phase, at the start
+of ``+test=stalls``, sends the same six raw superblocks through each slice in
+turn to its fresh encoder, with the memory's timing started from the same seed
+and 85% of write data cycles stalled, so that staging waits for payload rows to
+be read out. The line beats, addresses and last write beats of the two encoders
+of a pair must fall in the same cycles. With the low bit of ``u_enc2``'s count
+for payload half 1 stuck, staging has one more row to read at the end of every
+superblock in that half, and the phase fails with "encoders 2 and 3 part at
+port event 389: line beat at cycle 641 against line beat at cycle 639". The
+phase sees a fault in one instance only.
 
 The ``drop_pending`` set term of the tracker survived at first and is now
 caught by a sweep in ``+test=reflush`` in which a grant frees two entries in one

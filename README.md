@@ -30,7 +30,7 @@ The design is **not signed off**, by 0.7 ps. The encoder runs two pixel lanes (s
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | VDD 1.20% (partition 0.41%, top 0.79%); VSS 1.06% (partition 0.36%, top 0.70%) | p10-fbc_enc-route, p14-thyme_fbc-route |
 | scan shift | every chain loads and unloads | partition: 123,526 bits, 0 mismatches; top: 853,471 bits with capture, 0 mismatches | p10-fbc_enc-route, p14-thyme_fbc-route |
 | coverage | 90% of lines and branches | lines 100%, branches 496 of 497 (`thyme_fbc` bench at two lanes) | `signoff run --only coverage` |
-| mutation check | 26 of 30 and 14 of 20 caught | top 28 and 17, partition 27 and 18 | sign-off of p14-thyme_fbc-route; `signoff run --only mutants` of the partition at commit `9db2b08` |
+| mutation check | 26 of 30 and 14 of 20 caught | top 28 and 19, partition 27 and 18 | `signoff run --only mutants` at both levels at commit `93261bf` |
 | sign-off (`signoff run`) | SIGNOFF PASS at every level | `fbc_enc`: SIGNOFF PASS (27 passed); `thyme_fbc`: SIGNOFF FAIL on slack alone (28 passed), setup -0.7 ps at SS on one endpoint | p10-fbc_enc-route, p14-thyme_fbc-route |
 
 ## Status
@@ -44,7 +44,6 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
 - The latest register file clock arrives 0.8 ps inside the register window at FF, where the specification places the register files ahead of it.
 - The stations' registers are clocked early at SS and late at FF against the mean arrival that the eviction budget counts from, so their inputs carry hold cells that cost setup at SS.
 - Release 1.0 is not made: a clean-checkout `make signoff` was started and stopped in the partition's route to free the cores for the top, after its partition had matched p10-fbc_enc-route byte for byte through global route.
-- Two control mutants of the tracker's outstanding counts survive the top's draw (specification, section Mutation check).
 - The cell counts exceed the estimates (partition about 30,000 at two lanes against 24,000, spine about 39,000 logic cells against 15,000).
 
 ## Layout of the repository
