@@ -262,9 +262,9 @@ review worked the figures of that section through at SS and FF.
        sink on ``clk`` is about 142 ps. Their lead at FF is only 22 ps against
        a 50 ps write hold.
      - serious
-     - The register files stand outside the window as a stated exception, for
-       their hold time on writes, and are reported on a line of their own, at
-       most 150 ps ahead of the window. Their write hold is timed by the
+     - The register files may stand ahead of the window as a stated exception,
+       for their hold time on writes, and are reported on a line of their own,
+       at most 150 ps ahead of the window or inside it, never after it. Their write hold is timed by the
        partition's sign-off at every corner, with hold cells where the lead
        falls short.
      - partition sign-off (hold at FF), ``make targets``

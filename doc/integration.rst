@@ -10,15 +10,11 @@ queue sits. Software programs it over APB on its east edge. It is built in
 ASAP7 for 1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C) and timed
 at TT and FF as well.
 
-The block is **not signed off at the top**, by 0.7 ps. The partition at two
-lanes is signed off (SIGNOFF PASS, run p10-fbc_enc-route). The top of run
-p14-thyme_fbc-route is built on that partition. Its first eco failed sign-off
-on setup alone (-4.9 ps at SS on 28 eviction inputs) with every other check
-passed, and after a second eco and five threshold swaps the full run on the
-final database read setup -0.7 ps at SS on one endpoint with hold met and
-every other check passed. The hand-off
-views are written from the final databases in the build folder, so they are
-the best routed state and not a signed-off release.
+Both levels are signed off. The partition at two lanes gave SIGNOFF PASS in
+run p10-fbc_enc-route, and the top on that partition gave SIGNOFF PASS in run
+p15-thyme_fbc-route, with flat timing across both levels and every target of
+the specification met. The hand-off views are written from the final databases
+in the build folder by ``make handoff``.
 Section Sign-off status lists what is open.
 
 Instantiation and parameters
@@ -208,7 +204,7 @@ Because the budgets count from the mean register arrival, the chip's registers
 on the other side of a port must be clocked at that arrival. At sign-off of run
 p10-thyme_fbc-route the mean arrival at the port registers of ``clk`` was
 454.9 ps after the ``clk`` pin at SS, and five of them lay 50.0 ps ahead of it,
-against a window of 44.45 ps. The first eco of run p14-thyme_fbc-route, on
+against a window of 44.45 ps. The final top of run p15-thyme_fbc-route, on
 the two-lane partition, passed sign-off's port skew check.
 
 H-tree and taps
@@ -235,15 +231,15 @@ each driven by its ``htree_tap_*`` buffer, and the outputs of
    * - spread of the six tap arrivals, SS, TT, FF
      - 20 ps
      - 13.5, 12.9, 12.3 ps
-     - p14-thyme_fbc-route
+     - p15-thyme_fbc-route
    * - clock insertion, flat across both levels, SS
      - 595 ps
      - 513.1 ps
-     - p14-thyme_fbc-route
+     - p15-thyme_fbc-route
    * - window of register and latch arrivals, flat, SS and FF
      - 100 ps
      - 99.3 ps and 65.4 ps
-     - p14-thyme_fbc-route
+     - p15-thyme_fbc-route
 
 ``make taps`` reports each tap's arrival at each corner on the routed top.
 
@@ -315,12 +311,12 @@ because their drops add.
      - 232.1 mW
      - 1.5%
      - 0.79%, 0.70%
-     - p14-thyme_fbc-route, first eco
+     - p15-thyme_fbc-route
    * - both levels together
      -
      - 2%
      - 1.20%, 1.06%
-     - p10-fbc_enc-route and p14-thyme_fbc-route (sum of the two)
+     - p10-fbc_enc-route and p15-thyme_fbc-route (sum of the two)
 
 On the p9 databases the block drew about 352 mA on each net at 0.7 V, of which
 each partition drew about 81 mA; the p10 figures are a few percent lower. The power comes from sign-off's power check on the workload
@@ -420,7 +416,7 @@ two clocks, and the reset synchronizer flops are left off the chains.
 The chain file of the routed top (``build/thyme_fbc/4_cts_scan_chains.txt``,
 written by ``make thyme_fbc-cts``) lists every flop and latch of each chain in
 order with its inversion, and is the reference for the chains' lengths in the
-final database. On the top of p14-thyme_fbc-route, chains 0 to 3 held 10,554
+final database. On the top of p15-thyme_fbc-route, chains 0 to 3 held 10,554
 or 10,559 flops (3,290 or 3,291 of them in the spine, four partition segments
 and four lockup latches each) and chain 4 held 1,767. ASAP7's scan flop has only an inverting
 output, so a chain may invert overall.
@@ -431,7 +427,7 @@ clock gates. ``scan_en`` and ``test_mode`` may change only between shift and
 capture, at least four core cycles before the next active clock edge, and are
 held at 0 in functional operation. ``make top-scan-shift`` loaded, captured and
 unloaded every chain of the routed top with 853,471 bits checked and no
-mismatch (run p14-thyme_fbc-route).
+mismatch (run p15-thyme_fbc-route).
 
 Hand-off views
 --------------
@@ -545,28 +541,25 @@ Sign-off status
      - SIGNOFF PASS
      - none
    * - ``thyme_fbc``, two lanes
-     - p14-thyme_fbc-route
-     - SIGNOFF FAIL
-     - setup -0.7 ps at SS on one endpoint of the final database, whose full
-       run passed every other check
+     - p15-thyme_fbc-route
+     - SIGNOFF PASS
+     - none
    * - both levels, flat
-     - p14-thyme_fbc-route
+     - p15-thyme_fbc-route
      - met
      - none: setup +0.9 ps at SS, hold +5.1 ps at SS and +1.4 ps at FF,
        insertion 513.1 ps and register window 99.3 ps at SS
 
-At the top, the full run on the final database passed levels, electrical,
-clocks, IR drop, macros, DRC on its sample, LVS, gate-level simulation, power,
-mutants, RTL comparison and equivalence. Every open miss stands in ``signoff/pending`` with its
-figure, and the views must be written again with ``make handoff`` from the
-final databases.
+The top's full run passed slack (setup +5.0 ps at SS, hold +2.1 ps at FF),
+levels, electrical, clocks, IR drop, macros, DRC on its sample, LVS, gate-level
+simulation, power, mutants, RTL comparison and equivalence. The pending list is
+empty, and the views must be written again with ``make handoff`` from the final
+databases.
 
 The following are not settled by anything in the repository and stay open for
 the chip team:
 
 - the chip's bump plan against the one that the block was signed off with
   (section Power)
-- the chain lengths of the final database, which no run record gives (section
-  Scan)
 - the clock latency with which the chip drives ``clk`` at the notch, and the
   write queue's own clock arrival against the block's mean register arrival

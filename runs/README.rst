@@ -310,3 +310,17 @@ its own under its id.
        setup margin at global route; first eco SIGNOFF FAIL on slack alone
        (-4.9 ps, 28 eviction inputs), every other check passed; flat window
        99.1 ps at SS
+   * - p15-thyme_fbc-route
+     - 2026-12-26
+     - ``thyme_fbc``
+     - threshold swaps and final stage again on the eco database of p14, full
+       sign-off
+     - +5.0
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - die 243.5 x 299.7 um, spine cells 9,762.9 um²
+     - swap stage reads the SDC after the parasitics (the port budgets' mean
+       register had been picked on the unrouted tree); 22 SLVT swaps; SIGNOFF
+       PASS, flat timing and every target met

@@ -27,7 +27,7 @@ thyme_fbc,hold_slack_ns,0.00212
 thyme_fbc,max_delays_ns,4.445
 thyme_fbc,period_ns,0.889
 thyme_fbc,power_mw,232.144
-thyme_fbc,setup_slack_ns,-0.000729
+thyme_fbc,setup_slack_ns,0.00496
 thyme_fbc,superblock_rate_ratio,1
 thyme_fbc,synth_cells,41563
 thyme_fbc,timed_endpoints,77766
