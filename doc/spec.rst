@@ -1840,10 +1840,12 @@ The following stand open. The pending list of sign-off is empty.
 - Both levels exceed the estimated cell counts (section Floorplan). At the lane
   count of 2 the partition has about 30,000 cells, the size to which its plan is
   corrected (section Throughput).
-- The stations' registers are clocked about 57 ps before the mean register
-  arrival at SS and after it at FF, so the eviction inputs need hold cells
-  that cost setup at SS. In run p15-thyme_fbc-route 14 of them had to be SLVT
-  cells to meet setup.
+- The eviction inputs carry hold cells, and in run p15-thyme_fbc-route 14 of
+  them had to be SLVT cells to meet setup at SS. On that final database the
+  register ``g_encoder[1].u_station.u_out_data.q[52]`` is clocked at 387.9 ps
+  at SS and 246.7 ps at FF, 88 ps and 50 ps ahead of the register that the
+  eviction budget counts from (475.8 ps and 297.0 ps), which favours hold. Why
+  the earlier stages put hold cells on these inputs is not yet read.
 - The tree, global route and eco stages of both levels read the SDC before
   their parasitics, so their port budgets count from a register picked on an
   earlier clock tree, a few ps off the routed mean. The threshold swap stage of

@@ -138,7 +138,10 @@ after the window at FF, fails the new check::
      - +0.9 ps, +1.4 ps
      - +0.9 ps, +1.4 ps
 
-Still open: the stations' registers are clocked early at SS and late at FF
-against the mean that the eviction budget counts from, which is why 14 hold
-cells on those inputs had to become SLVT here. The earlier stages' order of
-SDC and parasitics is listed above.
+Still open: the eviction inputs carry hold cells from the earlier stages, 14
+of which had to become SLVT here. On the final database the station register
+``g_encoder[1].u_station.u_out_data.q[52]`` is clocked at 387.9 ps at SS and
+246.7 ps at FF, 88 ps and 50 ps ahead of the register that the eviction
+budget counts from (475.8 ps and 297.0 ps, one-corner sessions on sign-off's
+parasitics), which favours hold, so the cause of those hold cells is not yet
+read. The earlier stages' order of SDC and parasitics is listed above.
