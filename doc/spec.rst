@@ -1840,12 +1840,13 @@ The following stand open. The pending list of sign-off is empty.
 - Both levels exceed the estimated cell counts (section Floorplan). At the lane
   count of 2 the partition has about 30,000 cells, the size to which its plan is
   corrected (section Throughput).
-- The eviction inputs carry hold cells, and in run p15-thyme_fbc-route 14 of
-  them had to be SLVT cells to meet setup at SS. On that final database the
-  register ``g_encoder[1].u_station.u_out_data.q[52]`` is clocked at 387.9 ps
-  at SS and 246.7 ps at FF, 88 ps and 50 ps ahead of the register that the
-  eviction budget counts from (475.8 ps and 297.0 ps), which favours hold. Why
-  the earlier stages put hold cells on these inputs is not yet read.
+- The eviction inputs are captured in the stations' skid registers, which are
+  clocked behind the stations' clock gates later than the register that the
+  eviction budget counts from. In the hold check of run p15-thyme_fbc-route
+  the skid register of ``ev1_data[52]`` is clocked at 452.6 ps at SS and
+  287.9 ps at FF, 39.6 ps and 28.0 ps after that register (413.0 ps and
+  259.9 ps with the early derate). The inputs therefore carry hold cells,
+  which cost setup at SS, and 14 of them had to be SLVT cells in that run.
 - The tree, global route and eco stages of both levels read the SDC before
   their parasitics, so their port budgets count from a register picked on an
   earlier clock tree, a few ps off the routed mean. The threshold swap stage of

@@ -138,10 +138,12 @@ after the window at FF, fails the new check::
      - +0.9 ps, +1.4 ps
      - +0.9 ps, +1.4 ps
 
-Still open: the eviction inputs carry hold cells from the earlier stages, 14
-of which had to become SLVT here. On the final database the station register
-``g_encoder[1].u_station.u_out_data.q[52]`` is clocked at 387.9 ps at SS and
-246.7 ps at FF, 88 ps and 50 ps ahead of the register that the eviction
-budget counts from (475.8 ps and 297.0 ps, one-corner sessions on sign-off's
-parasitics), which favours hold, so the cause of those hold cells is not yet
-read. The earlier stages' order of SDC and parasitics is listed above.
+Still open: the eviction inputs carry hold cells, 14 of which had to become
+SLVT here. They are captured in the stations' skid registers, behind the
+stations' clock gates. In a one-corner session on sign-off's parasitics the
+hold check of ``ev1_data[52]`` clocks its skid register at 452.6 ps at SS and
+287.9 ps at FF, and the register that the eviction budget counts from at
+413.0 ps and 259.9 ps (early derate), so the capture is 39.6 ps and 28.0 ps
+late and the input needs hold delay. The stations' output registers, outside
+that gate, arrive 88 ps and 50 ps ahead of the same register (late derate).
+The earlier stages' order of SDC and parasitics is listed above.

@@ -41,7 +41,7 @@ Closed: the specification, interface, design-review and integration documents, w
 
 Open (the pending list of sign-off is empty):
 - Release 1.0: a clean-checkout `make signoff` of the flow of p15-thyme_fbc-route is running and is not yet recorded.
-- The eviction inputs carry hold cells, 14 of which had to be SLVT cells to meet setup at SS (run p15-thyme_fbc-route). On the final database a station register is clocked 88 ps ahead of the register that the eviction budget counts from at SS, and 50 ps ahead at FF, which favours hold, so why the earlier stages put hold cells there is not yet read.
+- The eviction inputs carry hold cells, because the stations' skid registers that capture them are clocked 28 to 40 ps after the register that the eviction budget counts from (hold check of run p15-thyme_fbc-route). The cells cost setup at SS, and 14 of them had to be SLVT cells.
 - The tree, global route and eco stages of both levels read the SDC before their parasitics, so their port budgets count from a register a few ps off the routed mean clock arrival (run p15-thyme_fbc-route). The top's threshold swap stage, which sets the final slack, reads them in the right order.
 - The cell counts exceed the estimates (partition about 30,000 at two lanes against 24,000, spine about 39,000 logic cells against 15,000).
 
