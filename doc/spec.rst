@@ -1845,7 +1845,7 @@ The following stand open. The pending list of sign-off is empty.
   eviction budget counts from. In the hold check of run p15-thyme_fbc-route
   the skid register of ``ev1_data[52]`` is clocked at 452.6 ps at SS and
   287.9 ps at FF, 39.6 ps and 28.0 ps after that register (413.0 ps and
-  259.9 ps with the early derate). The inputs therefore carry hold cells,
+  259.9 ps), each with the derate of the hold check. The inputs therefore carry hold cells,
   which cost setup at SS, and 14 of them had to be SLVT cells in that run.
 - The tree, global route and eco stages of both levels read the SDC before
   their parasitics, so their port budgets count from a register picked on an

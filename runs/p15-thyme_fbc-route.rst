@@ -143,7 +143,6 @@ SLVT here. They are captured in the stations' skid registers, behind the
 stations' clock gates. In a one-corner session on sign-off's parasitics the
 hold check of ``ev1_data[52]`` clocks its skid register at 452.6 ps at SS and
 287.9 ps at FF, and the register that the eviction budget counts from at
-413.0 ps and 259.9 ps (early derate), so the capture is 39.6 ps and 28.0 ps
-late and the input needs hold delay. The stations' output registers, outside
-that gate, arrive 88 ps and 50 ps ahead of the same register (late derate).
+413.0 ps and 259.9 ps, each with the derate of the hold check, so the capture is 39.6 ps and 28.0 ps
+late and the input needs hold delay.
 The earlier stages' order of SDC and parasitics is listed above.
