@@ -10,10 +10,12 @@ queue sits. Software programs it over APB on its east edge. It is built in
 ASAP7 for 1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C) and timed
 at TT and FF as well.
 
-Both levels are signed off. The partition at two lanes gave SIGNOFF PASS in
-run p10-fbc_enc-route, and the top on that partition gave SIGNOFF PASS in run
-p15-thyme_fbc-route, with flat timing across both levels and every target of
-the specification met. The hand-off views are written from the final databases
+Both levels are signed off. Release 1.0 is commit ``ae22d3e``, built from a
+clean checkout by ``make signoff`` (run release-1.0). It gave SIGNOFF PASS at
+``fbc_enc`` and at ``thyme_fbc``, and with ``--release`` at both, with flat
+timing across both levels and every target of the specification met. Its
+databases are byte-identical to those of the closure runs p10-fbc_enc-route and
+p15-thyme_fbc-route. The hand-off views are written from the final databases
 in the build folder by ``make handoff``.
 Section Sign-off status lists what is open.
 
@@ -457,6 +459,10 @@ under three minutes.
    * - ``fbc_enc/fbc_enc_{slow,typical,fast}.lib``
      - partition timing models at SS, TT and FF, arcs against ``clk``
      - ``flow/thyme_fbc/partition_views.tcl``
+   * - ``fbc_enc/fbc_enc_clock_{slow,typical,fast}.txt``
+     - clock latency from the partition's ``clk`` pin to its flops and to its
+       register files (count, least, mean and most) at SS, TT and FF
+     - ``flow/thyme_fbc/partition_views.tcl``
    * - ``fbc_enc/fbc_enc.v``
      - partition netlist without fill and taps
      - ``flow/handoff/fbc_enc.tcl``
@@ -537,15 +543,15 @@ Sign-off status
      - verdict
      - open
    * - ``fbc_enc``, two lanes
-     - p10-fbc_enc-route
-     - SIGNOFF PASS
+     - release-1.0 (as p10-fbc_enc-route)
+     - SIGNOFF PASS, and with ``--release``
      - none
    * - ``thyme_fbc``, two lanes
-     - p15-thyme_fbc-route
-     - SIGNOFF PASS
+     - release-1.0 (as p15-thyme_fbc-route)
+     - SIGNOFF PASS, and with ``--release``
      - none
    * - both levels, flat
-     - p15-thyme_fbc-route
+     - release-1.0
      - met
      - none: setup +0.9 ps at SS, hold +5.1 ps at SS and +1.4 ps at FF,
        insertion 513.1 ps and register window 99.3 ps at SS

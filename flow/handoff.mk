@@ -57,7 +57,8 @@ handoff:
 	  --database-sha $$(cat $(HANDOFF_WORK)/fbc_enc.sha256) --sdc flow/thyme_fbc/fbc_enc_views.sdc \
 	  $(foreach corner,slow typical fast,$(HANDOFF_PARTITION)/fbc_enc_$(corner).lib)
 	$(call handoff_record,fbc_enc,$(HANDOFF_PARTITION_DB),flow/thyme_fbc/partition_views.tcl,\
-	  $(HANDOFF_PARTITION)/fbc_enc.lef $(foreach corner,slow typical fast,$(HANDOFF_PARTITION)/fbc_enc_$(corner).lib))
+	  $(HANDOFF_PARTITION)/fbc_enc.lef $(foreach corner,slow typical fast,$(HANDOFF_PARTITION)/fbc_enc_$(corner).lib) \
+	  $(foreach corner,slow typical fast,$(HANDOFF_PARTITION)/fbc_enc_clock_$(corner).txt))
 
 # partition pins and budgets
 	$(call handoff_step,fbc_enc_pins,openroad -no_init -no_splash -exit -python scripts/handoff.py database --level fbc_enc \

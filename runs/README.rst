@@ -324,3 +324,17 @@ its own under its id.
      - swap stage reads the SDC after the parasitics (the port budgets' mean
        register had been picked on the unrouted tree); 22 SLVT swaps; SIGNOFF
        PASS, flat timing and every target met
+   * - release-1.0
+     - 2026-12-26
+     - both
+     - clean-checkout ``make signoff`` of ``ae22d3e``, both levels to GDS,
+       sign-off and the project's checks
+     - +5.0
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - die 243.5 x 299.7 um, partition 96.768 x 144.720 um
+     - databases byte-identical to p10-fbc_enc-route and p15-thyme_fbc-route;
+       SIGNOFF PASS at both levels and with ``--release``; the hand-off check
+       failed on three files that it did not list and passed once corrected

@@ -27,6 +27,7 @@ def expected_files(level):
     names += [f"{level}_{corner}.spef" for corner in CORNERS.values()]
     if level == "fbc_enc":
         names += [f"fbc_enc_{corner}.lib" for corner in CORNERS]
+        names += [f"fbc_enc_clock_{corner}.txt" for corner in CORNERS]
     return names
 
 

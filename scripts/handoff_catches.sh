@@ -40,7 +40,7 @@ expect_refusal budgets_port_removed 'ports thyme_fbc: thyme_fbc_budgets.csv agai
 # a partition abstract of another outline, one placement column narrower
 fresh_copy lef_other_outline
 lef=$work/lef_other_outline/fbc_enc/fbc_enc.lef
-sed 's/^  SIZE 98.928 BY 146.88 ;$/  SIZE 98.496 BY 146.88 ;/' "$lef" > "$lef.new"
+awk '!done && $1 == "SIZE" { $2 = sprintf("%.3f", $2 - 0.432); done = 1; $0 = "  " $0 } { print }' "$lef" > "$lef.new"
 if cmp -s "$lef" "$lef.new"; then
   echo "handoff_catches: the SIZE line of the partition abstract was not found"
   failed=1

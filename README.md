@@ -4,43 +4,56 @@ Thyme-FBC is the lossless framebuffer-compression writeback encoder of a mobile 
 
 ![routed top](doc/images/thyme_fbc_route.png)
 
-The picture is the streamed GDS of the routed top of run p14-thyme_fbc-route with the partitions' layouts in place, drawn by `flow/common/layout_picture.py` (`make thyme_fbc-picture`): the spine's cells in orange, the partitions' cells in light blue with their seven register files each in dark blue, the H-tree on M6 and M7 and its buffers in red, and the eviction, AXI and APB pins in green.
+The picture is the streamed GDS of the routed top of run p15-thyme_fbc-route with the partitions' layouts in place, drawn by `flow/common/layout_picture.py` (`make thyme_fbc-picture`): the spine's cells in orange, the partitions' cells in light blue with their seven register files each in dark blue, the H-tree on M6 and M7 and its buffers in red, and the eviction, AXI and APB pins in green.
 
-Both levels are signed off. The encoder runs two pixel lanes (section Throughput of the specification). A full `signoff run` of the partition's routed layout of run p10-fbc_enc-route gave SIGNOFF PASS, and a full `signoff run` of the top on that partition, run p15-thyme_fbc-route, gave SIGNOFF PASS (29 checks passed, setup +5.0 ps at SS, hold +2.1 ps at FF). Flat timing across both levels, on the partitions' routed netlists and parasitics, meets setup (+0.9 ps at SS) and hold at both corners, and the project's target script passes every target with an empty pending list. Release 1.0 is not yet made (see Status).
+Both levels are signed off, and release 1.0 is commit `ae22d3e`. The encoder runs two pixel lanes (section Throughput of the specification). A clean-checkout `make signoff` of that commit (run release-1.0) built both levels to GDS and gave SIGNOFF PASS at `fbc_enc` (27 checks passed) and at `thyme_fbc` (29 passed, setup +5.0 ps at SS, hold +2.1 ps at FF), and `signoff run --release` passed at both levels (section Release 1.0). Flat timing across both levels, on the partitions' routed netlists and parasitics, meets setup (+0.9 ps at SS) and hold at both corners, and the project's target script passes every target with an empty pending list. The release's databases are byte-identical to those of the closure runs p10-fbc_enc-route and p15-thyme_fbc-route, whose records give the details.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock period, core | 889 ps | `fbc_enc`: setup +15.7 ps at SS; top: setup +5.0 ps at SS; flat +0.9 ps at SS | p10-fbc_enc-route, p15-thyme_fbc-route |
-| hold | met at every corner | `fbc_enc`: met (+3.1 ps at FF); top: met (+2.1 ps at FF); flat: met (+5.1 ps at SS, +1.4 ps at FF) | p10-fbc_enc-route, p15-thyme_fbc-route |
+| clock period, core | 889 ps | `fbc_enc`: setup +15.7 ps at SS; top: setup +5.0 ps at SS; flat +0.9 ps at SS | release-1.0 at `ae22d3e` |
+| hold | met at every corner | `fbc_enc`: met (+3.1 ps at FF); top: met (+2.1 ps at FF); flat: met (+5.1 ps at SS, +1.4 ps at FF) | release-1.0 at `ae22d3e` |
 | lane count | 2 to 4, nearest the partition estimate | 2 lanes: 30,253 cells against 35,237 at four lanes | p10-fbc_enc-route |
 | superblock interval | 256 / lanes | 128.00 cycles at two lanes, 64.00 at four | testbench `+test=workload`, `scripts/bench_lanes.sh 4` |
 | raw slice at full input rate | 256 / lanes | 128.00 cycles | testbench `+test=raw_one` |
 | input rate at eight slots | full at two lanes (94% at four) | 100% (128.00 cycles) | testbench `+test=workload` |
 | ordering latency | at most 12 cycles | 10 cycles | testbench `+test=workload` |
-| partition utilization | 53% | 53.26% after routing | p10-fbc_enc-route |
-| partition aspect | about 1:1.5 | 96.768 x 144.720 um (1:1.496) | p10-fbc_enc-route |
-| channel between partitions | at most 12 um | 10.224 um | p15-thyme_fbc-route |
-| SLVT share | at most 28% of cells | 9.56% (`fbc_enc`), 8.57% (top) | p10-fbc_enc-route, p15-thyme_fbc-route |
-| hold buffers | under 10% of cell area | 2.14% (`fbc_enc`), 3.12% (top) | p10-fbc_enc-route, p15-thyme_fbc-route |
-| H-tree tap spread | at most 20 ps | 13.5 ps at SS, 12.9 at TT, 12.3 at FF | p15-thyme_fbc-route |
-| clock insertion | at most 595 ps | 513.1 ps at SS in flat timing | p15-thyme_fbc-route |
-| register and latch window | at most 100 ps | 99.3 ps at SS (413.8 to 513.1 ps), 65.4 ps at FF, in flat timing; register files 344.9 to 391.2 ps at SS (68.9 ps ahead of the window) and 218.1 to 251.4 ps at FF (32.5 ps ahead to 0.8 ps inside it), within the 150 ps that the specification allows them | p15-thyme_fbc-route |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | VDD 1.20% (partition 0.41%, top 0.79%); VSS 1.06% (partition 0.36%, top 0.70%) | p10-fbc_enc-route, p15-thyme_fbc-route |
-| scan shift | every chain loads and unloads | partition: 123,526 bits, 0 mismatches; top: 853,471 bits with capture, 0 mismatches | p10-fbc_enc-route, p15-thyme_fbc-route |
+| partition utilization | 53% | 53.26% after routing | release-1.0 at `ae22d3e` |
+| partition aspect | about 1:1.5 | 96.768 x 144.720 um (1:1.496) | release-1.0 at `ae22d3e` |
+| channel between partitions | at most 12 um | 10.224 um | release-1.0 at `ae22d3e` |
+| SLVT share | at most 28% of cells | 9.56% (`fbc_enc`), 8.57% (top) | release-1.0 at `ae22d3e` |
+| hold buffers | under 10% of cell area | 2.14% (`fbc_enc`), 3.12% (top) | release-1.0 at `ae22d3e` |
+| H-tree tap spread | at most 20 ps | 13.5 ps at SS, 12.9 at TT, 12.3 at FF | release-1.0 at `ae22d3e` |
+| clock insertion | at most 595 ps | 513.1 ps at SS in flat timing | release-1.0 at `ae22d3e` |
+| register and latch window | at most 100 ps | 99.3 ps at SS (413.8 to 513.1 ps), 65.4 ps at FF, in flat timing; register files 344.9 to 391.2 ps at SS (68.9 ps ahead of the window) and 218.1 to 251.4 ps at FF (32.5 ps ahead to 0.8 ps inside it), within the 150 ps that the specification allows them | release-1.0 at `ae22d3e` |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | VDD 1.20% (partition 0.41%, top 0.79%); VSS 1.06% (partition 0.36%, top 0.70%) | release-1.0 at `ae22d3e` |
+| scan shift | every chain loads and unloads | partition: 123,526 bits, 0 mismatches; top: 853,471 bits with capture, 0 mismatches | release-1.0 at `ae22d3e` |
 | coverage | 90% of lines and branches | lines 100%, branches 496 of 497 (`thyme_fbc` bench at two lanes) | `signoff run --only coverage` |
-| mutation check | 26 of 30 and 14 of 20 caught | top 28 and 19, partition 27 and 18 | `signoff run --only mutants` at both levels at commit `93261bf` |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | `fbc_enc`: SIGNOFF PASS (27 passed); `thyme_fbc`: SIGNOFF PASS (29 passed) | p10-fbc_enc-route, p15-thyme_fbc-route |
+| mutation check | 26 of 30 and 14 of 20 caught | top 28 and 19, partition 27 and 18 (release-1.0: top 28 and 17, with the testbench of `ae22d3e`) | `signoff run --only mutants` at both levels at commit `93261bf`; release-1.0 at `ae22d3e` |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | `fbc_enc`: SIGNOFF PASS (27 passed); `thyme_fbc`: SIGNOFF PASS (29 passed) | release-1.0 at `ae22d3e` |
+
+## Release 1.0
+
+Release 1.0 is commit `ae22d3e`, built from a clean checkout with an empty build folder by `make signoff` in 4 h 46 min (run release-1.0, record `runs/release-1.0.rst`).
+
+| level | sign-off | `--release` |
+|---|---|---|
+| `fbc_enc` | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 28 passed |
+| `thyme_fbc` | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 passed |
+| both levels, flat | setup +0.9 ps at SS, hold +5.1 ps at SS and +1.4 ps at FF | |
+
+The project's checks passed in the same run: scan shift at both levels, the tap report, flat timing and every target. The hand-off set (`make handoff`, listed in the integration notes, section Hand-off views) holds the partition's GDS, abstract, timing models at SS, TT and FF, clock latencies, netlist, SPEF, SDC, pins and budgets, the top's GDS with the partitions in place, abstract, netlist, SPEF, SDC, pins and budgets, the H-tree script with its tap reports, and both pin-order files. In the release run its check failed on the three partition clock latency files, which it did not list. The check and the manifest were corrected in the next commit, and `make handoff` with them passed on the release's databases, with `make handoff-catches` refusing all five bad sets; that is the released set.
+
+The databases of the release are byte-identical to those of p10-fbc_enc-route and p15-thyme_fbc-route, so the figures in the table above are the release's. Later commits change only the testbench (mutation check 19 of 20 in control logic at the top), the hand-off check and the documents.
 
 ## Status
 
 The RTL was frozen at commit `ec9cdbd`, and the lane count was set to 2 afterwards, which re-froze the partition's outline at 96.768 x 144.720 um (specification, section RTL freeze). The top's die follows from the partition: 243.54 x 299.70 um, a 72,989 um² bounding box within the locked 75,355 um² (run p15-thyme_fbc-route). The later RTL changes are listed in that section with the report and run that called for each.
 
-Closed: the specification, interface, design-review and integration documents, with reviews of the changed clock plan and lane count; the reference model and Murphi models; the RTL at two and four lanes and its self-checking testbench; coverage, mutants and a short bench at four lanes in CI; the partition at two lanes from synthesis to GDS, signed off with SIGNOFF PASS (p10-fbc_enc-route) at 53.26% utilization after routing; one clock plan across both levels, with insertion 513.1 ps, a register window of 99.3 ps at SS and a tap spread of 13.5 ps; flat timing across both levels met at SS and FF in both modes; the top on the two-lane partition from synthesis to GDS, signed off with SIGNOFF PASS (p15-thyme_fbc-route); the hand-off views (`make handoff`) and their check; the H-tree script (`flow/thyme_fbc/htree.tcl`) and one pin-order file for each level.
+Closed: the specification, interface, design-review and integration documents, with reviews of the changed clock plan and lane count; the reference model and Murphi models; the RTL at two and four lanes and its self-checking testbench; coverage, mutants and a short bench at four lanes in CI; the partition at two lanes from synthesis to GDS, signed off with SIGNOFF PASS (p10-fbc_enc-route) at 53.26% utilization after routing; one clock plan across both levels, with insertion 513.1 ps, a register window of 99.3 ps at SS and a tap spread of 13.5 ps; flat timing across both levels met at SS and FF in both modes; the top on the two-lane partition from synthesis to GDS, signed off with SIGNOFF PASS (p15-thyme_fbc-route); the hand-off views (`make handoff`) and their check; release 1.0 from a clean checkout (run release-1.0); the H-tree script (`flow/thyme_fbc/htree.tcl`) and one pin-order file for each level.
 
 Open (the pending list of sign-off is empty):
-- Release 1.0: a clean-checkout `make signoff` of the flow of p15-thyme_fbc-route is running and is not yet recorded.
 - The eviction inputs carry hold cells, because the stations' skid registers that capture them are clocked 28 to 40 ps after the register that the eviction budget counts from (hold check of run p15-thyme_fbc-route). The cells cost setup at SS, and 14 of them had to be SLVT cells.
 - The tree, global route and eco stages of both levels read the SDC before their parasitics, so their port budgets count from a register a few ps off the routed mean clock arrival (run p15-thyme_fbc-route). The top's threshold swap stage, which sets the final slack, reads them in the right order.
 - The cell counts exceed the estimates (partition about 30,000 at two lanes against 24,000, spine about 39,000 logic cells against 15,000).
