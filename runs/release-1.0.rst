@@ -55,10 +55,13 @@ only in their date fields. The top's databases were byte-identical to those of
 p14-thyme_fbc-route from the tree stage to the eco (``4_cts.odb`` to
 ``5_3_eco.odb``), and to those of p15-thyme_fbc-route from there on
 (``5_4_vt_swaps.txt``, ``5_4_vt.odb``, ``6_final.odb``, ``6_final.v`` and
-``6_final.def``), with the GDS again different only in its date. The top's
-netlist from synthesis and its placed databases differ from p14's only in the
-source paths that synthesis writes into its attributes, since p14 was built in
-another folder. Every figure below therefore equals that of the closure runs.
+``6_final.def``), with the GDS again different only in its date fields. The
+GDS files were compared record by record with the dates of their library and
+structure headers blanked. The top's netlist from synthesis differs from p14's
+only in the source paths that synthesis writes into its attributes, since p14
+was built in another folder, and its placed databases differ in bytes that were
+not examined. From the tree stage on they are identical. Every figure below
+therefore equals that of the closure runs.
 
 Sign-off
 --------
