@@ -86,14 +86,27 @@ thyme_fbc-clean:
 .PHONY: FORCE
 FORCE:
 
+# spare cell clusters
+.PHONY: thyme_fbc-spares
+thyme_fbc-spares: $(THYME_FBC_BUILD)/3_spares.odb
+
+$(THYME_FBC_BUILD)/digest/spares: $(THYME_FBC_BUILD)/3_place.odb FORCE
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/3_place.odb $(THYME_FBC_FLOW)/spares.tcl flow/common/spares.tcl,)
+
+$(THYME_FBC_BUILD)/3_spares.odb: $(THYME_FBC_BUILD)/digest/spares
+	@mkdir -p $(THYME_FBC_BUILD)/logs $(THYME_FBC_BUILD)/reports
+	rm -f $@
+	$(THYME_FBC_STAGE_ENV) $(THYME_FBC_OPENROAD) $(THYME_FBC_FLOW)/spares.tcl > $(THYME_FBC_BUILD)/logs/3_spares.log 2>&1 \
+	  || { tail -20 $(THYME_FBC_BUILD)/logs/3_spares.log; exit 1; }
+
 # top scan chains through the spine and the partitions
 .PHONY: thyme_fbc-scan thyme_fbc-cts thyme_fbc-taps
 thyme_fbc-scan: $(THYME_FBC_BUILD)/3_scan.odb
 
 THYME_FBC_PARTITION_CHAINS ?= build/fbc_enc/4_cts_scan_chains.txt
 
-$(THYME_FBC_BUILD)/digest/scan: $(THYME_FBC_BUILD)/3_place.odb FORCE
-	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/3_place.odb $(THYME_FBC_PARTITION_CHAINS) $(THYME_FBC_COMMON) \
+$(THYME_FBC_BUILD)/digest/scan: $(THYME_FBC_BUILD)/3_spares.odb FORCE
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/3_spares.odb $(THYME_FBC_PARTITION_CHAINS) $(THYME_FBC_COMMON) \
 	  $(THYME_FBC_FLOW)/scan.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl,)
 
 $(THYME_FBC_BUILD)/3_scan.odb: $(THYME_FBC_BUILD)/digest/scan

@@ -14,6 +14,12 @@ PHYSICAL_NAMES = re.compile(r"^(DECAP|FILLER)")
 # repair_timing -hold names each buffer that it inserts hold<N>
 HOLD_BUFFER = re.compile(r"(^|/)hold\d+$")
 DUMP_MARK = "TARGETS "
+# spare cells are named spare_c<cluster>_<function>_<k>, with tie cells beside them
+SPARE = re.compile(r"^spare_c(\d+)_")
+SPARE_FUNCTIONS = [("inverter", r"INV"), ("buffer", r"BUF"), ("nand2", r"NAND2x"), ("nor2", r"NOR2x"),
+                   ("aoi", r"AOI\d"), ("oai", r"OAI\d"), ("xor", r"X(N)?OR\d"), ("flop", r"(S)?DFF|SDFH")]
+SPARE_REACH_UM = 25.0
+SPARE_SHARE_MIN = 1.0
 
 
 def dump(path):
@@ -30,10 +36,15 @@ def dump(path):
     found = {"die": [die.xMin() / dbu, die.yMin() / dbu, die.xMax() / dbu, die.yMax() / dbu],
              "core_area": core.dx() / dbu * core.dy() / dbu,
              "cells": 0, "cell_area": 0.0, "tap_area": 0.0, "macro_area": 0.0, "slvt_cells": 0,
-             "hold_buffers": 0, "hold_area": 0.0, "blocks": []}
+             "hold_buffers": 0, "hold_area": 0.0, "blocks": [], "spares": [], "rows": []}
     for inst in block.getInsts():
         master = inst.getMaster()
         area = master.getWidth() / dbu * master.getHeight() / dbu
+        spare = SPARE.match(inst.getName())
+        if spare and not master.getName().startswith("TIE"):
+            box = inst.getBBox()
+            found["spares"].append([int(spare.group(1)), master.getName(),
+                                    (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu])
         if master.isBlock():
             found["macro_area"] += area
             box = inst.getBBox()
@@ -50,6 +61,32 @@ def dump(path):
             if HOLD_BUFFER.search(inst.getName()):
                 found["hold_buffers"] += 1
                 found["hold_area"] += area
+    covers = [block["box"] for block in found["blocks"]]
+    covers += [[b.getBBox().xMin() / dbu, b.getBBox().yMin() / dbu, b.getBBox().xMax() / dbu, b.getBBox().yMax() / dbu]
+               for b in block.getBlockages() if not b.isSoft()]
+    pieces = []
+    for row in block.getRows():
+        box = row.getBBox()
+        cut = [[box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]]
+        for x0, y0, x1, y1 in covers:
+            kept = []
+            for piece in cut:
+                if y1 <= piece[1] or y0 >= piece[3] or x1 <= piece[0] or x0 >= piece[2]:
+                    kept.append(piece)
+                    continue
+                if x0 > piece[0]:
+                    kept.append([piece[0], piece[1], x0, piece[3]])
+                if x1 < piece[2]:
+                    kept.append([x1, piece[1], piece[2], piece[3]])
+            cut = kept
+        pieces += cut
+    # rows of equal extent one above the other become one rectangle
+    for piece in sorted(pieces, key=lambda piece: (piece[0], piece[2], piece[1])):
+        last = found["rows"][-1] if found["rows"] else None
+        if last and last[0] == piece[0] and last[2] == piece[2] and abs(last[3] - piece[1]) < 1e-6:
+            last[3] = piece[3]
+        else:
+            found["rows"].append(piece)
     print(DUMP_MARK + json.dumps(found))
 
 
@@ -60,6 +97,10 @@ class Missing(Exception):
 def read_database(path):
     if not Path(path).is_file():
         raise Missing(f"missing {path}")
+    if path.endswith(".json"):
+        # a dump written by --dump, as the test cases hold
+        text = Path(path).read_text()
+        return json.loads(text[text.index("{"):])
     try:
         run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-python", __file__, "--dump", path],
                              capture_output=True, text=True, timeout=900)
@@ -166,6 +207,55 @@ def cell_mix(table, level, path, found):
     share = 100 * found["slvt_cells"] / found["cells"]
     table.line("slvt_share", level, f"{share:.2f} %", "at most 28 %", share <= 28,
                f"{path}, {found['slvt_cells']} of {found['cells']} cells")
+
+
+def spare_function(master):
+    for function, pattern in SPARE_FUNCTIONS:
+        if re.match(pattern, master):
+            return function
+    return "other"
+
+
+def spares(table, level, path, found):
+    """Spare cells by function, their share of the cells, and the reach from every row site to a full cluster."""
+    if not found["rows"]:
+        raise Missing(f"no rows in {path}")
+    counts, clusters = {}, {}
+    for cluster, master, x, y in found["spares"]:
+        function = spare_function(master)
+        counts[function] = counts.get(function, 0) + 1
+        entry = clusters.setdefault(cluster, {"functions": set(), "x": [], "y": []})
+        entry["functions"].add(function)
+        entry["x"].append(x)
+        entry["y"].append(y)
+    required = {function for function, pattern in SPARE_FUNCTIONS}
+    missing = sorted(required - set(counts))
+    total = len(found["spares"])
+    share = 100 * total / found["cells"] if found["cells"] else 0.0
+    mix = " ".join(f"{function} {counts.get(function, 0)}" for function, pattern in SPARE_FUNCTIONS + [("other", "")])
+    table.line("spare_cells", level, f"{share:.2f} %", "at least 1 %", share >= SPARE_SHARE_MIN and not missing,
+               f"{path}, {total} spares in {len(clusters)} clusters: {mix}"
+               + (f", no {' '.join(missing)}" if missing else ""))
+
+    full = [(sum(entry["x"]) / len(entry["x"]), sum(entry["y"]) / len(entry["y"]))
+            for entry in clusters.values() if entry["functions"] >= required]
+    if not full:
+        table.line("spare_reach", level, "-", f"at most {SPARE_REACH_UM:.0f} um", False, f"{path}, no cluster holds every function")
+        return
+    worst, where, sites = 0.0, None, 0
+    for x0, y0, x1, y1 in found["rows"]:
+        columns = max(1, math.ceil(x1 - x0))
+        lines = max(1, math.ceil(y1 - y0))
+        for i in range(columns + 1):
+            x = x0 + (x1 - x0) * i / columns
+            for j in range(lines + 1):
+                y = y0 + (y1 - y0) * j / lines
+                distance = min(abs(x - cx) + abs(y - cy) for cx, cy in full)
+                sites += 1
+                if distance > worst:
+                    worst, where = distance, (x, y)
+    table.line("spare_reach", level, f"{worst:.1f} um", f"at most {SPARE_REACH_UM:.0f} um", worst <= SPARE_REACH_UM,
+               f"{path}, {len(full)} full clusters, {sites} row points, farthest at ({where[0]:.1f}, {where[1]:.1f}) um")
 
 
 def ir_drop(table, args):
@@ -289,6 +379,8 @@ def main():
     measure(table, ["channel_width"], args.top, lambda found: channels(table, args, found), top)
     for level, path, found in ((args.partition, args.partition_odb, partition), (args.top, args.top_odb, top)):
         measure(table, ["hold_buffer_area", "slvt_share"], level, lambda found: cell_mix(table, level, path, found), found)
+    for level, path, found in ((args.partition, args.partition_odb, partition), (args.top, args.top_odb, top)):
+        measure(table, ["spare_cells", "spare_reach"], level, lambda found: spares(table, level, path, found), found)
     measure(table, ["ir_drop"], "VDD VSS", lambda: ir_drop(table, args))
     measure(table, ["clock_insertion", "clock_skew", "register_file_clock"], "flat", lambda: flat_clock(table, args))
     measure(table, ["tap_spread"], "all", lambda: tap_spread(table, args))

@@ -388,11 +388,12 @@ global_connect
 reorder_scan_by_leaf $build/scan_chains.txt scan_out {*stage1*} $build/4_cts_scan_chains.txt
 detailed_placement
 
-# port budgets follow the tree, so the constraints are read again
+# port budgets follow the tree, so the constraints are read again, after the
+# parasitics, since they pick the register that the budgets count from
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc_strictly $flow/func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # repair
 utl::redirectFileBegin $build/reports/4_cts_before_repair.rpt

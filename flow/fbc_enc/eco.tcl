@@ -11,9 +11,6 @@ source flow/common/reports.tcl
 # router's patches from the database it runs on
 read_db $build/5_2_route.odb
 read_asap7_corners $platform $threshold_voltages [list $staging_macro $buffer_macro]
-set ::clock_tree_built 1
-read_sdc_strictly $flow/func.sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 # Placement estimates come first and the extracted parasitics then replace
 # them. Repair estimates only the nets that it changes, and without an
@@ -22,6 +19,11 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 read_spef -corner slow $build/5_2_route.spef
 read_spef -corner fast $build/5_2_route.spef
+# the constraints pick the register that the port budgets count from, so
+# they are read on the extracted parasitics
+set ::clock_tree_built 1
+read_sdc_strictly $flow/func.sdc
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 

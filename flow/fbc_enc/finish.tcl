@@ -8,9 +8,6 @@ source flow/common/reports.tcl
 # design
 read_db $build/5_3_eco.odb
 read_asap7_corners $platform $threshold_voltages [list $staging_macro $buffer_macro]
-set ::clock_tree_built 1
-read_sdc_strictly $flow/func.sdc
-set_propagated_clock [all_clocks]
 
 # fill
 # rows of each threshold flavour need fillers of that flavour
@@ -46,6 +43,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
+set ::clock_tree_built 1
+read_sdc_strictly $flow/func.sdc
+set_propagated_clock [all_clocks]
 
 # reports
 utl::redirectFileBegin $build/reports/6_final.rpt

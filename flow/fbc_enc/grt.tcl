@@ -8,9 +8,6 @@ source flow/common/reports.tcl
 # design and constraints
 read_db $build/4_cts.odb
 read_asap7_corners $platform $threshold_voltages [list $staging_macro $buffer_macro]
-set ::clock_tree_built 1
-read_sdc_strictly $flow/func.sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
@@ -43,7 +40,12 @@ foreach name $route_fixed_nets {
   $net setDoNotTouch true
 }
 
+# the constraints pick the register that the port budgets count from when
+# they are read, so they follow the routed estimates
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc_strictly $flow/func.sdc
+set_propagated_clock [all_clocks]
 repair_design
 global_route -start_incremental
 detailed_placement

@@ -3,7 +3,7 @@ set flow $::env(FBC_ENC_FLOW)
 source $flow/settings.tcl
 source flow/common/scan_stitch.tcl
 
-read_db $build/3_place.odb
+read_db $build/3_spares.odb
 
 # chains
 set chain_count 4

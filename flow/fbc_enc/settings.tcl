@@ -78,3 +78,18 @@ set route_density_adjustment 0.25
 
 # fill
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# spares
+# A cluster for each grid step of about 19 um by 18 um, so that every row
+# site lies within 20 um of one, which leaves 5 um of the 25 um reach for the
+# cluster's own extent and for legalizing
+set spare_columns 5
+set spare_rows 8
+set spare_reach 20.0
+set spare_tie_fanout 16
+set spare_mix {
+  {inv INVx2_ASAP7_75t_L} {inv INVx2_ASAP7_75t_L} {buf BUFx2_ASAP7_75t_L}
+  {nand2 NAND2x2_ASAP7_75t_L} {nand2 NAND2x2_ASAP7_75t_L} {nor2 NOR2x2_ASAP7_75t_L}
+  {aoi21 AOI21x1_ASAP7_75t_L} {oai21 OAI21x1_ASAP7_75t_L} {xnor2 XNOR2x2_ASAP7_75t_L}
+  {ao21 AO21x1_ASAP7_75t_L} {oa211 OA211x2_ASAP7_75t_L} {flop SDFHx1_ASAP7_75t_L}
+}

@@ -6,7 +6,7 @@ set views $::env(THYME_FBC_VIEWS)
 
 read_kit_liberty
 read_liberty $views/fbc_enc_$corner.lib
-read_db $build/3_place.odb
+read_db $build/3_spares.odb
 read_sdc_strictly flow/thyme_fbc/thyme_fbc.sdc
 set_kit_rc
 
