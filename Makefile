@@ -64,6 +64,12 @@ flat-timing:
 targets:
 	python3 scripts/targets.py
 
+# slew of each spare master into 25 um of wire, at both levels
+.PHONY: spare-drive
+spare-drive: fbc_enc-spares thyme_fbc-spares
+	SPARE_REPORT=build/fbc_enc/reports/3_spares.txt sta -no_init -exit scripts/spare_drive.tcl
+	SPARE_REPORT=build/thyme_fbc/reports/3_spares.txt sta -no_init -exit scripts/spare_drive.tcl
+
 # every level to GDS, the signoff command at each, and the project's checks
 signoff:
 	bash scripts/signoff_all.sh

@@ -27,7 +27,7 @@ step() {
 
 # tools
 tools() {
-  for tool in signoff openroad yosys verilator iverilog vvp python3; do
+  for tool in signoff openroad sta yosys verilator iverilog vvp python3; do
     step tools "tool-$tool" command -v "$tool"
   done
 }
@@ -47,6 +47,10 @@ flow_checks() {
   step flow fbc_enc-place make --no-print-directory fbc_enc-place THREADS="$threads"
   step flow floorplan-fbc_enc python3 scripts/check_floorplan.py fbc_enc build/fbc_enc/3_place.odb
   step flow floorplan-catches bash scripts/floorcheck_catches.sh
+  step flow fbc_enc-spares make --no-print-directory fbc_enc-spares THREADS="$threads"
+  step flow spares-fbc_enc python3 scripts/targets.py --spares-only fbc_enc --partition-odb build/fbc_enc/3_spares.odb
+  step flow spare-drive-fbc_enc env SPARE_REPORT=build/fbc_enc/reports/3_spares.txt sta -no_init -exit scripts/spare_drive.tcl
+  step flow spares-catches bash scripts/spares_catches.sh
   step flow early-fbc_enc signoff run signoff/fbc_enc.toml -j "$threads" --early build/fbc_enc/3_place.odb --out build/signoff/ci_early_fbc_enc
   step flow thyme_fbc-synth make --no-print-directory thyme_fbc-synth THREADS="$threads"
   # the top's early check reads views of the placed partition, since CI stops
@@ -71,7 +75,7 @@ echo "=== summary"
 cat "$logs"/*.result
 passed=$(cat "$logs"/*.result | grep -c "^pass")
 failed=$(cat "$logs"/*.result | grep -c "^FAIL")
-expected=19
+expected=24
 if ((passed + failed != expected)); then
   echo "expected $expected steps, $((passed + failed)) reported"
   failed=$((failed + expected - passed - failed))

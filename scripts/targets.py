@@ -365,6 +365,8 @@ def main():
     parser.add_argument("--flat-summary", default="build/flat/summary.txt")
     parser.add_argument("--taps", default="build/thyme_fbc/reports/taps.txt")
     parser.add_argument("--pending", nargs="*", default=["signoff/pending", "tb/pending"])
+    parser.add_argument("--spares-only", nargs="+", metavar="LEVEL",
+                        help="judge only the spare cells of these levels, as on a placed database")
     parser.add_argument("--dump", help=argparse.SUPPRESS)
     args = parser.parse_args()
     if args.dump:
@@ -372,6 +374,12 @@ def main():
         return 0
 
     table = Table(pending_keys(args.pending))
+    if args.spares_only:
+        for level, path in ((args.partition, args.partition_odb), (args.top, args.top_odb)):
+            if level in args.spares_only:
+                found = attempt(read_database, path)
+                measure(table, ["spare_cells", "spare_reach"], level, lambda found: spares(table, level, path, found), found)
+        return finish(table)
     partition = attempt(read_database, args.partition_odb)
     top = attempt(read_database, args.top_odb)
     measure(table, ["partition_utilization", "partition_aspect"], args.partition,
@@ -385,6 +393,10 @@ def main():
     measure(table, ["clock_insertion", "clock_skew", "register_file_clock"], "flat", lambda: flat_clock(table, args))
     measure(table, ["tap_spread"], "all", lambda: tap_spread(table, args))
 
+    return finish(table)
+
+
+def finish(table):
     if table.failed:
         print(f"MISS {len(table.failed)} targets: {', '.join(sorted(set(table.failed)))}")
         return 1
