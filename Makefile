@@ -13,7 +13,7 @@ include flow/thyme_fbc.mk
 include flow/handoff.mk
 include model/model.mk
 
-.PHONY: test bench mutants early floorcheck xcheck scan-shift top-scan-shift taps flat-timing targets synth place signoff handoff
+.PHONY: test bench mutants early floorcheck xcheck scan-shift top-scan-shift taps flat-timing targets hold-buffers hold-buffers-catches synth place signoff handoff
 
 # landing checks
 test:
@@ -63,6 +63,13 @@ flat-timing:
 # the specification's targets that the signoff command does not measure
 targets:
 	python3 scripts/targets.py
+
+# the top's hold buffers sorted by the paths that they serve
+hold-buffers:
+	python3 scripts/hold_buffers.py build/thyme_fbc/6_final.odb --list build/thyme_fbc/reports/hold_buffers.tsv
+
+hold-buffers-catches:
+	bash scripts/hold_buffers_catches.sh
 
 # every level to GDS, the signoff command at each, and the project's checks
 signoff:

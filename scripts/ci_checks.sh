@@ -47,6 +47,7 @@ flow_checks() {
   step flow fbc_enc-place make --no-print-directory fbc_enc-place THREADS="$threads"
   step flow floorplan-fbc_enc python3 scripts/check_floorplan.py fbc_enc build/fbc_enc/3_place.odb
   step flow floorplan-catches bash scripts/floorcheck_catches.sh
+  step flow hold-buffers-catches bash scripts/hold_buffers_catches.sh
   step flow early-fbc_enc signoff run signoff/fbc_enc.toml -j "$threads" --early build/fbc_enc/3_place.odb --out build/signoff/ci_early_fbc_enc
   step flow thyme_fbc-synth make --no-print-directory thyme_fbc-synth THREADS="$threads"
   # the top's early check reads views of the placed partition, since CI stops
@@ -71,7 +72,7 @@ echo "=== summary"
 cat "$logs"/*.result
 passed=$(cat "$logs"/*.result | grep -c "^pass")
 failed=$(cat "$logs"/*.result | grep -c "^FAIL")
-expected=19
+expected=20
 if ((passed + failed != expected)); then
   echo "expected $expected steps, $((passed + failed)) reported"
   failed=$((failed + expected - passed - failed))

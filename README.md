@@ -69,7 +69,7 @@ Open (the pending list of sign-off is empty):
 | `tests/cases/vectors/` | generated test vectors (`make model-vectors`) |
 | `flow/` | ORFS synthesis settings, SDC by mode, and the own Tcl stages of each level |
 | `signoff/` | sign-off configuration of each level and the locked limits |
-| `scripts/` | landing checks, floorplan check, four-state reset check, scan shift, tap report, flat timing, target and bump-map scripts |
+| `scripts/` | landing checks, floorplan check, four-state reset check, scan shift, tap report, flat timing, target, hold buffer and bump-map scripts |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | runs table and run records |
 
@@ -81,7 +81,7 @@ The flow needs the tools of this machine: OpenROAD-flow-scripts (`$FLOW_HOME`) w
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks that CI runs (`.ci/run`): model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, a short bench at four lanes, the four-state reset check, the partition flow through global placement, the floorplan check, and `signoff run --early` at both levels |
+| `make test` | the landing checks that CI runs (`.ci/run`): model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, a short bench at four lanes, the four-state reset check, the partition flow through global placement, the floorplan check, the hold buffer sort on a small case database, and `signoff run --early` at both levels |
 | `make fbc_enc-place`, `make thyme_fbc-place` | synthesis, floorplan and placement of one level |
 | `make model` | the Murphi protocol models (not in CI) |
 | `make bench-lanes` | a short bench run at two and four lanes (`scripts/bench_lanes.sh`, CI runs it at four, the count that the package does not set) |
@@ -89,6 +89,7 @@ The flow needs the tools of this machine: OpenROAD-flow-scripts (`$FLOW_HOME`) w
 | `make fbc_enc-gds`, `make thyme_fbc-gds` | one level through clock tree, global and detailed route, eco, threshold swaps (top), fill and GDS |
 | `make scan-shift`, `make top-scan-shift` | gate-level shift through every chain of the partition (Icarus, about 4 minutes) and of the top (Verilator, about 6 minutes) |
 | `make taps`, `make flat-timing`, `make targets` | tap arrivals at every corner, flat timing across both levels in sta, and the specification's targets that the signoff command does not measure |
+| `make hold-buffers` | the top's hold buffers sorted by the path that each serves (eviction inputs, spine to partition, partition to spine, inside the spine, other ports), with area, delay cells and SLVT cells per class and one line per buffer in `build/thyme_fbc/reports/hold_buffers.tsv` (`make hold-buffers-catches` shows the sort on a small case and its refusal of a truncated database and of a stray hold name) |
 | `make signoff` | every level to GDS, `signoff run` in full at each level, and the project's own checks (hours, outside CI) |
 | `make handoff` | the hand-off views of both levels from their final databases into `build/handoff/`, and a check that the set is whole and agrees with itself (`make handoff-catches` shows that check failing on five bad sets) |
 
