@@ -13,7 +13,7 @@ include flow/thyme_fbc.mk
 include flow/handoff.mk
 include model/model.mk
 
-.PHONY: test bench mutants early floorcheck xcheck scan-shift top-scan-shift taps flat-timing targets synth place signoff handoff
+.PHONY: test bench mutants early floorcheck xcheck scan-shift top-scan-shift taps flat-timing targets hold-buffers hold-buffers-catches synth place signoff handoff
 
 # landing checks
 test:
@@ -69,6 +69,13 @@ targets:
 spare-drive: fbc_enc-spares thyme_fbc-spares
 	SPARE_REPORT=build/fbc_enc/reports/3_spares.txt sta -no_init -exit scripts/spare_drive.tcl
 	SPARE_REPORT=build/thyme_fbc/reports/3_spares.txt sta -no_init -exit scripts/spare_drive.tcl
+
+# the top's hold buffers sorted by the paths that they serve
+hold-buffers:
+	python3 scripts/hold_buffers.py build/thyme_fbc/6_final.odb --list build/thyme_fbc/reports/hold_buffers.tsv
+
+hold-buffers-catches:
+	bash scripts/hold_buffers_catches.sh
 
 # every level to GDS, the signoff command at each, and the project's checks
 signoff:
