@@ -1568,6 +1568,130 @@ sweeps the release of the responses from 16 to 10 cycles before that time. The
 grant path at two lanes is 71 cycles longer than at four, not the 64 that the
 superblock time alone would give.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a late functional
+fix can be made by changing metal and vias only. Such a fix is most often a
+missing or inverted term in a condition, a wrong select, or a register that
+must hold one more cycle. It needs a few gates and perhaps a flop close to the
+logic that it changes, and a wire that the router can take on the layers that
+are free there.
+
+Mix
+~~~
+
+The mix covers the functions that each level's netlist uses most (release 1.0,
+counted on the final databases), together with the generic gates that any
+logic can be built from. Every cell is LVT, as the level's registers are, and
+the flop is the level's own register cell.
+
+.. list-table:: Spare cells of one cluster
+   :header-rows: 1
+
+   * - function
+     - partition
+     - spine
+     - use in a fix
+   * - inverter
+     - 2 INVx2
+     - 2 INVx2
+     - polarity, a term's complement
+   * - buffer
+     - BUFx2
+     - BUFx2
+     - a long new wire, a delay for hold
+   * - NAND2, NOR2
+     - 2 NAND2x2, NOR2x2
+     - 2 NAND2x2, 2 NOR2x2
+     - any added term
+   * - AOI and OAI
+     - AOI21x1, OAI21x1
+     - AOI21x1, OAI22x1
+     - a select or an enable term in one cell
+   * - XOR
+     - XNOR2x2
+     - XNOR2x2
+     - compare, parity and count bits
+   * - most used complex gates
+     - AO21x1, OA211x2
+     - AO21x1, OA211x2, OA21x2, AND3x1
+     - terms as synthesis built them
+   * - flop
+     - SDFHx1
+     - SDFHx1 on ``clk``, and one on ``pclk`` in clusters within 30 um of the
+       APB block's registers
+     - one more cycle, a missing state bit
+
+OAI21 is the OAI that the partition uses most (554 cells) and OAI22 the one
+that the spine uses most (3,085 cells). The partition's netlist uses XNOR2 1,988
+times and the spine's 788 times.
+
+Each spare drives 25 um of wire into four gate inputs (11.8 fF at the platform's
+wire estimate) with an output slew of at most 150 ps at SS, against the kit's
+320 ps limit (``make spare-drive``). The x1 cells (AOI21, OAI21, OAI22, AO21,
+AND3 and the flop) are the slowest, at 140 to 150 ps.
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+Spares are grouped in clusters on a regular grid, each cluster holding one or
+more of every function. The reach bounds the grid. A fix at any standard-cell
+site must find a full cluster within 25 um (Manhattan), the wire length that the
+drive figures above assume. The grid is placed so that every row site lies within
+20 um of a cluster centre, which leaves 5 um for the cluster's own extent and
+for legalization.
+
+- Partition: 5 columns by 8 rows over the core (18.9 x 17.8 um), 40 clusters of
+  12 spares. Grid points that fall on a macro column move to the nearest row.
+- Spine: 3 columns across the spine (16.7 um) and a row every 19.98 um, 51
+  clusters of 15 spares (16 where a ``pclk`` flop is added). The grid's columns
+  continue into the channel arms, six clusters on each. The legs beside the
+  notch hold no rows (section Pins and layers), so the AXI registers at the
+  notch are served by the clusters of the spine's lowest row. Clusters stand
+  near every unit: the stations at the north edge, the combiner, allocator and
+  response router along the spine, and the APB block in the spine north of the
+  channel, where four clusters also hold a ``pclk`` flop.
+
+About 1.5% of the standard cells are spares, 480 in the partition and 769 in the
+spine. The count follows from the reach and the mix, and it is held there by the
+partition's utilization target. The partition had 53.26% after routing in
+release 1.0, and its spares with their tie cells take 66 um², 0.5 points of
+the 53 ± 1% target. A second cluster grid would leave no room for hold and
+timing repair.
+
+The spares are placed by a stage of their own after global placement and
+placement repair (``make fbc_enc-spares``, ``make thyme_fbc-spares``), before
+the chains are stitched. The other cells are legalized around the clusters.
+``scripts/targets.py`` counts the spares of each level by function and measures
+the reach from every row point to the nearest cluster that holds every function.
+
+Ties, flops and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Every gate input is tied low by one of the cluster's TIELOx1 cells, at most 16
+inputs to a tie cell, and every gate output is left open. A fix cuts an input
+from its tie net and joins it to its new driver in metal, without cutting a
+rail. Spare gates, tie cells and tie nets are marked dont_touch, so repair
+neither removes nor resizes them.
+
+The spare flops are clocked from the tree in the base layout, from the ungated
+``clk`` (or ``pclk``) branch, and are stitched into the scan chains like any
+other register, with D tied low and SE on the nearest register's scan enable.
+A fix that uses a spare flop therefore changes no clock net, and the flop
+already shifts and captures in scan test, so the chains, the chain files and
+the scan shift test stay valid. The flops are not dont_touch, because the tree
+builder refuses a dont_touch sink.
+
+A fix that uses a spare flop must:
+
+- cut D from the tie net and join it to the new logic;
+- take the output from QN, which is inverted, and keep its link to the next
+  chain flop's SI;
+- build any reset or enable into the D logic with spare gates, since the flop
+  has no reset (the design resets synchronously);
+- keep the flop on the free-running branch, because no gated clock is spare.
+
 Protocol model check
 --------------------
 
