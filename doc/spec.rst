@@ -1672,8 +1672,9 @@ Ties, flops and scan
 Every gate input is tied low by one of the cluster's TIELOx1 cells, at most 16
 inputs to a tie cell, and every gate output is left open. A fix cuts an input
 from its tie net and joins it to its new driver in metal, without cutting a
-rail. Spare gates, tie cells and tie nets are marked dont_touch, so repair
-neither removes nor resizes them.
+rail. Spare gates and tie cells are marked dont_touch, so repair neither
+removes nor resizes them. The tie nets are left free, because a marked net's
+pins cannot be cut.
 
 The spare flops are clocked from the tree in the base layout, from the ungated
 ``clk`` (or ``pclk``) branch, and are stitched into the scan chains like any

@@ -17,7 +17,7 @@ FBC_ENC_SYNTH_VARS := \
   FBC_ENC_SDC=$(abspath $(FBC_ENC_SDC)) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*"
 
-FBC_ENC_COMMON := $(filter-out flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl,$(wildcard flow/common/*.tcl flow/common/*.py))
+FBC_ENC_COMMON := $(filter-out flow/common/scan_stitch.tcl flow/common/scan_reorder.tcl flow/common/spares.tcl,$(wildcard flow/common/*.tcl flow/common/*.py))
 FBC_ENC_STAGE_ENV := FBC_ENC_BUILD=$(FBC_ENC_BUILD) FBC_ENC_FLOW=$(FBC_ENC_FLOW)
 FBC_ENC_OPENROAD := openroad -exit -no_init -threads $(FBC_ENC_THREADS)
 

@@ -188,7 +188,7 @@ proc spare_cluster {index centre box mix clock_nets tie_master tie_fanout} {
   }
 
   # flops: clock, scan enable of the nearest register, scan input tied until
-  # the chains are stitched
+  # the chains are stitched, and a net on QN for the chain to continue from
   foreach inst $cells {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set function [lindex [regexp -inline {^spare_c\d+_(.+)_\d+$} [$inst getName]] 1]
@@ -196,6 +196,7 @@ proc spare_cluster {index centre box mix clock_nets tie_master tie_fanout} {
       error "no clock net for spare [$inst getName]"
     }
     [$inst findITerm CLK] connect [dict get $clock_nets $function]
+    [$inst findITerm QN] connect [odb::dbNet_create $block "[$inst getName]_qn"]
     [$inst findITerm SI] connect [[[lindex $ties 0] findITerm L] getNet]
   }
   return [concat $cells $ties]

@@ -27,17 +27,14 @@ spare_scan_enables $spares
 # legalizing
 # the other cells make room for the clusters, which then keep their place
 # through the later stages, and gates and tie cells are left alone by repair.
-# Flops stay free, since the tree builder stops on a dont_touch sink
+# Flops stay free, since the tree builder stops on a dont_touch sink. Tie nets
+# stay free too, since the chains' stitch and a fix must cut inputs from them
 detailed_placement
 check_placement -verbose
+global_connect
 foreach inst $spares {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch true
-  }
-}
-foreach net [$block getNets] {
-  if {[string match spare_c*_low_* [$net getName]]} {
-    $net setDoNotTouch true
   }
 }
 
