@@ -347,7 +347,7 @@ Layers and keep-outs
      - top: supply mesh
      - the straps as supply pins
 
-The die is 247.860 x 304.020 um, a bounding box of 75,354 um², and the
+The die is 243.540 x 299.700 um, a bounding box of 72,989 um², and the
 abstract's size is that box. The obstructions follow the die outline, so the
 notch is free on every layer. The chip must route no signal over the block on
 M9 either, although the abstract does not obstruct the gaps between the M9

@@ -1909,8 +1909,12 @@ write former and the staging read), the last commit that changed ``rtl/`` or
 The lane count was then set to 2, which changed the encode path and re-froze the
 outline (section Floorplan, table Outline at two lanes) at commit ``5a75ed7``:
 partitions of 96.768 x 144.720 um (run p10-fbc_enc-route), and a die of
-243.54 x 299.70 um (72,989 um² bounding box, run p11-thyme_fbc-grt). The top's locked limits hold the die area to the
-first frozen outline's 75,355 um² at most.
+243.54 x 299.70 um (72,989 um² bounding box, run p11-thyme_fbc-grt). Release
+1.0 was built at this outline, and the locked limits now hold each level to it:
+at most 14,005 um² for the partition and 72,989 um² for the die.
+
+Release 1.1 keeps the RTL of release 1.0. It adds spare cells (section Spare
+cells) and changes constraints and flow scripts only.
 
 A later change to the RTL needs a reason from a report, a review or a failing
 test, and the run record that gives it. Changes to constraints and flow scripts
