@@ -1619,8 +1619,8 @@ the flop is the level's own register cell.
      - terms as synthesis built them
    * - flop
      - SDFHx1
-     - SDFHx1 on ``clk``, and one on ``pclk`` in clusters within 30 um of the
-       APB block's registers
+     - SDFHx1 on ``clk``, and one on ``pclk`` in every cluster within 25 um of
+       a register on ``pclk``
      - one more cycle, a missing state bit
 
 OAI21 is the OAI that the partition uses most (554 cells) and OAI22 the one
@@ -1650,15 +1650,19 @@ for legalization.
   notch hold no rows (section Pins and layers), so the AXI registers at the
   notch are served by the clusters of the spine's lowest row. Clusters stand
   near every unit: the stations at the north edge, the combiner, allocator and
-  response router along the spine, and the APB block in the spine north of the
-  channel, where four clusters also hold a ``pclk`` flop.
+  response router along the spine, and the APB block, whose registers spread
+  from the spine north of the channel along the east arm. The 24 clusters within
+  25 um of a register on ``pclk`` also hold a ``pclk`` flop, so that every such
+  register lies within 25 um of one (17.6 um at most on release 1.0's
+  placement).
 
-About 1.5% of the standard cells are spares, 480 in the partition and 769 in the
+About 1.5% of the standard cells are spares, 480 in the partition and 789 in the
 spine. The count follows from the reach and the mix, and it is held there by the
 partition's utilization target. The partition had 53.26% after routing in
-release 1.0, and its spares with their tie cells take 66 um², 0.5 points of
-the 53 ± 1% target. A second cluster grid would leave no room for hold and
-timing repair.
+release 1.0, and its spares with their 80 tie cells take 67.1 um², 0.50 points
+of its 13,487 um² core, which leaves 0.24 points (32 um²) below the target's
+upper bound of 54% for the growth of repair. A second cluster grid would leave
+no room for hold and timing repair.
 
 The spares are placed by a stage of their own after global placement and
 placement repair (``make fbc_enc-spares``, ``make thyme_fbc-spares``), before

@@ -4,7 +4,7 @@ fbc_enc-scan: $(FBC_ENC_BUILD)/3_scan.odb
 
 # spare cell clusters
 $(FBC_ENC_BUILD)/spares.stamp: fbc_enc-FORCE | $(FBC_ENC_BUILD)/3_place.odb
-	$(call fbc_enc_stamp,$(FBC_ENC_BUILD)/3_place.odb $(FBC_ENC_FLOW)/spares.tcl $(FBC_ENC_FLOW)/settings.tcl flow/common/spares.tcl,)
+	$(call fbc_enc_stamp,$(FBC_ENC_BUILD)/3_place.odb $(FBC_ENC_FLOW)/spares.tcl $(FBC_ENC_FLOW)/settings.tcl flow/common/spares.tcl flow/common/checks.tcl,)
 
 $(FBC_ENC_BUILD)/3_spares.odb: $(FBC_ENC_BUILD)/spares.stamp
 	rm -f $@

@@ -91,7 +91,7 @@ FORCE:
 thyme_fbc-spares: $(THYME_FBC_BUILD)/3_spares.odb
 
 $(THYME_FBC_BUILD)/digest/spares: $(THYME_FBC_BUILD)/3_place.odb FORCE
-	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/3_place.odb $(THYME_FBC_FLOW)/spares.tcl flow/common/spares.tcl,)
+	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/3_place.odb $(THYME_FBC_FLOW)/spares.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl flow/common/checks.tcl,)
 
 $(THYME_FBC_BUILD)/3_spares.odb: $(THYME_FBC_BUILD)/digest/spares
 	@mkdir -p $(THYME_FBC_BUILD)/logs $(THYME_FBC_BUILD)/reports

@@ -1,6 +1,7 @@
 set build $::env(FBC_ENC_BUILD)
 set flow $::env(FBC_ENC_FLOW)
 source $flow/settings.tcl
+source flow/common/checks.tcl
 source flow/common/spares.tcl
 
 read_db $build/3_place.odb
@@ -32,6 +33,7 @@ spare_scan_enables $spares
 detailed_placement
 check_placement -verbose
 global_connect
+check_supplies
 foreach inst $spares {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch true

@@ -1,4 +1,6 @@
+source flow/common/checks.tcl
 source flow/common/spares.tcl
+source flow/common/scan_stitch.tcl
 set build $::env(THYME_FBC_BUILD)
 
 read_db $build/3_place.odb
@@ -38,8 +40,8 @@ set boxes [spare_row_boxes]
 set centres [spare_cluster_centres $boxes $x0 [expr {[$core yMin] + $pitch_y / 2}] $pitch_x $pitch_y $reach [expr {2 * $units}]]
 
 # The mix follows the spine's netlist, where OAI22 is the most used OAI.
-# Clusters near the APB block also hold a flop on pclk, so that a fix there
-# needs no change to a clock net.
+# Every cluster within 25 um of a register on pclk also holds a flop on pclk,
+# so that a fix there needs no change to a clock net.
 set mix {
   {inv INVx2_ASAP7_75t_L} {inv INVx2_ASAP7_75t_L} {buf BUFx2_ASAP7_75t_L}
   {nand2 NAND2x2_ASAP7_75t_L} {nand2 NAND2x2_ASAP7_75t_L} {nor2 NOR2x2_ASAP7_75t_L}
@@ -48,22 +50,29 @@ set mix {
   {oa21 OA21x2_ASAP7_75t_L} {and3 AND3x1_ASAP7_75t_L}
   {flop SDFHx1_ASAP7_75t_L}
 }
-set apb_reach [expr {30 * $units}]
-set apb_x 0
-set apb_y 0
-set apb_count 0
+# registers on pclk, found through their clock gates
+set apb_registers {}
 foreach inst [$block getInsts] {
-  if {![string match u_apb.* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
-  lassign [$inst getLocation] x y
-  incr apb_x $x
-  incr apb_y $y
-  incr apb_count
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [[$inst getMaster] getType] ne "CORE" || [string match ICG* [[$inst getMaster] getName]]} continue
+  if {[$clock getNet] eq "NULL" || [scan_clock_root [$clock getNet]] ne "pclk"} continue
+  lappend apb_registers [$inst getLocation]
 }
-if {!$apb_count} {
-  error "no APB block registers"
+if {![llength $apb_registers]} {
+  error "no registers on pclk"
 }
-set apb_x [expr {$apb_x / $apb_count}]
-set apb_y [expr {$apb_y / $apb_count}]
+proc apb_distance {x y} {
+  set nearest {}
+  foreach location $::apb_registers {
+    lassign $location rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+set reach_limit [expr {25 * $units}]
 
 set clock_nets [dict create flop [[$block findBTerm clk] getNet] apbflop [[$block findBTerm pclk] getNet]]
 set spares {}
@@ -71,7 +80,7 @@ set index 0
 foreach centre $centres {
   lassign [spare_nearest_row_point $boxes {*}$centre] x y distance box
   set cluster_mix $mix
-  if {abs($x - $apb_x) + abs($y - $apb_y) <= $apb_reach} {
+  if {[apb_distance $x $y] <= $reach_limit} {
     lappend cluster_mix {apbflop SDFHx1_ASAP7_75t_L}
   }
   lappend spares {*}[spare_cluster $index [list $x $y] $box $cluster_mix $clock_nets TIELOx1_ASAP7_75t_L 16]
@@ -87,10 +96,35 @@ spare_scan_enables $spares
 detailed_placement
 check_placement -verbose
 global_connect
+check_supplies
 foreach inst $spares {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch true
   }
+}
+
+# every pclk register within reach of a pclk spare
+set apb_spares {}
+foreach inst $spares {
+  if {[string match *_apbflop_* [$inst getName]]} {
+    lappend apb_spares [$inst getLocation]
+  }
+}
+set apb_worst 0
+foreach location $apb_registers {
+  lassign $location rx ry
+  set nearest {}
+  foreach spare $apb_spares {
+    lassign $spare sx sy
+    set distance [expr {abs($rx - $sx) + abs($ry - $sy)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  set apb_worst [expr {max($apb_worst, $nearest)}]
+}
+if {$apb_worst > $reach_limit} {
+  error [format "a register on pclk lies %.1f um from the nearest pclk spare" [expr {$apb_worst / double($units)}]]
 }
 
 # report
@@ -103,6 +137,7 @@ foreach inst $spares {
   set area [expr {$area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
 }
 puts $report [format "%d clusters, %d cells with tie cells, %.1f um2" [llength $centres] [llength $spares] $area]
+puts $report [format "%d pclk spare flops, every register on pclk within %.1f um of one" [llength $apb_spares] [expr {$apb_worst / double($units)}]]
 dict for {master count} $counts {
   puts $report "$master $count"
 }
