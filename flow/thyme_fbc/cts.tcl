@@ -324,11 +324,14 @@ detailed_placement
 reorder_scan_segments_by_leaf $build/scan_chains.txt scan_out {*stage1*} $build/4_cts_scan_chains.txt
 detailed_placement
 
-# port budgets follow the tree, so the constraints are read again
+# port budgets follow the tree
+# The budgets count from the register nearest the mean clock arrival, which
+# the SDC picks when it is read, so it is read again after the estimates of
+# the finished tree.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc_strictly flow/thyme_fbc/thyme_fbc.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 proc report_slack {path} {
   set report [open $path w]

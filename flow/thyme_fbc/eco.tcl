@@ -10,9 +10,6 @@ set views $::env(THYME_FBC_VIEWS)
 # router's patches from the database it runs on
 read_repair_corners $views
 read_db $build/5_2_route.odb
-set ::clock_tree_built 1
-read_sdc_strictly flow/thyme_fbc/thyme_fbc.sdc
-set_propagated_clock [all_clocks]
 set_kit_rc
 # Placement estimates come first and the extracted parasitics then replace
 # them. Repair estimates only the nets that it changes, and without an
@@ -21,6 +18,11 @@ set_kit_rc
 estimate_parasitics -placement
 read_spef -corner slow $build/5_2_route.spef
 read_spef -corner fast $build/5_2_route.spef
+# read after the parasitics, so that the port budgets count from the routed
+# mean clock arrival
+set ::clock_tree_built 1
+read_sdc_strictly flow/thyme_fbc/thyme_fbc.sdc
+set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M2-M7
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_dont_use [get_lib_cells $dont_use]

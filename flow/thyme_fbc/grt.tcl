@@ -8,9 +8,6 @@ set views $::env(THYME_FBC_VIEWS)
 # design and constraints
 read_repair_corners $views
 read_db $build/4_cts.odb
-set ::clock_tree_built 1
-read_sdc_strictly flow/thyme_fbc/thyme_fbc.sdc
-set_propagated_clock [all_clocks]
 set_kit_rc
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
@@ -57,8 +54,13 @@ global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
 # repair on routed wires
 # The router's incremental mode starts ahead of each round of edits, so that
-# it reroutes every net that the round touches.
+# it reroutes every net that the round touches. The constraints are read on
+# the routed estimates, because the port budgets count from the register that
+# the SDC picks nearest the mean clock arrival.
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc_strictly flow/thyme_fbc/thyme_fbc.sdc
+set_propagated_clock [all_clocks]
 global_route -start_incremental
 # The south repeaters' outputs run tens of um to the south partitions' pins,
 # and 26 of them ended over the slew limit on the eco's new wires (run
