@@ -298,23 +298,6 @@ dict for {name pins} $leaf_groups {
 }
 estimate_parasitics -placement
 
-# a clock pin moved to the input of the buffer that drives it
-proc move_up_tree {iterm} {
-  set net [$iterm getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  set inst [$driver getInst]
-  if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^(htree_|spine_delay)} [$inst getName]]} {
-    return 0
-  }
-  $iterm disconnect
-  $iterm connect [[$inst findITerm A] getNet]
-  drop_unloaded $net
-  return 1
-}
-
 # buffers left without loads, and their nets, up to the first net with loads
 proc drop_unloaded {net} {
   while {![llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
@@ -339,7 +322,7 @@ proc feed_from_above {iterm steps} {
   for {set step 0} {$step < $steps} {incr step} {
     set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
   }
-  set name gate_feed_[incr ::gate_feeds]
+  set name clock_feed_[incr ::clock_feeds]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
   set feed [odb::dbNet_create $block ${name}_net]
   $feed setSigType CLOCK
@@ -352,7 +335,7 @@ proc feed_from_above {iterm steps} {
   drop_unloaded $old
   return [$buffer findITerm A]
 }
-set gate_feeds 0
+set clock_feeds 0
 
 # buffers to climb from a clock pin until its arrival drops by late
 proc tree_steps {pin late property} {
@@ -369,69 +352,13 @@ proc tree_steps {pin late property} {
   return $steps
 }
 
-# eviction capture registers and late gated branches
-# The eviction inputs hold against a minimum delay of 0 at the register nearest
-# the mean arrival. With 5% OCV on both clock paths, 8 ps of uncertainty and a
-# port wire of about 20 ps, a register that captures them needs no hold delay
-# at the fast corner only if it is clocked about 30 ps ahead of that register,
-# which is about 45 ps at the slow corner where these arrivals are read. The
-# stations' data registers sit behind gates of their own, so each such gate
-# is moved up the tree and then delayed at the gate until its registers are
-# that early. Gated branches still late after the builder's delay buffers
-# went are moved up the same way to the window, so that the register window
-# keeps within 100 ps with the early stations.
-set ev_lead 45.0
-set ev_registers [dict create]
-foreach path [find_timing_paths -path_delay min -from [get_ports {ev*_valid ev*_data[*] ev*_line[*] ev*_surf[*]}] \
-    -group_path_count 100000 -endpoint_path_count 1] {
-  dict set ev_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
-}
-set goals [dict create]
-dict for {gate pins} $gates {
-  if {[dict exists $ev_registers [get_full_name [get_cells -of_objects [lindex $pins 0]]]]} {
-    dict set goals $gate [expr {-$ev_lead}]
-  } elseif {[mean_arrival $pins] - [target_arrival] > $gate_window} {
-    dict set goals $gate $gate_window
-  }
-}
-set feeds [dict create]
-set gate_moves 0
-for {set round 0} {$round < 4} {incr round} {
-  set climbed 0
-  dict for {gate offset} $goals {
-    set late [expr {[mean_arrival [dict get $gates $gate]] - [target_arrival] - $offset}]
-    if {$late <= $stage / 2} continue
-    if {[dict exists $feeds $gate]} {
-      incr climbed [move_up_tree [dict get $feeds $gate]]
-      continue
-    }
-    set steps [tree_steps [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] [expr {$late + $stage}] arrival_max_rise]
-    if {$steps} {
-      dict set feeds $gate [feed_from_above [[sta::sta_to_db_inst $gate] findITerm CLK] $steps]
-      incr climbed
-    }
-  }
-  if {!$climbed} break
-  incr gate_moves $climbed
-  estimate_parasitics -placement
-  dict for {gate offset} $goals {
-    set lead [expr {[target_arrival] + $offset - [mean_arrival [dict get $gates $gate]]}]
-    lassign [[sta::sta_to_db_inst $gate] getLocation] x y
-    for {set count [expr {round($lead / $stage)}]} {$count > 0} {incr count -1} {
-      insert_buffer -load_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] -buffer_cell BUFx12f_ASAP7_75t_L \
-        -buffer_name gate_delay -net_name gate_delay_net -location [list [um $x] [um $y]]
-      incr gate_delays
-    }
-  }
-  estimate_parasitics -placement
-}
-
 # scan lockup latches
 # The lockup latches open on the falling edge, which reaches them up to 50 ps
-# after the rising edge at the slow corner. That edge set the latest register
-# clock of the flat timing of release 1.0, 513.1 ps against 488.3 ps for the
-# latest flop, so each latch is moved up the tree until its falling edge
-# arrives no later than the latest flop's rising edge.
+# after the rising edge at the slow corner. On the final database of run
+# p15-thyme_fbc-route that edge set the latest register clock at SS, 513.1 ps
+# against 488.3 ps for the latest flop, so each latch is fed from further up
+# the tree until its falling edge arrives no later than the latest flop's
+# rising edge.
 set latch_pins [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter "lib_pin_name == CLK"]
 set latches [dict create]
 foreach pin $latch_pins {
@@ -466,14 +393,6 @@ puts $report [format "partition register mean %.1f ps, spine insertion %.1f ps a
 puts $report [format "%d gated branches, %d builder delay buffers taken out, %d put in, now from %.1f ps early to %.1f ps late" \
   [dict size $gates] $removed_delays $gate_delays [tcl::mathfunc::max {*}$gate_leads] [expr {-[tcl::mathfunc::min {*}$gate_leads]}]]
 puts $report [format "%d leaves, %d delay buffers at early leaves" [dict size $leaf_groups] $leaf_delays]
-set ev_pins {}
-foreach pin $spine_clock_pins {
-  if {[dict exists $ev_registers [get_full_name [get_cells -of_objects $pin]]]} {
-    lappend ev_pins $pin
-  }
-}
-puts $report [format "%d eviction capture registers, mean %.1f ps, %.1f ps ahead of the target, %d gates moved up %d times" \
-  [llength $ev_pins] [mean_arrival $ev_pins] [expr {[target_arrival] - [mean_arrival $ev_pins]}] [dict size $goals] $gate_moves]
 puts $report "$latch_moves scan lockup latches fed from further up"
 foreach pin {u_enc0/clk u_enc1/clk u_enc2/clk u_enc3/clk htree_tap_spine_north/Y htree_tap_spine_south/Y} {
   puts $report [format "tap %s %.1f ps" $pin [get_property [get_pins $pin] arrival_max_rise]]
