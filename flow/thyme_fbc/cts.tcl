@@ -337,7 +337,7 @@ proc feed_from_above {iterm steps} {
 }
 set clock_feeds 0
 
-# buffers to climb from a clock pin until its arrival drops by late
+# buffers between a clock pin and the first net up the tree that is earlier by late
 proc tree_steps {pin late property} {
   set start [get_property $pin $property]
   set steps 0
