@@ -297,6 +297,92 @@ dict for {name pins} $leaf_groups {
   }
 }
 estimate_parasitics -placement
+
+# buffers left without loads, and their nets, up to the first net with loads
+proc drop_unloaded {net} {
+  while {![llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^(htree_|spine_delay)} [$inst getName]]} {
+      return
+    }
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+# A clock pin fed from the net a number of buffers further up, through a
+# buffer of its own placed beside that net's driver, so that the long wire
+# down to the pin loads the new buffer and not the shared net.
+proc feed_from_above {iterm steps} {
+  set block [ord::get_db_block]
+  set old [$iterm getNet]
+  set net $old
+  for {set step 0} {$step < $steps} {incr step} {
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  set name clock_feed_[incr ::clock_feeds]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
+  set feed [odb::dbNet_create $block ${name}_net]
+  $feed setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $feed
+  $iterm disconnect
+  $iterm connect $feed
+  $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  drop_unloaded $old
+  return [$buffer findITerm A]
+}
+set clock_feeds 0
+
+# buffers between a clock pin and the first net up the tree that is earlier by late
+proc tree_steps {pin late property} {
+  set start [get_property $pin $property]
+  set steps 0
+  while {$start - [get_property $pin $property] < $late} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} break
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]] || [regexp {^(htree_|spine_delay)} [get_full_name $cell]]} break
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+    incr steps
+  }
+  return $steps
+}
+
+# scan lockup latches
+# The lockup latches open on the falling edge, which reaches them up to 50 ps
+# after the rising edge at the slow corner. On the final database of run
+# p15-thyme_fbc-route that edge set the latest register clock at SS, 513.1 ps
+# against 488.3 ps for the latest flop, so each latch is fed from further up
+# the tree until its falling edge arrives no later than the latest flop's
+# rising edge.
+set latch_pins [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter "lib_pin_name == CLK"]
+set latches [dict create]
+foreach pin $latch_pins {
+  dict set latches [get_full_name $pin] 1
+}
+set latest 0.0
+foreach pin $spine_clock_pins {
+  if {![dict exists $latches [get_full_name $pin]]} {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+}
+set half_period [expr {[get_property [get_clocks clk] period] / 2}]
+set latch_moves 0
+foreach pin $latch_pins {
+  set late [expr {[get_property $pin arrival_max_fall] - $half_period - $latest}]
+  if {$late <= 0} continue
+  set steps [tree_steps $pin [expr {$late + $stage}] arrival_max_fall]
+  if {$steps} {
+    feed_from_above [sta::sta_to_db_pin $pin] $steps
+    incr latch_moves
+  }
+}
+estimate_parasitics -placement
+
 dict for {gate pins} $gates {
   lappend gate_leads [expr {[target_arrival] - [mean_arrival $pins]}]
 }
@@ -307,6 +393,7 @@ puts $report [format "partition register mean %.1f ps, spine insertion %.1f ps a
 puts $report [format "%d gated branches, %d builder delay buffers taken out, %d put in, now from %.1f ps early to %.1f ps late" \
   [dict size $gates] $removed_delays $gate_delays [tcl::mathfunc::max {*}$gate_leads] [expr {-[tcl::mathfunc::min {*}$gate_leads]}]]
 puts $report [format "%d leaves, %d delay buffers at early leaves" [dict size $leaf_groups] $leaf_delays]
+puts $report "$latch_moves scan lockup latches fed from further up"
 foreach pin {u_enc0/clk u_enc1/clk u_enc2/clk u_enc3/clk htree_tap_spine_north/Y htree_tap_spine_south/Y} {
   puts $report [format "tap %s %.1f ps" $pin [get_property [get_pins $pin] arrival_max_rise]]
 }
@@ -324,11 +411,14 @@ detailed_placement
 reorder_scan_segments_by_leaf $build/scan_chains.txt scan_out {*stage1*} $build/4_cts_scan_chains.txt
 detailed_placement
 
-# port budgets follow the tree, so the constraints are read again
+# port budgets follow the tree
+# The budgets count from the register nearest the mean clock arrival, which
+# the SDC picks when it is read, so it is read again after the estimates of
+# the finished tree.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc_strictly flow/thyme_fbc/thyme_fbc.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 proc report_slack {path} {
   set report [open $path w]
