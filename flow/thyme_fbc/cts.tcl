@@ -289,9 +289,10 @@ dict for {name pins} $leaf_groups {
   if {$lead <= $gate_window} continue
   set inst [$block findInst $name]
   if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^(htree_|spine_delay)} $name]} continue
+  # names that the tree builder took from a bracketed net are already escaped
   lassign [$inst getLocation] x y
   for {set count [expr {max(1, round($lead / $stage))}]} {$count > 0} {incr count -1} {
-    insert_buffer -load_pins [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $name]] -filter "direction == input"] \
+    insert_buffer -load_pins [get_pins -of_objects [get_cells [string map {\\[ \\[ \\] \\] [ \\[ ] \\]} $name]] -filter "direction == input"] \
       -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name leaf_delay -net_name leaf_delay_net -location [list [um $x] [um $y]]
     incr leaf_delays
   }
