@@ -11,6 +11,7 @@ include flow/fbc_enc_scan.mk
 include flow/fbc_enc_route.mk
 include flow/thyme_fbc.mk
 include flow/handoff.mk
+include flow/spare_eco.mk
 include model/model.mk
 
 .PHONY: test bench mutants early floorcheck xcheck scan-shift top-scan-shift taps flat-timing targets synth place signoff handoff
