@@ -13,3 +13,5 @@ these documents:
   the run that covers it
 - the integration notes, with the ports and budgets, clocks, resets, power,
   layers, scan and the hand-off views that chip integration takes
+- the notes on metal-only fixes, with the spare cells, the edit lists, the fix
+  stage and its sign-off

@@ -218,13 +218,20 @@ foreach net $stale {
 global_route -end_incremental
 
 # detailed route
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the fix did not touch, and a second detailed_route in one session
+# The router keeps the level's wires but reads about 130 markers on them
+# (the scratch base of release 1.0 gave 131) that its later passes never
+# clear, although sign-off's routing check passed that database. Every pass
+# walks the whole die, about 20 minutes on three threads for the partition, so
+# the route stops after its first pass, and the stage fails below if a marker
+# names a net of the fix.
+# The router can also stop on a pin without an access point (DRT-1231) on a
+# net that the fix did not touch, and a second detailed_route in one session
 # leaves markers that no later pass removes. The net is listed and the session
 # ends with status 3, so that make starts a new one that reroutes it too.
 set route_begin [clock seconds]
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $build/reports/spare_eco_drc.rpt -verbose 1} message]
+set failed [catch {detailed_route -droute_end_iter $::env(SPARE_ROUTE_PASSES) -output_drc $build/reports/spare_eco_drc.rpt \
+  -verbose 1} message]
 set said [utl::teeStringEnd]
 if {$failed} {
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $said]
@@ -244,6 +251,26 @@ if {$failed} {
 set route_seconds [expr {[clock seconds] - $route_begin}]
 if {![design_is_routed]} {
   error "the design has unrouted nets after the fix"
+}
+
+# markers on the fix's nets
+set names [lmap net $stale {$net getName}]
+set file [open $build/reports/spare_eco_drc.rpt]
+set markers 0
+set own {}
+foreach line [split [read $file] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    if {$name in $names} {
+      lappend own "$name: [string trim $line]"
+    }
+  }
+}
+close $file
+if {[llength $own]} {
+  error "the route left markers on nets of the fix:\n[join [lrange $own 0 19] \n]"
 }
 
 # database, layout and netlist
@@ -281,5 +308,6 @@ puts $report "edits $edits from $::env(SPARE_EDITS)"
 puts $report "cells touched [dict size $touched]: [lsort [dict keys $touched]]"
 puts $report "nets rerouted by the fix [llength $stale]: [lsort [lmap net $stale {$net getName}]]"
 puts $report "nets whose wire changed [llength $rerouted]: [lrange [lsort $rerouted] 0 19]"
+puts $report "router markers $markers, none on a net of the fix"
 puts $report "detailed route $route_seconds s, session [expr {[clock seconds] - $begin}] s"
 close $report

@@ -59,15 +59,17 @@ report_tns -digits 1
 
 # nets named by the edits
 set names {}
-set file [open $::env(SPARE_EDITS)]
-while {[gets $file text] >= 0} {
-  set words [regexp -all -inline {\S+} [regsub {#.*$} $text {}]]
-  if {[lindex $words 0] in {create_net connect reconnect}} {
-    lappend names [lindex $words end]
+if {$::env(SPARE_EDITS) ne ""} {
+  set file [open $::env(SPARE_EDITS)]
+  while {[gets $file text] >= 0} {
+    set words [regexp -all -inline {\S+} [regsub {#.*$} $text {}]]
+    if {[lindex $words 0] in {create_net connect reconnect}} {
+      lappend names [lindex $words end]
+    }
   }
+  close $file
+  puts "\nslack through the driver of each edited net, setup at slow and hold at fast (ps)"
 }
-close $file
-puts "\nslack through the driver of each edited net, setup at slow and hold at fast (ps)"
 foreach name [lsort -unique $names] {
   set net [get_nets -quiet $name]
   if {![llength $net]} {
@@ -89,7 +91,7 @@ foreach name [lsort -unique $names] {
 # a cluster's centre, ranked by the smaller of the two slacks.
 set reach [expr {20 * $dbu}]
 set clusters [dict create]
-foreach inst [$block getInsts] {
+foreach inst [expr {$::env(SPARE_CANDIDATES) ? [$block getInsts] : {}}] {
   if {![regexp {^(spare_c\d+)_} [$inst getName] match cluster]} continue
   lassign [$inst getLocation] x y
   dict lappend clusters $cluster [list $x $y]
@@ -121,16 +123,18 @@ dict for {cluster points} $clusters {
     if {!$near} continue
     set pin [driver_pin [get_nets [$net getName]]]
     if {$pin eq ""} continue
-    set setup [worst_slack $pin max slow]
-    set hold [worst_slack $pin min fast]
-    if {$setup eq "" || $hold eq ""} continue
-    lappend found [list [expr {min($setup, $hold)}] [$net getName] [expr {[llength $iterms] - 1}] $setup $hold]
+    set margin [expr {min([get_property $pin slack_max], [get_property $pin slack_min])}]
+    if {![string is double -strict $margin]} continue
+    lappend found [list $margin $pin [$net getName] [expr {[llength $iterms] - 1}]]
   }
+
+  # the pins' slacks are the worst of both corners, and only the best few
+  # are timed at each corner, which takes about a second a net
   puts [format "\ncandidates near %s at %.2f %.2f um" $cluster [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
   puts [format "  %-56s %5s %9s %9s" net loads "setup ps" "hold ps"]
   foreach row [lrange [lsort -real -decreasing -index 0 $found] 0 9] {
-    lassign $row margin name loads setup hold
-    puts [format "  %-56s %5d %9s %9s" $name $loads $setup $hold]
+    lassign $row margin pin name loads
+    puts [format "  %-56s %5d %9s %9s" $name $loads [worst_slack $pin max slow] [worst_slack $pin min fast]]
   }
 }
 utl::redirectFileEnd

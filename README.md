@@ -70,7 +70,8 @@ Open (the pending list of sign-off is empty):
 | `flow/` | ORFS synthesis settings, SDC by mode, and the own Tcl stages of each level |
 | `signoff/` | sign-off configuration of each level and the locked limits |
 | `scripts/` | landing checks, floorplan check, four-state reset check, scan shift, tap report, flat timing, target and bump-map scripts |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, metal-only fixes with spare cells |
+| `eco/` | edit lists of metal-only fixes, with the neutral rehearsal of each level |
 | `runs/` | runs table and run records |
 
 ## Tools
@@ -90,6 +91,7 @@ The flow needs the tools of this machine: OpenROAD-flow-scripts (`$FLOW_HOME`) w
 | `make scan-shift`, `make top-scan-shift` | gate-level shift through every chain of the partition (Icarus, about 4 minutes) and of the top (Verilator, about 6 minutes) |
 | `make taps`, `make flat-timing`, `make targets` | tap arrivals at every corner, flat timing across both levels in sta, and the specification's targets that the signoff command does not measure |
 | `make signoff` | every level to GDS, `signoff run` in full at each level, and the project's own checks (hours, outside CI) |
+| `make fbc_enc-spare-candidates`, `make fbc_enc-spare-eco SPARE_EDITS=FILE` (and `thyme_fbc-`) | the nets near each spare cluster that suit a rehearsal, and a metal-only fix from an edit list in `eco/` on a level's final database, written to the fix's own folder with its slack before and after (notes on metal-only fixes) |
 | `make handoff` | the hand-off views of both levels from their final databases into `build/handoff/`, and a check that the set is whole and agrees with itself (`make handoff-catches` shows that check failing on five bad sets) |
 
 The test command is `make test`. Build results go to `build/`, which may be a link to a cache folder.
