@@ -86,8 +86,13 @@ The fix runs these steps:
    route, takes the wires off every net whose pins changed, routes those nets
    globally and in detail, and writes ``6_final.odb``, ``6_final.def``,
    ``6_final.v`` and ``6_final.spef`` as the level's final stage does. Fill
-   cells are taken out for the detailed route and put back with their names,
-   masters and places unchanged. If the detailed router stops on a pin without
+   stays in place. The detailed router keeps the level's wires but walks the
+   whole die in every pass, so its passes are limited by
+   ``SPARE_ROUTE_END_ITER``, which is given as ``-droute_end_iter`` (the
+   default of 1 ran two passes). It also reads about 130 spacing markers on the
+   level's own wires that no pass clears, so the stage lists the markers that
+   name a net of the fix, writes its outputs, and then fails if there is any.
+   If the detailed router stops on a pin without
    an access point (DRT-1231) on a net that the fix did not touch, that net is
    listed, the session ends with status 3, and make starts a new session that
    reroutes it too (at most five sessions).

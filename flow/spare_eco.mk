@@ -5,8 +5,8 @@
 # SPARE_START holds the level's 6_final.odb and 6_final.spef, and the fix
 # writes its own database, layout, netlist and parasitics in SPARE_BUILD.
 SPARE_THREADS ?= $(THREADS)
-# passes of the detailed router (see flow/common/spare_eco.tcl)
-SPARE_ROUTE_PASSES ?= 1
+# last pass of the detailed router, -droute_end_iter (see flow/common/spare_eco.tcl)
+SPARE_ROUTE_END_ITER ?= 1
 SPARE_OPENROAD = openroad -exit -no_init -threads $(SPARE_THREADS)
 
 fbc_enc-spare-eco fbc_enc-spare-candidates: SPARE_START ?= $(FBC_ENC_BUILD)
@@ -38,7 +38,7 @@ define spare_eco
 	  SPARE_REPORT=$(SPARE_BUILD)/reports/spare_eco_before.rpt)
 	for attempt in 1 2 3 4 5; do \
 	  /usr/bin/time -f '%e s %M KB' -o $(SPARE_BUILD)/logs/spare_eco_$$attempt.time \
-	    env SPARE_START=$(SPARE_START) SPARE_BUILD=$(SPARE_BUILD) SPARE_EDITS=$(SPARE_EDITS) SPARE_ROUTE_PASSES=$(SPARE_ROUTE_PASSES) SPARE_SIGNAL_LAYERS=$(2) \
+	    env SPARE_START=$(SPARE_START) SPARE_BUILD=$(SPARE_BUILD) SPARE_EDITS=$(SPARE_EDITS) SPARE_ROUTE_END_ITER=$(SPARE_ROUTE_END_ITER) SPARE_SIGNAL_LAYERS=$(2) \
 	    SPARE_CLOCK_LAYERS=$(3) $(SPARE_OPENROAD) -log $(SPARE_BUILD)/logs/spare_eco_$$attempt.log flow/common/spare_eco.tcl \
 	    > $(SPARE_BUILD)/logs/spare_eco_$$attempt.out 2>&1 && status=0 || status=$$?; \
 	  [ $$status -eq 3 ] || break; \

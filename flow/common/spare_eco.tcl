@@ -222,7 +222,7 @@ global_route -end_incremental
 # (the scratch base of release 1.0 gave 131) that its later passes never
 # clear, although sign-off's routing check passed that database. Every pass
 # walks the whole die, about 20 minutes on three threads for the partition, so
-# the route stops after its first pass, and the stage fails below if a marker
+# the number of passes is limited, and the stage fails at its end if a marker
 # names a net of the fix.
 # The router can also stop on a pin without an access point (DRT-1231) on a
 # net that the fix did not touch, and a second detailed_route in one session
@@ -230,7 +230,7 @@ global_route -end_incremental
 # ends with status 3, so that make starts a new one that reroutes it too.
 set route_begin [clock seconds]
 utl::teeStringBegin
-set failed [catch {detailed_route -droute_end_iter $::env(SPARE_ROUTE_PASSES) -output_drc $build/reports/spare_eco_drc.rpt \
+set failed [catch {detailed_route -droute_end_iter $::env(SPARE_ROUTE_END_ITER) -output_drc $build/reports/spare_eco_drc.rpt \
   -verbose 1} message]
 set said [utl::teeStringEnd]
 if {$failed} {
@@ -269,9 +269,6 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
-if {[llength $own]} {
-  error "the route left markers on nets of the fix:\n[join [lrange $own 0 19] \n]"
-}
 
 # database, layout and netlist
 # written ahead of extraction, which drops the router's patches
@@ -308,6 +305,14 @@ puts $report "edits $edits from $::env(SPARE_EDITS)"
 puts $report "cells touched [dict size $touched]: [lsort [dict keys $touched]]"
 puts $report "nets rerouted by the fix [llength $stale]: [lsort [lmap net $stale {$net getName}]]"
 puts $report "nets whose wire changed [llength $rerouted]: [lrange [lsort $rerouted] 0 19]"
-puts $report "router markers $markers, none on a net of the fix"
+puts $report "router markers $markers, on nets of the fix [llength $own]"
+foreach line $own {
+  puts $report "  $line"
+}
 puts $report "detailed route $route_seconds s, session [expr {[clock seconds] - $begin}] s"
 close $report
+
+# the fix's outputs stay for a look at the markers, but the stage fails
+if {[llength $own]} {
+  error "the route left [llength $own] markers on nets of the fix, listed in $build/reports/spare_eco_edits.rpt"
+}
