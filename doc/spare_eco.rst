@@ -101,8 +101,10 @@ The fix runs these steps:
 4. The timing step runs again on the fixed database and its new parasitics.
 
 ``reports/spare_eco.rpt`` in the fix's folder then gives the cells touched, the
-nets rerouted by the fix, the nets whose wires changed (the router may also
-move neighbours), the slack before and after, and the time that the stage took.
+nets rerouted by the fix, the router's markers, the slack before and after,
+and the time that the stage took. The router writes every net's wires back in
+its own form, so the nets that it moved are counted by the ``frozen`` check of
+sign-off (``nets_rerouted``), not by the stage.
 
 Sign-off of a fix
 -----------------

@@ -80,13 +80,6 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set wires [dict create]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    dict set wires [$net getName] [list [$wire length] [$wire count]]
-  }
-}
 
 global_route -start_incremental
 
@@ -219,7 +212,7 @@ global_route -end_incremental
 
 # detailed route
 # The router keeps the level's wires but reads about 130 markers on them
-# (the scratch base of release 1.0 gave 131) that its later passes never
+# (131 on release 1.0 in run e1-fbc_enc-spare) that its later passes did not
 # clear, although sign-off's routing check passed that database. Every pass
 # walks the whole die, about 20 minutes on three threads for the partition, so
 # the number of passes is limited, and the stage fails at its end if a marker
@@ -290,21 +283,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 
 # report
-set rerouted {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  set now [expr {$wire eq "NULL" ? {} : [list [$wire length] [$wire count]]}]
-  set name [$net getName]
-  set before [expr {[dict exists $wires $name] ? [dict get $wires $name] : {}}]
-  if {$now ne $before} {
-    lappend rerouted $name
-  }
-}
 set report [open $build/reports/spare_eco_edits.rpt w]
 puts $report "edits $edits from $::env(SPARE_EDITS)"
 puts $report "cells touched [dict size $touched]: [lsort [dict keys $touched]]"
 puts $report "nets rerouted by the fix [llength $stale]: [lsort [lmap net $stale {$net getName}]]"
-puts $report "nets whose wire changed [llength $rerouted]: [lrange [lsort $rerouted] 0 19]"
 puts $report "router markers $markers, on nets of the fix [llength $own]"
 foreach line $own {
   puts $report "  $line"
