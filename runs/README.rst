@@ -338,3 +338,17 @@ its own under its id.
      - databases byte-identical to p10-fbc_enc-route and p15-thyme_fbc-route;
        SIGNOFF PASS at both levels and with ``--release``; the hand-off check
        failed on three files that it did not list and passed once corrected
+   * - e1-fbc_enc-spare
+     - 2026-12-26
+     - ``fbc_enc``
+     - spare-cell fix rehearsal on release 1.0 with a trial cluster: edits,
+       detailed route of one pass, GDS, sign-off's frozen, equiv and gatesim
+     - +15.8
+     - 0
+     - +3.1
+     - not run
+     - 143 router markers, 12 on the fix's net
+     - unchanged
+     - two spare inverters put into ``net1822``; the router walks the whole
+       die in every pass (about 20 minutes) and left shorts on the new net,
+       so the stage failed
