@@ -118,10 +118,23 @@ The 67 rerouted nets hold the nets that the fix rewired, and the others are
 nets whose wires the router moved although the fix did not touch them. They
 were not listed one by one.
 
+The candidate list, timed again on the trial base after the per-net timing
+was replaced by the pins' slacks, took 84 s (13 min 40 s before) and put
+``net1822`` second, behind ``_20539_`` (218.1 ps setup, 171.0 ps hold).
+
+Top level
+---------
+
+Only the timing step ran at the top, on the release's final database and
+views with ``eco/thyme_fbc_rehearsal.edits``. It read setup +5.0 ps at SS and
+hold +2.1 ps at FF, as sign-off of release 1.0 did, and 2,251.1 ps of setup
+and 77.5 ps of hold slack through ``_36119_``, the rehearsal net. The top has
+no spare cells yet, so no candidate was listed.
+
 Not run
 -------
 
-The top level was not rehearsed: a trial cluster, the fix and its sign-off at
-the top would each have needed a whole-die detailed route, which did not fit
-beside the partition's. The routing, DRC and LVS checks of sign-off were not
+The fix itself was not run at the top: a trial cluster, the fix and its
+sign-off there would each have needed a whole-die detailed route, which did
+not fit beside the partition's. The routing, DRC and LVS checks of sign-off were not
 run on the fix, and it would fail routing on the 12 markers above.
