@@ -32,7 +32,7 @@ out.
    * - ``create_net NET``
      - a new net with no pin
    * - ``connect INST PIN NET``
-     - the pin of a spare cell joins ``NET``; an input on a tie net leaves it
+     - the pin of a spare cell joins ``NET``, and an input leaves its tie net
    * - ``disconnect INST PIN``
      - the pin is left open
    * - ``reconnect INST PIN NET``

@@ -103,7 +103,7 @@ cores. It gave SIGNOFF PARTIAL with the three checks passed.
      - result
      - time
    * - ``frozen``
-     - pass: base layers, pins, pin order and outline with 0 changes; 0 cells
+     - pass: base layers, pins, pin order and outline with 0 changes, 0 cells
        added, removed, resized or moved, 67 nets rerouted
      - 117 s
    * - ``equiv``
