@@ -307,6 +307,36 @@ puts [format "gated branches: target %.1f ps, %d gates from %.1f ps early to %.1
   $gate_target [llength $gate_leads] [tcl::mathfunc::max {*}$gate_leads] [expr {-[tcl::mathfunc::min {*}$gate_leads]}] \
   $delayed_gates $gate_delays]
 
+# early leaves
+# A flop alone, such as a spare flop between the payload macro and the
+# partition's edge, got a leaf of its own high in the tree and came out
+# 45.1 ps ahead of the mean register arrival at SS once routed, against the
+# 44.45 ps port window (run p16-fbc_enc-route). Registers on one clock net
+# whose mean is early by more than the gate window get delay buffers ahead of
+# their clock pins.
+estimate_parasitics -placement
+set leaf_pins [dict create]
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && is_clock"] {
+  if {[dict exists $key_sinks [get_full_name $pin]]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net in {"" NULL} || abs([get_property $pin arrival_max_rise]) >= 1e6} continue
+  dict lappend leaf_pins [get_full_name $net] $pin
+}
+set leaf_delays 0
+set delayed_leaves 0
+dict for {net pins} $leaf_pins {
+  set lead [expr {$gate_target - [tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
+  if {$lead <= $gate_balance_window} continue
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation] x y
+  for {set count [expr {max(1, round($lead / $key_delay_stage))}]} {$count > 0} {incr count -1} {
+    insert_buffer -load_pins $pins -buffer_cell $key_delay_buffer -buffer_name leaf_delay -net_name leaf_delay_net \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    incr leaf_delays
+  }
+  incr delayed_leaves
+}
+puts "early leaves: $delayed_leaves leaves delayed by $leaf_delays buffers"
+
 # register files back on the tree
 # A register file launches its read data 200 ps after its clock and needs
 # 50 ps of hold on its inputs, so it is clocked well ahead of the flops. Each
