@@ -361,3 +361,98 @@ tracker depth, the port's beat budget and the outline through at two lanes.
      - At two lanes an entry is held for up to 83 cycles plus the response
        latency at 15 slots, and 64 entries cover 8,109 cycles.
      - specification, section Tracker depth
+
+Spare cell review
+-----------------
+
+Spare cells were added at both levels for metal-only fixes (specification,
+section Spare cells), and the stages of both levels were changed to read their
+constraints after their parasitics. The review worked the reach on both levels'
+rows, the utilization margin, the spares' drive, the scan and clock hook-up of
+the spare flops, the sign-off checks that tied inputs and open outputs meet,
+and the eviction inputs' hold budget on release 1.0's routed top. It was held
+while the first partition run with spares (p16-fbc_enc-route) was routing, and
+before the top's run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The eviction inputs' hold cells were put down to skid registers clocked
+       28 to 40 ps after the budget's reference register. Those figures are
+       the hold check's derates. Without derates the skid registers are level
+       with the reference (419.7 to 447.3 ps at SS against 444.3 ps), and the
+       check recovers no common clock path between the reference register and
+       the capture register, although both hang below the spine's north tap
+       (27.1 ps at SS, 16.9 ps at FF). Without the cells all 620 skid bits and
+       462 of the output register bits miss hold at FF, by up to 40.0 ps.
+       Closing hold by clock alone needs the stations' branches at about
+       384 ps at SS, 29 ps below the register window's floor of 413 ps, so
+       the window would grow to about 130 ps against 100.
+     - serious
+     - None in the tree. Station branches fed from further up gain about half
+       as much at FF as at SS, so the lead that FF needs costs at least 70 ps
+       at SS and a window of 145 ps, and it moves hold onto the stations'
+       outputs. The delay cells stay as the least cost, and the open item is
+       restated with figures without derates.
+     - p15t-thyme_fbc-cts (four tree builds), ``make hold-buffers``
+   * - S2
+     - The top's tree, global route and eco stages still read their
+       constraints before their parasitics after the partition's stages were
+       changed.
+     - serious
+     - The top's tree stage estimates before its last read, global route
+       reads after its first estimate of the routes, and the eco after both
+       SPEF reads.
+     - p15t-thyme_fbc-cts, p17-thyme_fbc-route
+   * - S3
+     - The ``pclk`` spare flops stood within 30 um of the centroid of the APB
+       block's registers, which spread over 93 x 91 um. 460 of its 1,537
+       registers had no ``pclk`` spare within 25 um, the farthest 70.6 um away,
+       and a fix there would have had to change a clock net.
+     - serious
+     - Every cluster within 25 um of a register on ``pclk`` holds a ``pclk``
+       flop (24 clusters), and the spares stage fails if a register on
+       ``pclk`` lies farther than 25 um from one.
+     - the top's spares stage (17.6 um at most on release 1.0's placement)
+   * - S4
+     - The first spares stage left the spare cells' supply pins unconnected,
+       marked the tie nets dont_touch, which stops the chains' stitch from
+       cutting a scan input, and left the spare flops' QN without a net for
+       the chain.
+     - serious
+     - The stage connects the supplies and fails on an unconnected supply
+       pin, leaves the tie nets free, and gives each spare flop a QN net.
+     - both spares stages (``check_supplies``), p16-fbc_enc-route
+   * - S5
+     - The partition's global route stage picks the budgets' reference
+       register on its estimates of the full route, in which the clock nets
+       run on M2 and M3, before the stage puts back their M4 and M5 guides.
+     - minor
+     - None. Repair in that stage keeps 10 ps of setup margin, and the eco
+       reads the constraints again on extracted parasitics. A second read of
+       the constraints in one session was left out, because the signoff
+       command's SDC procedures refuse some changes of a referenced input
+       delay.
+     - the eco's and sign-off's slack on the same ports (run record of
+       p16-fbc_enc-route)
+   * - S6
+     - The specification gave the partition's spares 66 um², where the stage
+       reports 67.1 um² with the tie cells, 0.50 points of the core, and left
+       0.24 points of margin to the utilization target unstated.
+     - minor
+     - The specification gives both figures.
+     - p16-fbc_enc-route (utilization after routing)
+
+The review also named a risk that it could not show as a failure: the spare
+flops add 40 sinks to each partition's tree and 75 to the spine's (51 on
+``clk`` and 24 on ``pclk``), twelve of them in the channel arms, up to 63 um
+from the nearest spine register, while release 1.0's register window was
+99.3 ps against 100 at SS. Flat timing of the runs with spares measures the
+window.
