@@ -431,6 +431,27 @@ held at 0 in functional operation. ``make top-scan-shift`` loaded, captured and
 unloaded every chain of the routed top with 853,471 bits checked and no
 mismatch (run p15-thyme_fbc-route).
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only fixes (specification, section
+Spare cells). Each partition has 40 clusters of 12 spares on a grid of about
+19 x 18 um, and the spine has 51 clusters of 15 spares along the spine and the
+channel arms, with a ``pclk`` flop in the 24 clusters near the APB block's
+registers. Every row site of either level lies within 25 um of a cluster that
+holds one of each function. A cluster's cells are named ``spare_c<NN>_<function>_<k>``
+(for example ``spare_c07_nand2_0``), its tie cells ``spare_c<NN>_tielo_<k>`` on
+the nets ``spare_c<NN>_low_<k>``. Gate inputs are tied low and outputs are open.
+The spare flops are clocked from the free-running branch of their clock and sit
+on the scan chains, so a fix that uses one changes no clock net and no chain.
+
+A fix is an edit list in ``eco/`` applied to a level's final database by the
+metal-only fix stage, and it is judged by that level's fix configuration of
+sign-off, whose frozen table keeps the base layers, pins, pin order and outline
+(notes on metal-only fixes). A fix inside a partition changes the partition's
+GDS, netlist, SPEF and timing views, but not its abstract, so the top takes
+the new views and is timed again without a new floorplan.
+
 Hand-off views
 --------------
 

@@ -4,13 +4,12 @@ Metal-only fixes with spare cells
 Both levels carry clusters of spare gates, which are placed after global
 placement and kept to the end of the flow. A cluster ``spare_c<NN>`` contains
 inverters, buffers, two-input gates, complex gates and scan flops named
-``spare_c<NN>_<function><k>`` (for example ``spare_c07_inv0`` or
-``spare_c07_nand2_0``), and a tie-low cell ``spare_c<NN>_tielo`` that drives the
-net ``spare_c<NN>_low``. A cluster may also have a tie-high cell
-``spare_c<NN>_tiehi`` on ``spare_c<NN>_high``. Every gate input is on a tie net
-of its own cluster, every output is open, and the gates are marked dont_touch.
-Spare flops are clocked from the tree and stitched into the scan chains, with D
-tied low.
+``spare_c<NN>_<function>_<k>`` (for example ``spare_c07_inv_0`` or
+``spare_c07_nand2_0``), and tie-low cells ``spare_c<NN>_tielo_<k>`` that drive
+the nets ``spare_c<NN>_low_<k>``, at most 16 inputs each. Every gate input is
+on a tie net of its own cluster, every output is open, and the gates are marked
+dont_touch. Spare flops are clocked from the tree and stitched into the scan
+chains, with D tied low.
 
 A fix after the release is made on a level's final database by rewiring spare
 gates into the logic. Every cell, fill cell and base layer stays where the
