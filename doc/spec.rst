@@ -1437,7 +1437,10 @@ to the latch's closing edge, and only the short wire to the next scan input
 has the half period after the latch opens. A partition's latch beside the
 launching partition's ``clk`` pin, 160 um from the next scan input, missed that
 half period by 42.6 ps at SS at the tree stage once it was clocked with the
-registers. ``make top-scan-shift``
+registers. A latch opens on the falling edge, which comes up to 50 ps after the rising
+edge at SS, so a latch whose falling edge would come after the latest flop's
+rising edge is fed from further up the tree until it does not, and the latches
+stay inside the register window (run p15t-thyme_fbc-cts). ``make top-scan-shift``
 loads, captures and unloads every top chain in Verilator and reads every flop
 by name, and it asserts that ``scan_en`` and ``test_mode`` change at least four
 core cycles before the next active clock edge, which is the protocol behind the
@@ -1968,19 +1971,25 @@ continue under the same rule for the outline, which stays fixed.
 Open items
 ----------
 
-The following stand open. The pending list of sign-off is empty.
+The following stand open.
 
 - Both levels exceed the estimated cell counts (section Floorplan). At the lane
   count of 2 the partition has about 30,000 cells, the size to which its plan is
   corrected (section Throughput).
-- The eviction inputs are captured in the stations' skid registers, which are
-  clocked behind the stations' clock gates later than the register that the
-  eviction budget counts from. In the hold check of run p15-thyme_fbc-route
-  the skid register of ``ev1_data[52]`` is clocked at 452.6 ps at SS and
-  287.9 ps at FF, 39.6 ps and 28.0 ps after that register (413.0 ps and
-  259.9 ps), each with the derate of the hold check. The inputs therefore carry hold cells,
-  which cost setup at SS, and 14 of them had to be SLVT cells in that run.
-- The tree, global route and eco stages of both levels read the SDC before
-  their parasitics, so their port budgets count from a register picked on an
-  earlier clock tree, a few ps off the routed mean. The threshold swap stage of
-  the top, which sets the final slack, reads them in the right order.
+- The eviction inputs carry hold delay cells (1,155 hold buffers, 757 of them
+  delay cells, in release 1.0, sorted by ``make hold-buffers``). Without
+  derates the stations' registers are clocked level with the register that the
+  eviction budget counts from, but the hold check adds its derates and
+  recovers no common clock path between the two, although both lie below the
+  spine's north tap (27.1 ps at SS and 16.9 ps at FF on release 1.0). Closing
+  hold by the clock would need the stations' branches about 27 ps ahead of the
+  reference at FF, which costs at least 70 ps at SS and a register window of
+  about 145 ps against the 100 ps target (run p15t-thyme_fbc-cts). The delay
+  cells stay as the least cost.
+- The eco's detailed route can end its passes with a marker that no pass
+  clears (one M4 short at the header register file in run
+  p16-fbc_enc-route). A new session that routes the marked nets again finds
+  about 130 spacing markers on wires that sign-off's routing check passes, so
+  the make rule's repair session fails where it is needed. The same holds for
+  the metal-only fix stage, whose router walks the whole die in every pass
+  (run e1-fbc_enc-spare).
