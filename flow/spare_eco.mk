@@ -5,8 +5,6 @@
 # SPARE_START holds the level's 6_final.odb and 6_final.spef, and the fix
 # writes its own database, layout, netlist and parasitics in SPARE_BUILD.
 SPARE_THREADS ?= $(THREADS)
-# last pass of the detailed router, -droute_end_iter (see flow/common/spare_eco.tcl)
-SPARE_ROUTE_END_ITER ?= 1
 SPARE_OPENROAD = openroad -exit -no_init -threads $(SPARE_THREADS)
 
 fbc_enc-spare-eco fbc_enc-spare-candidates: SPARE_START ?= $(FBC_ENC_BUILD)
@@ -31,19 +29,13 @@ define spare_eco
 	  [ "$$(realpath -m $(SPARE_BUILD))" != "$$(realpath -m $$folder)" ] || { echo "SPARE_BUILD must not be a level's build"; exit 1; }; \
 	done
 	mkdir -p $(SPARE_BUILD)/logs $(SPARE_BUILD)/reports
-	rm -f $(SPARE_BUILD)/6_final.* $(SPARE_BUILD)/spare_eco_access.txt $(SPARE_BUILD)/reports/spare_eco* $(SPARE_BUILD)/logs/*
+	rm -f $(SPARE_BUILD)/6_final.* $(SPARE_BUILD)/reports/spare_eco* $(SPARE_BUILD)/logs/*
 	date +%s > $(SPARE_BUILD)/logs/begin
 	$(call spare_step,spare_eco_before,flow/common/spare_eco_timing.tcl,SPARE_LEVEL=$(1) SPARE_DB=$(SPARE_START)/6_final.odb \
 	  SPARE_SPEF=$(SPARE_START)/6_final.spef SPARE_EDITS=$(SPARE_EDITS) SPARE_CANDIDATES=0 SPARE_VIEWS=$(SPARE_VIEWS) \
 	  SPARE_REPORT=$(SPARE_BUILD)/reports/spare_eco_before.rpt)
-	for attempt in 1 2 3 4 5; do \
-	  /usr/bin/time -f '%e s %M KB' -o $(SPARE_BUILD)/logs/spare_eco_$$attempt.time \
-	    env SPARE_START=$(SPARE_START) SPARE_BUILD=$(SPARE_BUILD) SPARE_EDITS=$(SPARE_EDITS) SPARE_ROUTE_END_ITER=$(SPARE_ROUTE_END_ITER) SPARE_SIGNAL_LAYERS=$(2) \
-	    SPARE_CLOCK_LAYERS=$(3) $(SPARE_OPENROAD) -log $(SPARE_BUILD)/logs/spare_eco_$$attempt.log flow/common/spare_eco.tcl \
-	    > $(SPARE_BUILD)/logs/spare_eco_$$attempt.out 2>&1 && status=0 || status=$$?; \
-	  [ $$status -eq 3 ] || break; \
-	done; \
-	[ $$status -eq 0 ] || { tail -20 $(SPARE_BUILD)/logs/spare_eco_$$attempt.out; exit 1; }
+	$(call spare_step,spare_eco,flow/common/spare_eco.tcl,SPARE_START=$(SPARE_START) SPARE_BUILD=$(SPARE_BUILD) SPARE_EDITS=$(SPARE_EDITS) \
+	  SPARE_SIGNAL_LAYERS=$(2) SPARE_CLOCK_LAYERS=$(3) SPARE_LEFS="$(strip $(4))" SPARE_THREADS=$(SPARE_THREADS))
 	/usr/bin/time -f '%e s %M KB' -o $(SPARE_BUILD)/logs/6_stream.time \
 	  flow/common/stream.sh $(SPARE_BUILD)/6_final.def $(1) $(SPARE_BUILD)/6_final.gds $(4) -- $(5) \
 	  > $(SPARE_BUILD)/logs/6_stream.log 2>&1 || { tail -20 $(SPARE_BUILD)/logs/6_stream.log; exit 1; }

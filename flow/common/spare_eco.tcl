@@ -1,4 +1,5 @@
 source flow/common/eco_nets.tcl
+source flow/common/route_held.tcl
 set begin [clock seconds]
 set start $::env(SPARE_START)
 set build $::env(SPARE_BUILD)
@@ -7,7 +8,6 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # design
 read_db $start/6_final.odb
 set block [ord::get_db_block]
-set_routing_layers -signal $::env(SPARE_SIGNAL_LAYERS) -clock $::env(SPARE_CLOCK_LAYERS)
 
 proc find_instance {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -80,8 +80,6 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-
-global_route -start_incremental
 
 # edits
 # Only wiring may change. Placement, size, creation and deletion of cells are
@@ -188,59 +186,20 @@ foreach net [$block getNets] {
 
 # wires of the changed nets
 set stale [changed_signal_nets $block $net_pins $masters]
-set access_list $build/spare_eco_access.txt
-if {[file exists $access_list]} {
-  set file [open $access_list]
-  foreach name [split [string trim [read $file]] "\n"] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "no net $name"
-    }
-    if {$net ni $stale} {
-      lappend stale $net
-      puts "spare eco: wires of $name taken off for pin access"
-    }
-  }
-  close $file
-}
 foreach net $stale {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
 
-# detailed route
-# The router keeps the level's wires but reads about 130 markers on them
-# (131 on release 1.0 in run e1-fbc_enc-spare) that its later passes did not
-# clear, although sign-off's routing check passed that database. Every pass
-# walks the whole die, about 20 minutes on three threads for the partition, so
-# the number of passes is limited, and the stage fails at its end if a marker
-# names a net of the fix.
-# The router can also stop on a pin without an access point (DRT-1231) on a
-# net that the fix did not touch, and a second detailed_route in one session
-# leaves markers that no later pass removes. The net is listed and the session
-# ends with status 3, so that make starts a new one that reroutes it too.
+# route of the changed nets
+# Only the nets of the fix are routed, and every other wire is held. A
+# whole-die detailed route took about 20 minutes a pass on the partition,
+# moved wires of nets that the fix had not touched, and read about 130 old
+# spacing markers that no pass cleared.
 set route_begin [clock seconds]
-utl::teeStringBegin
-set failed [catch {detailed_route -droute_end_iter $::env(SPARE_ROUTE_END_ITER) -output_drc $build/reports/spare_eco_drc.rpt \
-  -verbose 1} message]
-set said [utl::teeStringEnd]
-if {$failed} {
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $said]
-  if {![llength $pins]} {
-    error $message
-  }
-  set file [open $access_list a]
-  foreach {match pin} $pins {
-    set split [string last / $pin]
-    set iterm [[find_instance [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
-    puts $file [[$iterm getNet] getName]
-    puts "spare eco: $pin has no access point, net [[$iterm getNet] getName] listed for the next session"
-  }
-  close $file
-  exit 3
-}
+route_held $stale $build/logs/spare_eco_route $build/reports/spare_eco_drc.rpt $::env(SPARE_LEFS) \
+  $::env(SPARE_SIGNAL_LAYERS) $::env(SPARE_CLOCK_LAYERS) $::env(SPARE_THREADS)
 set route_seconds [expr {[clock seconds] - $route_begin}]
 if {![design_is_routed]} {
   error "the design has unrouted nets after the fix"
@@ -291,7 +250,7 @@ puts $report "router markers $markers, on nets of the fix [llength $own]"
 foreach line $own {
   puts $report "  $line"
 }
-puts $report "detailed route $route_seconds s, session [expr {[clock seconds] - $begin}] s"
+puts $report "route $route_seconds s, session [expr {[clock seconds] - $begin}] s"
 close $report
 
 # the fix's outputs stay for a look at the markers, but the stage fails
