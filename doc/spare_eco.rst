@@ -4,13 +4,12 @@ Metal-only fixes with spare cells
 Both levels carry clusters of spare gates, which are placed after global
 placement and kept to the end of the flow. A cluster ``spare_c<NN>`` contains
 inverters, buffers, two-input gates, complex gates and scan flops named
-``spare_c<NN>_<function><k>`` (for example ``spare_c07_inv0`` or
-``spare_c07_nand2_0``), and a tie-low cell ``spare_c<NN>_tielo`` that drives the
-net ``spare_c<NN>_low``. A cluster may also have a tie-high cell
-``spare_c<NN>_tiehi`` on ``spare_c<NN>_high``. Every gate input is on a tie net
-of its own cluster, every output is open, and the gates are marked dont_touch.
-Spare flops are clocked from the tree and stitched into the scan chains, with D
-tied low.
+``spare_c<NN>_<function>_<k>`` (for example ``spare_c07_inv_0`` or
+``spare_c07_nand2_0``), and tie-low cells ``spare_c<NN>_tielo_<t>`` that drive
+the nets ``spare_c<NN>_low_<t>``. Every gate input is on a tie net of its own
+cluster, every output is open, and the gates are marked dont_touch. Spare
+flops are clocked from the tree and stitched into the scan chains, with D tied
+low.
 
 A fix after the release is made on a level's final database by rewiring spare
 gates into the logic. Every cell, fill cell and base layer stays where the
@@ -82,29 +81,70 @@ The fix runs these steps:
    worst setup slack at the slow corner and hold slack at the fast corner, the
    slack through the driver of each net that the edits name, and the
    candidates.
-2. ``flow/common/spare_eco.tcl`` applies the edits inside an incremental global
-   route, takes the wires off every net whose pins changed, routes those nets
-   globally and in detail, and writes ``6_final.odb``, ``6_final.def``,
-   ``6_final.v`` and ``6_final.spef`` as the level's final stage does. Fill
-   stays in place. The detailed router keeps the level's wires but walks the
-   whole die in every pass, so its passes are limited by
-   ``SPARE_ROUTE_END_ITER``, which is given as ``-droute_end_iter`` (the
-   default of 1 ran two passes). It also reads about 130 spacing markers on the
-   level's own wires that no pass clears, so the stage lists the markers that
-   name a net of the fix, writes its outputs, and then fails if there is any.
-   If the detailed router stops on a pin without
-   an access point (DRT-1231) on a net that the fix did not touch, that net is
-   listed, the session ends with status 3, and make starts a new session that
-   reroutes it too (at most five sessions).
+2. ``flow/common/spare_eco.tcl`` applies the edits, takes the wires off every
+   net whose pins changed, routes those nets with every other wire held (see
+   below), and writes ``6_final.odb``, ``6_final.def``, ``6_final.v`` and
+   ``6_final.spef`` as the level's final stage does. Cells and fill stay in
+   place. The router's markers go to ``reports/spare_eco_drc.rpt``, and the
+   stage lists those that name a net of the fix, writes its outputs, and then
+   fails if there is any.
 3. ``flow/common/stream.sh`` writes ``6_final.gds`` with the level's LEFs and
    cell layouts.
 4. The timing step runs again on the fixed database and its new parasitics.
 
 ``reports/spare_eco.rpt`` in the fix's folder then gives the cells touched, the
 nets rerouted by the fix, the router's markers, the slack before and after,
-and the time that the stage took. The router writes every net's wires back in
-its own form, so the nets that it moved are counted by the ``frozen`` check of
-sign-off (``nets_rerouted``), not by the stage.
+and the time that the stage took. Sign-off's ``frozen`` check counts the nets
+whose wires differ from the start database (``nets_rerouted``).
+
+Route with held wires
+---------------------
+
+A detailed route of the whole database walks the whole die in every pass,
+about 20 minutes a pass on three threads for the partition. It moves wires of
+nets that the fix did not touch (67 nets were rerouted for 4 changed ones in
+run e1-fbc_enc-spare), and it reads about 130 old spacing markers on the
+level's own wires that no pass clears. Marking wires FIXED or dont_touch does
+not keep them in place. So the stage routes only the nets of the fix, with
+every other wire held, in the following way.
+
+1. The edited design, with the fix's nets unrouted, is written as a DEF.
+2. A scratch OpenROAD session (``flow/common/route_held_session.tcl``) reads
+   that DEF with the technology, cell and block LEFs. It starts from the DEF
+   rather than the database, because the router was seen to crash when such a
+   session started from a database.
+3. In that session every routed net outside the fix becomes a special net, and
+   each segment, patch and via of its wire becomes a fixed shape with exactly
+   the wire's geometry. The router checks new wires against those shapes but
+   never moves them, and it reports no marker between two of them.
+4. The global router and then the detailed router route the remaining nets:
+   the fix's nets and any other net that the start database left without
+   wires, unless it has fewer than two pins.
+5. The new wires are written out opcode by opcode and copied into the edited
+   database (``flow/common/route_held.tcl``). Every other net keeps its wires
+   exactly as in the start database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - clock layers
+     - block LEFs
+   * - ``fbc_enc``
+     - M2 to M5
+     - M4 to M5
+     - ``fakeregfile_64x64``, ``fakeregfile_128x64``
+   * - ``thyme_fbc``
+     - M2 to M7
+     - M2 to M7
+     - the partition's abstract from ``SPARE_VIEWS``
+
+The scratch session's net list, wires and log are kept in the fix's
+``logs/`` folder as ``spare_eco_route.*``. A held net loses its non-default
+rule in the scratch session, so a new wire may run beside a clock wire at the
+default spacing and not at the rule's doubled spacing. A pin of the fix that
+has no access point (DRT-1231) stops the route, and the stage fails.
 
 Sign-off of a fix
 -----------------

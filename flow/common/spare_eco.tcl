@@ -121,7 +121,7 @@ while {[gets $file text] >= 0} {
         error "line $line: no net $net_name"
       }
       set old [$iterm getNet]
-      if {$old ne "NULL" && ![regexp {^spare_c\d+_(low|high)$} [$old getName]]} {
+      if {$old ne "NULL" && ![regexp {^spare_c\d+_(low|high)(_\d+)?$} [$old getName]]} {
         error "line $line: [$inst getName]/$pin_name is on [$old getName], not on a tie net"
       }
       if {[$iterm isOutputSignal] && [net_driver $net] ne ""} {
