@@ -5,8 +5,8 @@
 # on the spared top from make thyme_fbc-spare-candidates.
 create_net eco_rehearsal_0
 create_net eco_rehearsal_1
-connect spare_c00_inv0 A _36119_
-connect spare_c00_inv0 Y eco_rehearsal_0
-connect spare_c00_inv1 A eco_rehearsal_0
-connect spare_c00_inv1 Y eco_rehearsal_1
+connect spare_c00_inv_0 A _36119_
+connect spare_c00_inv_0 Y eco_rehearsal_0
+connect spare_c00_inv_1 A eco_rehearsal_0
+connect spare_c00_inv_1 Y eco_rehearsal_1
 reconnect u_apb.prdata[5]$_SDFF_PN0_ D eco_rehearsal_1

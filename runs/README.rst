@@ -352,3 +352,18 @@ its own under its id.
      - two spare inverters put into ``net1822``; the router walks the whole
        die in every pass (about 20 minutes) and left shorts on the new net,
        so the stage failed
+   * - e2-fbc_enc-spare
+     - 2026-12-26
+     - ``fbc_enc``
+     - spare-cell fix rehearsal on the final database of p16-fbc_enc-route
+       with the route with held wires: edits, route of the fix's nets, GDS,
+       sign-off's frozen, equiv, gatesim, routing and drc
+     - +30.5
+     - 0
+     - +3.0
+     - not run
+     - 0 router markers, 1 short from the start database in ``routing``
+     - unchanged
+     - two spare inverters of cluster 33 put into ``net2469``; 4 nets
+       rerouted and 0 cells moved; stage 166 s; frozen, equiv, gatesim and
+       drc pass
