@@ -30,6 +30,9 @@ proc route_held {nets scratch report lefs signal_layers clock_layers threads} {
   file delete $scratch.def
 }
 
+# opcodes of dbWireDecoder in the order of their values
+set wire_opcodes {path junction short vwire point point_ext via tech_via rect iterm bterm rule end}
+
 # The decoder's getRect has no Tcl binding, so a patch's offsets are read from
 # the wire's data, which holds them from the index of the RECT opcode on.
 proc wire_patch {wire decoder} {
@@ -48,36 +51,36 @@ proc write_net_wires {nets path} {
     }
     puts $file [list net [$net getName]]
     $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    while {[set op [lindex $::wire_opcodes [$decoder next]]] ne "end"} {
       switch $op {
-        0 {
+        path {
           puts $file [list path [[$decoder getLayer] getName] [$decoder getWireType]]
         }
-        1 {
+        junction {
           puts $file [list junction [$decoder getJunctionValue] [$decoder getWireType]]
         }
-        4 {
+        point {
           puts $file [list point [$decoder getJunctionId] {*}[$decoder getPoint]]
         }
-        5 {
+        point_ext {
           puts $file [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
         }
-        6 {
+        via {
           puts $file [list via [$decoder getJunctionId] [[$decoder getVia] getName]]
         }
-        7 {
+        tech_via {
           puts $file [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]]
         }
-        8 {
+        rect {
           puts $file [list rect {*}[wire_patch $wire $decoder]]
         }
-        9 - 10 {
+        iterm - bterm {
         }
-        11 {
+        rule {
           puts $file [list rule [[[$decoder getRule] getNonDefaultRule] getName]]
         }
         default {
-          error "net [$net getName]: wire opcode $op is not copied"
+          error "net [$net getName]: a $op opcode is not copied"
         }
       }
     }

@@ -6,7 +6,6 @@ foreach lef $::env(ROUTE_HELD_LEFS) {
 }
 read_def $::env(ROUTE_HELD_DEF)
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 
 # listed nets
 set file [open $::env(ROUTE_HELD_NETS)]
@@ -26,7 +25,8 @@ foreach name $names {
 
 # A held shape is given a shape type other than NONE, because the router
 # extends an untyped special wire by half its width at both ends. The router
-# also wants one even side on a rectangle, so an odd square is drawn as two.
+# also wants one even side on a rectangle, so one with two odd sides is drawn
+# as two that overlap.
 proc held_box {swire layer x1 y1 x2 y2} {
   if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
     odb::dbSBox_create $swire $layer $x1 $y1 [expr {$x2 - 1}] $y2 IOWIRE
@@ -49,24 +49,24 @@ foreach net [$block getNets] {
   set points [dict create]
   set last {}
   $decoder begin $wire
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+  while {[set op [lindex $::wire_opcodes [$decoder next]]] ne "end"} {
     switch $op {
-      0 - 2 - 3 {
+      path - short - vwire {
         set layer [$decoder getLayer]
         set half [expr {[$layer getWidth] / 2}]
         set last {}
       }
-      1 {
+      junction {
         set layer [$decoder getLayer]
         set half [expr {[$layer getWidth] / 2}]
         lassign [dict get $points [$decoder getJunctionValue]] x y
         set last [list $x $y $half]
       }
-      11 {
+      rule {
         set half [expr {[[$decoder getRule] getWidth] / 2}]
       }
-      4 - 5 {
-        if {$op == 4} {
+      point - point_ext {
+        if {$op eq "point"} {
           lassign [$decoder getPoint] x y
           set extension $half
         } else {
@@ -91,8 +91,8 @@ foreach net [$block getNets] {
         set last [list $x $y $extension]
         dict set points [$decoder getJunctionId] [list $x $y]
       }
-      6 - 7 {
-        set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+      via - tech_via {
+        set via [expr {$op eq "via" ? [$decoder getVia] : [$decoder getTechVia]}]
         lassign $last x y
         odb::dbSBox_create $swire $via $x $y IOWIRE
         set layer [expr {[$via getTopLayer] eq $layer ? [$via getBottomLayer] : [$via getTopLayer]}]
@@ -100,7 +100,7 @@ foreach net [$block getNets] {
         set last [list $x $y $half]
         dict set points [$decoder getJunctionId] [list $x $y]
       }
-      8 {
+      rect {
         lassign [wire_patch $wire $decoder] left bottom right top
         lassign $last x y
         held_box $swire $layer [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]
