@@ -130,11 +130,9 @@ proc read_net_wires {block path} {
         }
         $encoder begin [odb::dbWire_create $net]
         set ids [dict create]
-        set layer NULL
       }
       path {
-        set layer [$tech findLayer [lindex $words 1]]
-        set pending [list path $layer [lindex $words 2]]
+        set pending [list path [$tech findLayer [lindex $words 1]] [lindex $words 2]]
       }
       junction {
         set pending [list junction [lindex $words 1] [lindex $words 2]]
