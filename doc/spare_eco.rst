@@ -124,7 +124,7 @@ every other wire held, in the following way.
    database (``flow/common/route_held.tcl``). Every other net keeps its wires
    exactly as in the start database.
 
-On the partition the route with held wires took 59 s of a 166 s stage on four
+On the partition the route with held wires took 48 s of a 142 s stage on four
 threads, and sign-off's ``frozen`` check counted only the fix's four nets as
 rerouted (run e2-fbc_enc-spare).
 

@@ -365,5 +365,5 @@ its own under its id.
      - 0 router markers, 1 short from the start database in ``routing``
      - unchanged
      - two spare inverters of cluster 33 put into ``net2469``; 4 nets
-       rerouted and 0 cells moved; stage 166 s; frozen, equiv, gatesim and
+       rerouted and 0 cells moved; stage 142 s; frozen, equiv, gatesim and
        drc pass

@@ -79,17 +79,22 @@ Results
    * - step
      - time
    * - timing before
-     - 35 s
+     - 36 s
    * - edits and route
-     - 75 s, of which the route with held wires 59 s and its detailed route
-       35 s
+     - 62 s, of which the route with held wires 48 s and its detailed route
+       29 s
    * - GDS
-     - 6 s
+     - 5 s
    * - timing after
-     - 50 s
+     - 39 s
    * - stage
-     - 166 s
+     - 142 s
 
+The stage ran twice on this database. The second run came after the scripts
+were changed to name the decoder's opcodes, and it gave byte-identical wires
+for the four nets. The times above are the second run's, and the first took
+166 s. Sign-off ran on the outputs of each with the same results, and the
+figures below are the second run's.
 The same stage on the trial base of run e1-fbc_enc-spare, with its earlier
 edit list, took 236 s, of which 90 s for the route. The router went from 15
 markers to 0 in four passes, and sign-off's ``frozen`` check counted 0 cells
@@ -112,22 +117,22 @@ SIGNOFF FAIL on ``routing`` alone.
    * - ``frozen``
      - pass: base layers, pins, pin order and outline with 0 changes, 0 cells
        added, removed, resized or moved, 4 nets rerouted
-     - 96 s
+     - 68 s
    * - ``equiv``
      - pass, with ``scan_en`` at 0 and ``scan_out[0]`` to ``scan_out[3]`` not
        compared
-     - 294 s
+     - 91 s
    * - ``gatesim``
      - pass: 24 of 24 runs
-     - 844 s
+     - 971 s
    * - ``routing``
      - fail: one M4 short between the header register file and
        ``u_header_tracker.header_write_data[62]`` at 51.380, 22.524 um
-     - 543 s
+     - 642 s
    * - ``drc``
      - pass: 0 violations on 36 of 150 windows, 12,899 markers in rules that
        stock blocks break too
-     - 870 s
+     - 999 s
 
 The short is the start database's own. Sign-off of run p16-fbc_enc-route
 failed ``routing`` on the same marker, and the eco route of that run had left
@@ -136,8 +141,10 @@ it. The four rerouted nets are exactly the nets of the fix.
 Not run
 -------
 
-The fix was not run at the top, which has no spared database yet, so the held
-route has not been tried with the partition's abstract as a block. The other
-sign-off checks were not run on the fix, ``drc`` covered 36 windows of 150,
-and the stage in ``flow/common/eco_markers.tcl`` still routes its nets with a
-whole-die detailed route.
+The fix was not run at the top, which has no spared database yet. Only the
+scratch session was tried there, alone, on the final DEF of release 1.0 with
+the partition's abstract and M2 to M7. It held 52,325 nets and routed
+``_36119_`` again with 0 markers in 72 s, and its wires were not copied into
+any database. The other sign-off checks were not run on the fix, ``drc``
+covered 36 windows of 150, and the stage in ``flow/common/eco_markers.tcl``
+still routes its nets with a whole-die detailed route.
