@@ -46,7 +46,7 @@ $(FBC_ENC_BUILD)/5_2_route.odb: $(FBC_ENC_BUILD)/route.stamp
 
 # hold and setup repair on extracted parasitics, and its routing
 $(FBC_ENC_BUILD)/eco.stamp: fbc_enc-FORCE | $(FBC_ENC_BUILD)/5_2_route.odb
-	$(call fbc_enc_stamp,$(FBC_ENC_BUILD)/5_2_route.odb $(FBC_ENC_FLOW)/extract.tcl $(FBC_ENC_FLOW)/eco.tcl flow/common/eco_route.tcl flow/common/eco_markers.tcl flow/common/eco_nets.tcl \
+	$(call fbc_enc_stamp,$(FBC_ENC_BUILD)/5_2_route.odb $(FBC_ENC_FLOW)/extract.tcl $(FBC_ENC_FLOW)/eco.tcl flow/common/eco_route.tcl flow/common/eco_markers.tcl flow/common/route_held.tcl flow/common/route_held_session.tcl flow/common/eco_nets.tcl \
 	  $(FBC_ENC_ROUTE_COMMON),$(FBC_ENC_ROUTE_THREADS))
 
 # the eco's route starts again in a new session for each pin without access
@@ -63,7 +63,8 @@ $(FBC_ENC_BUILD)/5_3_eco.odb: $(FBC_ENC_BUILD)/eco.stamp
 	done; \
 	[ $$status -eq 0 ] || { tail -20 $(FBC_ENC_BUILD)/logs/5_3_eco_route_$$attempt.out; exit 1; }
 	if [ -s $(FBC_ENC_BUILD)/reports/5_3_eco_drc.rpt ]; then \
-	  env $(FBC_ENC_ECO_ROUTE_ENV) $(FBC_ENC_ROUTE_OPENROAD) -log $(FBC_ENC_BUILD)/logs/5_3_eco_markers.log flow/common/eco_markers.tcl \
+	  env $(FBC_ENC_ECO_ROUTE_ENV) ECO_LEFS="$(strip $(FBC_ENC_LEFS))" ECO_THREADS=$(FBC_ENC_ROUTE_THREADS) \
+	    $(FBC_ENC_ROUTE_OPENROAD) -log $(FBC_ENC_BUILD)/logs/5_3_eco_markers.log flow/common/eco_markers.tcl \
 	    > $(FBC_ENC_BUILD)/logs/5_3_eco_markers.out 2>&1 || { tail -20 $(FBC_ENC_BUILD)/logs/5_3_eco_markers.out; exit 1; }; \
 	fi
 

@@ -167,7 +167,7 @@ $(THYME_FBC_BUILD)/5_2_route.odb: $(THYME_FBC_BUILD)/digest/route
 # setup, hold and slew repair on extracted parasitics, and its routing
 $(THYME_FBC_BUILD)/digest/eco: $(THYME_FBC_BUILD)/5_2_route.odb FORCE
 	$(call thyme_fbc_digest,$(THYME_FBC_BUILD)/5_2_route.odb $(THYME_FBC_STAGE_COMMON) $(THYME_FBC_FLOW)/extract.tcl $(THYME_FBC_FLOW)/eco.tcl \
-	  flow/common/eco_route.tcl flow/common/eco_markers.tcl flow/common/eco_nets.tcl,$(THYME_FBC_ROUTE_THREADS))
+	  flow/common/eco_route.tcl flow/common/eco_markers.tcl flow/common/route_held.tcl flow/common/route_held_session.tcl flow/common/eco_nets.tcl,$(THYME_FBC_ROUTE_THREADS))
 
 # the eco's route starts again in a new session for each pin without access,
 # up to eight sessions
@@ -184,7 +184,8 @@ $(THYME_FBC_BUILD)/5_3_eco.odb: $(THYME_FBC_BUILD)/digest/eco
 	done; \
 	[ $$status -eq 0 ] || { tail -20 $(THYME_FBC_BUILD)/logs/5_3_eco_route_$$attempt.out; exit 1; }
 	if [ -s $(THYME_FBC_BUILD)/reports/5_3_eco_drc.rpt ]; then \
-	  env $(THYME_FBC_ECO_ROUTE_ENV) $(THYME_FBC_ROUTE_OPENROAD) -log $(THYME_FBC_BUILD)/logs/5_3_eco_markers.log flow/common/eco_markers.tcl \
+	  env $(THYME_FBC_ECO_ROUTE_ENV) ECO_LEFS="$(strip $(THYME_FBC_LEFS))" ECO_THREADS=$(THYME_FBC_ROUTE_THREADS) \
+	    $(THYME_FBC_ROUTE_OPENROAD) -log $(THYME_FBC_BUILD)/logs/5_3_eco_markers.log flow/common/eco_markers.tcl \
 	    > $(THYME_FBC_BUILD)/logs/5_3_eco_markers.out 2>&1 || { tail -20 $(THYME_FBC_BUILD)/logs/5_3_eco_markers.out; exit 1; }; \
 	fi
 
