@@ -338,6 +338,68 @@ its own under its id.
      - databases byte-identical to p10-fbc_enc-route and p15-thyme_fbc-route;
        SIGNOFF PASS at both levels and with ``--release``; the hand-off check
        failed on three files that it did not list and passed once corrected
+   * - p15t-thyme_fbc-cts
+     - 2026-12-26
+     - ``thyme_fbc``
+     - four tree builds on p15's placement, one to global route
+     - +5.2 (tree), +1.9 (global route)
+     - 0
+     - -11.7 (tree), +2.5 (global route)
+     - 0
+     - not run
+     - unchanged
+     - eviction inputs cannot close hold by the clock within the 100 ps
+       window (476 delay cells left at a 145 ps window); lockup latches fed
+       from further up take the window from 100.3 to 73.2 ps at the tree stage
+   * - p16-fbc_enc-route
+     - 2026-12-26
+     - ``fbc_enc``
+     - synthesis to GDS with spares, sign-off
+     - +30.5
+     - 0
+     - +3.0
+     - 0
+     - 1 (M4 short left by the eco's route)
+     - 53.76% utilization, 480 spares
+     - first run with spares and with the SDC read after the parasitics;
+       SIGNOFF FAIL on a lone spare flop 45.1 ps early (limit 44.45) and the
+       short
+   * - p16b-fbc_enc-route
+     - 2026-12-26
+     - ``fbc_enc``
+     - p16's eco database, the short's net routed again with every other
+       wire held, fill, GDS, sign-off
+     - +30.5
+     - 0
+     - +3.0
+     - 0
+     - 0 in the route
+     - as p16
+     - SIGNOFF FAIL only on the spare flop's clock (clocks) and on the
+       record of release 1.0's figures; routing passes
+   * - p17-thyme_fbc-route
+     - 2026-12-26
+     - ``thyme_fbc``
+     - synthesis to GDS with spares on p16's partition views
+     - P17_WNS
+     - P17_TNS
+     - P17_HOLD
+     - 0
+     - P17_DRC
+     - P17_AREA
+     - P17_NOTE
+   * - p18-fbc_enc-route
+     - 2026-12-26
+     - ``fbc_enc``
+     - P18_STAGE
+     - P18_WNS
+     - 0
+     - P18_HOLD
+     - 0
+     - P18_DRC
+     - P18_AREA
+     - partition tree with early leaves delayed (8 leaves, 9 buffers) and
+       the eco's marker repair in the make rule
    * - e1-fbc_enc-spare
      - 2026-12-26
      - ``fbc_enc``

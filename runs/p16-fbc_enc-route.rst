@@ -85,6 +85,29 @@ and stream. The make rule now routes the nets that the last pass's markers
 name again in a session of their own, and fails if any marker remains
 (``flow/common/eco_markers.tcl``, commit ``38ee6c3``).
 
+p16b-fbc_enc-route
+------------------
+
+A copy of this run's eco database (``/var/cache/thyme/p16b``) was repaired
+twice by hand with the marker stage. The first version routed the short's net
+again in a new whole-die session, which after its first pass read 134
+markers (25 spacing on M1, 107 on M2 and the two shorts) on wires that
+sign-off's routing check passes, and was stopped. The second version routes
+only the marked net, with every other wire held (``flow/common/route_held.tcl``,
+commit ``ad0968e``), and cleared it in 72 s at eight threads with no marker
+left. Fill, netlist, parasitics and GDS followed with the final stage's and the
+make rule's commands, and sign-off ran without ``--record``::
+
+    SIGNOFF FAIL fbc_enc (not signed off): 27 passed; failed: clocks, record
+    fail port_skew/func/SS/clk: 0.045141 ns (at most 0.04445), spare_c23_flop_0/CLK at 0.2296, mean 0.2747
+    fail excepted_endpoints: 16328, recorded as 16248 (within 0.02)
+
+``routing`` passed. The spare flop's clock is unchanged, as expected, since
+the tree was not built again. The ``record`` check compares with release 1.0's
+figures in ``runs/signoff.csv``, and the spares add 80 endpoints under
+exceptions (the spare flops' scan inputs and enables), so the record is written
+again by the release's own run.
+
 Both fixes are in the next partition run, p18-fbc_enc-route. The top's run
 p17-thyme_fbc-route uses this run's partition views.
 

@@ -47,6 +47,14 @@ The project's checks passed in the same run: scan shift at both levels, the tap 
 
 The databases of the release are byte-identical to those of p10-fbc_enc-route and p15-thyme_fbc-route, so the figures in the table above are the release's. Later commits change only the testbench (mutation check 19 of 20 in control logic at the top), the hand-off check and the documents.
 
+## Release 1.1 (in progress)
+
+Release 1.1 adds spare cells for metal-only fixes at both levels, inside release 1.0's outline, with the RTL, pins and budgets of release 1.0 (specification, section Spare cells; integration notes, section Spare cells). It has no commit yet: the clean-checkout `make signoff` has not been run. The closure runs so far give the figures below beside release 1.0's.
+
+REL11_TABLE
+
+REL11_TEXT
+
 ## Status
 
 The RTL was frozen at commit `ec9cdbd`, and the lane count was set to 2 afterwards, which re-froze the partition's outline at 96.768 x 144.720 um (specification, section RTL freeze). The top's die follows from the partition: 243.54 x 299.70 um, a 72,989 um² bounding box (run p15-thyme_fbc-route), which the locked limits now hold as the outline of release 1.0. The later RTL changes are listed in that section with the report and run that called for each.
