@@ -555,6 +555,13 @@ fault at a time into a copy of the set and confirms that the check refuses each.
 Sign-off status
 ---------------
 
+The table gives release 1.0, which is the signed-off hand-off. The views and
+layouts with spare cells (release 1.1) are not signed off yet. In their first
+closure runs the partition failed only on one spare flop's clock, 0.7 ps
+beyond the port-register window (p16b-fbc_enc-route), and the top missed hold
+at FF on nine eviction inputs by up to 8.2 ps (p17-thyme_fbc-route). The chip
+should integrate release 1.0 until release 1.1 is signed off.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 22 18 46
