@@ -1985,7 +1985,10 @@ The following stand open.
   hold by the clock would need the stations' branches about 27 ps ahead of the
   reference at FF, which costs at least 70 ps at SS and a register window of
   about 145 ps against the 100 ps target (run p15t-thyme_fbc-cts). The delay
-  cells stay as the least cost.
+  cells stay as the least cost. With spares, the cells that the tree stage put
+  in cost up to 46 ps of setup at SS at global route, and after the eco and
+  the threshold swaps nine of these inputs missed hold at FF by up to 7.7 ps
+  at sign-off (run p17-thyme_fbc-route).
 - The eco's detailed route can end its passes with a marker that no pass
   clears (one M4 short at the header register file in run
   p16-fbc_enc-route). A new session that routes the marked nets again finds
