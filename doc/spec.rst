@@ -1989,10 +1989,12 @@ The following stand open.
   in cost up to 46 ps of setup at SS at global route, and after the eco and
   the threshold swaps nine of these inputs missed hold at FF by up to 7.7 ps
   at sign-off (run p17-thyme_fbc-route).
-- The eco's detailed route can end its passes with a marker that no pass
-  clears (one M4 short at the header register file in run
-  p16-fbc_enc-route). A new session that routes the marked nets again finds
-  about 130 spacing markers on wires that sign-off's routing check passes, so
-  the make rule's repair session fails where it is needed. The same holds for
-  the metal-only fix stage, whose router walks the whole die in every pass
-  (run e1-fbc_enc-spare).
+- The eco's detailed route can end its 64 passes with a short that no pass
+  clears, on M4 at the east edge of the header register file, 0.1 um inside
+  its outline, on a write data net (``header_write_data[62]`` in run
+  p16-fbc_enc-route, ``[56]`` in p18-fbc_enc-route). The eco's make rule now
+  routes such a net again with every other wire held, which cleared p16's
+  short in 72 s (p16b-fbc_enc-route), but the pin access that causes it is
+  not understood, and the repair has not yet run inside a make run.
+- The metal-only fix stage has been rehearsed at the partition only (run
+  e2-fbc_enc-spare), and release 1.1 has no clean-checkout run yet.

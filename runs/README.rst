@@ -391,13 +391,13 @@ its own under its id.
    * - p18-fbc_enc-route
      - 2026-12-26
      - ``fbc_enc``
-     - P18_STAGE
-     - P18_WNS
+     - eco route (stopped in the marker repair, eco database lost)
+     - +20.4 (eco estimate)
      - 0
-     - P18_HOLD
+     - +4.1 (eco estimate)
      - 0
-     - P18_DRC
-     - P18_AREA
+     - 1 (M4 short at the header register file)
+     - as p16
      - partition tree with early leaves delayed (8 leaves, 9 buffers) and
        the eco's marker repair in the make rule
    * - e1-fbc_enc-spare
