@@ -381,13 +381,15 @@ its own under its id.
      - 2026-12-26
      - ``thyme_fbc``
      - synthesis to GDS with spares on p16's partition views
-     - P17_WNS
-     - P17_TNS
-     - P17_HOLD
+     - +5.3
      - 0
-     - P17_DRC
-     - P17_AREA
-     - P17_NOTE
+     - -7.7 (sign-off, FF)
+     - 0
+     - 0 in the eco's route; sign-off DRC not finished
+     - 789 spares, die unchanged
+     - SIGNOFF FAIL: hold on nine eviction inputs at FF, clock-pin slew of
+       ``pclk`` spare flops in the channel arm, LVS against another
+       partition layout
    * - p18-fbc_enc-route
      - 2026-12-26
      - ``fbc_enc``

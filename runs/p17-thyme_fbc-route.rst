@@ -85,7 +85,25 @@ delay at SS. ``make hold-buffers`` on the final database:
 Sign-off
 --------
 
-SIGNOFF_P17
+``signoff run`` with eight jobs, without ``--record``, on the final
+database with the views of p16 and the partition layout of p16b. DRC had not
+finished when this record was written; every other check had::
+
+    FAIL  slack   hold/func/FF: -0.007664 ns, ev0_line[1] to g_encoder[0].u_station.u_skid_data.q[129]$_DFF_P_/D; 9 of 44247 endpoints miss
+    FAIL  clocks  slew/func/TT: 101.54 ps (at most 60), spare_c49_apbflop_0/CLK; 13 of 15031 pins over
+    FAIL  lvs     gds/cells: fbc_enc is not drawn as in its library
+
+Equivalence, RTL comparison, gate-level simulation, routing, electrical,
+crossings, power, IR drop (0.56% on VDD, 0.59% on VSS at the top) and mutants
+(survivors 2, 11 and 97, as in release 1.0) passed.
+
+The clock slew fails on the ``pclk`` spare flops of the east channel arm. The
+tree stage shares the APB block's long leaves beyond 30 um, but it finds them
+by the APB block's instance names, which the spare flops do not carry, so
+their leaves were built as the spine's and were not split. The leaves must be
+found by their clock instead. The LVS failure is of this run's making: the
+top's GDS had merged p16's partition layout, while sign-off was given p16b's,
+in which one net was routed again.
 
 Not run on this database: flat timing, the tap report, top scan shift and the
 metal-only fix rehearsal at the top.

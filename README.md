@@ -60,11 +60,11 @@ Release 1.1 adds spare cells for metal-only fixes at both levels, inside release
 | setup at SS, partition / top | +15.7 / +5.0 ps | +30.5 ps (p16b, sign-off) / +5.3 ps (p17, final stage) |
 | hold at FF, partition / top | +3.1 / +2.1 ps | +3.0 ps (p16b, sign-off) / -8.2 ps on nine eviction inputs (p17, final stage) |
 | flat timing | setup +0.9 ps, hold +5.1 / +1.4 ps | not run |
-| power, partition / top | 54.8 / 232.1 mW | 54.8 mW (p16b) / P17_POWER |
-| static IR drop, VDD | 1.20% (partition 0.41%, top 0.79%) | partition 0.40% (p16b) / P17_IR |
+| power, partition / top | 54.8 / 232.1 mW | 54.8 mW (p16b) / sign-off power check passed (p17) |
+| static IR drop, VDD | 1.20% (partition 0.41%, top 0.79%) | partition 0.40% (p16b) / top 0.56% (VSS 0.59%, p17) |
 | hold buffers, partition / top | 2.14% / 3.12% of cell area | 2.25% / 2.95% |
 | SLVT share, partition / top | 9.56% / 8.57% | 9.38% / 8.35% |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF FAIL (p16b: one spare flop's clock 0.7 ps early, and the record of release 1.0's figures); top P17_VERDICT |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF FAIL (p16b: one spare flop's clock 0.7 ps early, and the record of release 1.0's figures); top SIGNOFF FAIL (p17: hold at FF on nine eviction inputs, clock-pin slew at TT on 13 pins of `pclk` spare flops in the channel arm, and LVS against a repaired partition layout that the top GDS did not merge) |
 
 The spares stage of each level places the clusters after placement, and the target script counts them by function and measures their reach (`make spare-drive` gives each spare's slew into 25 um of wire). The partition's lone spare flop beside its payload macro came out 45.1 ps ahead of the mean register arrival (limit 44.45 ps), and the tree stage now delays such leaves; that run (p18-fbc_enc-route) had not finished routing when this was written. The eco's route left one short in p16-fbc_enc-route, which the eco now routes again with every other wire held. At the top the eviction inputs again decide closure: their delay cells cost setup at SS, and the eco and the threshold swap stage left nine of them short of hold at FF (run p17-thyme_fbc-route). The metal-only fix stage was rehearsed on the partition of p16-fbc_enc-route (run e2-fbc_enc-spare: four nets rerouted, no cell moved, frozen, equivalence, gate simulation and DRC passed) and not yet at the top.
 
