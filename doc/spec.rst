@@ -1997,9 +1997,9 @@ The following stand open.
   short in 72 s (p16b-fbc_enc-route), but the pin access that causes it is
   not understood, and the repair has not yet run inside a make run.
 - The ``pclk`` spare flops of the east channel arm reached 101.5 ps of clock
-  slew at TT against 60 (13 pins, run p17-thyme_fbc-route). The top's tree
-  stage splits the APB block's long leaves, but finds them by instance name,
-  so the spare flops' leaves were not split. They must be found by their
-  clock.
+  slew at TT against 60 (13 pins, run p17-thyme_fbc-route). The leaves have
+  not been read yet. One suspect is that the top's tree stage finds the APB
+  block's leaves, which it splits beyond 30 um, by instance name, which the
+  spare flops do not carry.
 - The metal-only fix stage has been rehearsed at the partition only (run
   e2-fbc_enc-spare), and release 1.1 has no clean-checkout run yet.

@@ -97,11 +97,12 @@ Equivalence, RTL comparison, gate-level simulation, routing, electrical,
 crossings, power, IR drop (0.56% on VDD, 0.59% on VSS at the top) and mutants
 (survivors 2, 11 and 97, as in release 1.0) passed.
 
-The clock slew fails on the ``pclk`` spare flops of the east channel arm. The
-tree stage shares the APB block's long leaves beyond 30 um, but it finds them
-by the APB block's instance names, which the spare flops do not carry, so
-their leaves were built as the spine's and were not split. The leaves must be
-found by their clock instead. The LVS failure is of this run's making: the
+The clock slew fails on the ``pclk`` spare flops of the east channel arm.
+Their leaves were not read before this record was written. The tree stage
+splits the APB block's leaves beyond 30 um, one copy for each 25 um, but it
+finds those leaves by the APB block's instance names, which the spare flops do
+not carry, so their leaves were held to the spine's 50 um instead. That is a
+suspect, not a finding. The LVS failure is of this run's making: the
 top's GDS had merged p16's partition layout, while sign-off was given p16b's,
 in which one net was routed again.
 

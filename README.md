@@ -77,7 +77,7 @@ Closed: the specification, interface, design-review and integration documents, w
 Open (the open-item list `tb/pending` is empty, since release 1.0 is signed off and release 1.1 has no sign-off run of its own yet):
 - Release 1.1 is not built. Its clean-checkout `make signoff`, `--release` runs and hand-off are still to run, with the partition's tree change and the eco's marker repair that came after p16-fbc_enc-route.
 - The eviction inputs carry hold delay cells (1,155 in release 1.0, 1,281 in p17-thyme_fbc-route). Without derates their registers are clocked level with the register that the eviction budget counts from, but the hold check adds its derates and recovers no common clock path between the two. Closing hold by the clock would widen the register window to about 145 ps against 100 (run p15t-thyme_fbc-cts), so the cells stay, and in p17-thyme_fbc-route nine of these inputs missed hold at FF by up to 8.2 ps after the setup repair.
-- The `pclk` spare flops in the east channel arm reached 101.5 ps of clock slew at TT against 60 (p17-thyme_fbc-route), because the tree stage finds the APB leaves that it splits by instance name; it must find them by clock.
+- The `pclk` spare flops in the east channel arm reached 101.5 ps of clock slew at TT against 60 (p17-thyme_fbc-route); their leaves have not been read yet.
 - The partition's eco route left one short at the header register file in two runs, and its repair with held wires has run only by hand (p16b-fbc_enc-route). The partition's tree change for lone early flops has not reached sign-off (p18-fbc_enc-route stopped at the eco).
 - The metal-only fix stage has been rehearsed on the partition only (run e2-fbc_enc-spare).
 - The cell counts exceed the estimates (partition about 30,000 at two lanes against 24,000, spine about 39,000 logic cells against 15,000).
