@@ -2001,5 +2001,8 @@ The following stand open.
   not been read yet. One suspect is that the top's tree stage finds the APB
   block's leaves, which it splits beyond 30 um, by instance name, which the
   spare flops do not carry.
+- The top's sign-off power was 13.3 mW in run p17-thyme_fbc-route against
+  232.1 mW in release 1.0, with partition views written from
+  p16-fbc_enc-route. The views' power has not been read yet.
 - The metal-only fix stage has been rehearsed at the partition only (run
   e2-fbc_enc-spare), and release 1.1 has no clean-checkout run yet.

@@ -86,8 +86,9 @@ Sign-off
 --------
 
 ``signoff run`` with eight jobs, without ``--record``, on the final
-database with the views of p16 and the partition layout of p16b. DRC had not
-finished when this record was written; every other check had::
+database with the views of p16 and the partition layout of p16b::
+
+    SIGNOFF FAIL thyme_fbc (not signed off): 24 passed; failed: drc, lvs, slack, clocks, levels, record
 
     FAIL  slack   hold/func/FF: -0.007664 ns, ev0_line[1] to g_encoder[0].u_station.u_skid_data.q[129]$_DFF_P_/D; 9 of 44247 endpoints miss
     FAIL  clocks  slew/func/TT: 101.54 ps (at most 60), spare_c49_apbflop_0/CLK; 13 of 15031 pins over
@@ -104,7 +105,17 @@ finds those leaves by the APB block's instance names, which the spare flops do
 not carry, so their leaves were held to the spine's 50 um instead. That is a
 suspect, not a finding. The LVS failure is of this run's making: the
 top's GDS had merged p16's partition layout, while sign-off was given p16b's,
-in which one net was routed again.
+in which one net was routed again, and DRC failed on the same mismatch
+(``fbc_enc is not drawn as in its library``). ``levels`` failed because the
+partition's own sign-off of p16b wrote to another folder than the one that
+the top's check reads.
+
+The ``record`` check compares with release 1.0's figures and failed on two:
+``excepted_endpoints`` (25,851 against 25,728, the spare flops' scan pins) and
+``power_mw``, 13.28 mW against 232.14 mW. Release 1.0's figure held the four
+partitions' power through their views, so the views written from p16 appear
+to carry little or none of the partition's power. That was not read before
+this record was written, and it is an open item.
 
 Not run on this database: flat timing, the tap report, top scan shift and the
 metal-only fix rehearsal at the top.

@@ -60,7 +60,7 @@ Release 1.1 adds spare cells for metal-only fixes at both levels, inside release
 | setup at SS, partition / top | +15.7 / +5.0 ps | +30.5 ps (p16b, sign-off) / +5.3 ps (p17, final stage) |
 | hold at FF, partition / top | +3.1 / +2.1 ps | +3.0 ps (p16b, sign-off) / -8.2 ps on nine eviction inputs (p17, final stage) |
 | flat timing | setup +0.9 ps, hold +5.1 / +1.4 ps | not run |
-| power, partition / top | 54.8 / 232.1 mW | 54.8 mW (p16b) / sign-off power check passed (p17) |
+| power, partition / top | 54.8 / 232.1 mW | 54.8 mW (p16b) / 13.3 mW at sign-off (p17), against 232.1 mW with release 1.0's views; the partition views written from p16 appear to carry little of the partition's power, not yet read |
 | static IR drop, VDD | 1.20% (partition 0.41%, top 0.79%) | partition 0.40% (p16b) / top 0.56% (VSS 0.59%, p17) |
 | hold buffers, partition / top | 2.14% / 3.12% of cell area | 2.25% / 2.95% |
 | SLVT share, partition / top | 9.56% / 8.57% | 9.38% / 8.35% |
@@ -79,6 +79,7 @@ Open (the open-item list `tb/pending` is empty, since release 1.0 is signed off 
 - The eviction inputs carry hold delay cells (1,155 in release 1.0, 1,281 in p17-thyme_fbc-route). Without derates their registers are clocked level with the register that the eviction budget counts from, but the hold check adds its derates and recovers no common clock path between the two. Closing hold by the clock would widen the register window to about 145 ps against 100 (run p15t-thyme_fbc-cts), so the cells stay, and in p17-thyme_fbc-route nine of these inputs missed hold at FF by up to 8.2 ps after the setup repair.
 - The `pclk` spare flops in the east channel arm reached 101.5 ps of clock slew at TT against 60 (p17-thyme_fbc-route); their leaves have not been read yet.
 - The partition's eco route left one short at the header register file in two runs, and its repair with held wires has run only by hand (p16b-fbc_enc-route). The partition's tree change for lone early flops has not reached sign-off (p18-fbc_enc-route stopped at the eco).
+- The top's sign-off power fell from 232.1 mW to 13.3 mW with the partition views written from p16-fbc_enc-route (p17-thyme_fbc-route), which points at those views' power; not yet read.
 - The metal-only fix stage has been rehearsed on the partition only (run e2-fbc_enc-spare).
 - The cell counts exceed the estimates (partition about 30,000 at two lanes against 24,000, spine about 39,000 logic cells against 15,000).
 - The locked limits give `cells` as 48,000 for the top and 30,000 for the partition, twice the requirements' estimates of 24,000 a partition and 15,000 for the spine, and the partition's limits carry no port budgets. The limits are kept as locked.
