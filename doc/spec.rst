@@ -1686,6 +1686,12 @@ pins cannot be cut.
 The spare flops are clocked from the tree in the base layout, from the ungated
 ``clk`` (or ``pclk``) branch, and are stitched into the scan chains like any
 other register, with D tied low and SE on the nearest register's scan enable.
+The ``pclk`` spares are left off the clock while the top's trees are built,
+since spread over the spine they pulled the APB tree's root to the middle of
+the die and left leaf buffers up to 100 um from their registers. Each then
+joins the free-running net of the APB tree with the nearest pin, through a
+BUFx4f repeater for each 30 um beyond the first (7 repeaters, 63.8 um at most,
+on the placement of run p17-thyme_fbc-route).
 A fix that uses a spare flop therefore changes no clock net, and the flop
 already shifts and captures in scan test, so the chains, the chain files and
 the scan shift test stay valid. The flops are not dont_touch, because the tree
@@ -1988,7 +1994,11 @@ The following stand open.
   cells stay as the least cost. With spares, the cells that the tree stage put
   in cost up to 46 ps of setup at SS at global route, and after the eco and
   the threshold swaps nine of these inputs missed hold at FF by up to 7.7 ps
-  at sign-off (run p17-thyme_fbc-route).
+  at sign-off (run p17-thyme_fbc-route). The eco's route had left them at
+  +0.1 ps. The threshold swap stage's hold loop then swapped their buffers
+  from R to L, the faster flavour. With swaps only toward slower flavours and
+  a hold aim of 3 ps, the stage gives +3.0 ps at FF and +5.3 ps at SS on p17's
+  eco database (stage run by hand, not signed off).
 - The eco's detailed route can end its 64 passes with a short that no pass
   clears, on M4 at the east edge of the header register file, 0.1 um inside
   its outline, on a write data net (``header_write_data[62]`` in run
@@ -1997,12 +2007,13 @@ The following stand open.
   short in 72 s (p16b-fbc_enc-route), but the pin access that causes it is
   not understood, and the repair has not yet run inside a make run.
 - The ``pclk`` spare flops of the east channel arm reached 101.5 ps of clock
-  slew at TT against 60 (13 pins, run p17-thyme_fbc-route). The leaves have
-  not been read yet. One suspect is that the top's tree stage finds the APB
-  block's leaves, which it splits beyond 30 um, by instance name, which the
-  spare flops do not carry.
+  slew at TT against 60 (13 pins, run p17-thyme_fbc-route). The spares had
+  pulled the APB tree's root to the middle of the die, and one leaf buffer
+  stood 101.6 um from its registers. The spares now join the APB tree after
+  it is built (section Spare cells), and the longest APB leaf on p17's
+  placement is 51.0 um, against 47.5 um in release 1.0. Not yet routed.
 - The top's sign-off power was 13.3 mW in run p17-thyme_fbc-route against
-  232.1 mW in release 1.0, with partition views written from
-  p16-fbc_enc-route. The views' power has not been read yet.
+  232.1 mW in release 1.0. Sign-off counts each partition copy with the power
+  of the partition's own sign-off run, which that run's build folder lacked.
 - The metal-only fix stage has been rehearsed at the partition only (run
   e2-fbc_enc-spare), and release 1.1 has no clean-checkout run yet.

@@ -84,6 +84,20 @@ foreach net $tree_nets {
 # and M7, its gated branches came out 50 to 70 ps early on routed wires.
 set_wire_rc -clock -layers {M3 M4}
 
+# pclk spare flops
+# Spread over the spine, the spare flops on pclk pulled the APB tree's root to
+# the middle of the die, and its leaf buffers stood up to 100 um from their
+# registers, with 101.5 ps of clock slew at TT in the east channel arm (run
+# p17-thyme_fbc-route). They are off the clock while the trees are built, and
+# each then joins the free-running net of the APB tree with the nearest pin.
+set apb_spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_apbflop_* [$inst getName]]} {
+    [$inst findITerm CLK] disconnect
+    lappend apb_spares $inst
+  }
+}
+
 # spine and apb trees
 # The tree builder balances gated branches against free ones only on a clock
 # that the constraints define at the root of its tree. Clock clk is therefore
@@ -130,6 +144,73 @@ foreach net [$block getNets] {
   incr split_leaves
 }
 puts "long leaves split: $split_leaves"
+
+# the input port at the root of a clock net, up through buffers alone
+proc free_clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# pins of the free-running APB tree, buffers' outputs and registers
+set apb_tree_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [free_clock_root $net] ne "pclk"} continue
+  if {[llength [$net getBTerms]]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    lappend apb_tree_pins [list {*}[$inst getLocation] $net]
+  }
+}
+if {![llength $apb_tree_pins]} {
+  error "no free-running net of pclk below its port"
+}
+# A spare farther than 30 um from the tree is fed through repeaters, one
+# for each 30 um, so that no new branch is longer than the APB leaves.
+set apb_spare_step [dbu 30]
+set apb_spare_repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set apb_spare_repeaters 0
+set apb_spare_reach 0
+foreach inst $apb_spares {
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach pin $apb_tree_pins {
+    lassign $pin pin_x pin_y net
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $net $pin_x $pin_y]
+    }
+  }
+  lassign $nearest distance net pin_x pin_y
+  set apb_spare_reach [expr {max($apb_spare_reach, $distance)}]
+  set steps [expr {int(ceil($distance / double($apb_spare_step)))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set repeater [odb::dbInst_create $block $apb_spare_repeater apb_spare_clock_$apb_spare_repeaters]
+    set output [odb::dbNet_create $block apb_spare_clock_net_$apb_spare_repeaters]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation [expr {round($pin_x + ($x - $pin_x) * $step / double($steps))}] \
+      [expr {round($pin_y + ($y - $pin_y) * $step / double($steps))}]
+    $repeater setPlacementStatus PLACED
+    set net $output
+    incr apb_spare_repeaters
+  }
+  [$inst findITerm CLK] connect $net
+}
+puts [format "%d pclk spare flops on the APB tree, the farthest %.1f um from a pin of its net, %d repeaters" \
+  [llength $apb_spares] [um $apb_spare_reach] $apb_spare_repeaters]
 read_sdc_strictly flow/thyme_fbc/thyme_fbc.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -32,12 +32,11 @@ read_sdc flow/thyme_fbc/thyme_fbc.sdc
 set_propagated_clock [all_clocks]
 
 # With both corners loaded the SDC picks one register for both, and the same
-# path read -1.4 ps. Setup swaps aim at 5 ps, and hold swaps take only
-# endpoints under 1 ps: with 5 ps for hold as well, the stage left hold at
-# -0.9 ps in run p14-thyme_fbc-route.
+# path read -1.4 ps. Setup swaps aim at 5 ps and hold swaps at 3 ps.
 set margin 5.0
-set hold_margin 1.0
+set hold_margin 3.0
 set chosen [dict create]
+set original [dict create]
 
 # the same cell in another flavour, or nothing where the kit has none
 proc flavour {cell to} {
@@ -69,11 +68,25 @@ proc path_cells {path} {
 }
 
 proc swap {cell master} {
-  global chosen
+  global chosen original
   set old [get_property $cell ref_name]
+  if {![dict exists $original [get_full_name $cell]]} {
+    dict set original [get_full_name $cell] $old
+  }
   replace_cell $cell [lindex [get_lib_cells */$master] 0]
   dict set chosen [get_full_name $cell] $master
   return $old
+}
+
+# a cell taken back keeps an earlier swap of its own
+proc revert {cell old} {
+  global chosen original
+  replace_cell $cell [lindex [get_lib_cells */$old] 0]
+  if {$old eq [dict get $original [get_full_name $cell]]} {
+    dict unset chosen [get_full_name $cell]
+  } else {
+    dict set chosen [get_full_name $cell] $old
+  }
 }
 
 # Paths are read before any swap, since a swap updates timing and leaves the
@@ -96,25 +109,31 @@ foreach item [missed max slow $margin] {
     if {$master eq ""} continue
     set old [swap $cell $master]
     if {[worst min fast] < min(0.0, $hold_before)} {
-      replace_cell $cell [lindex [get_lib_cells */$old] 0]
-      dict unset chosen [get_full_name $cell]
+      revert $cell $old
     }
   }
 }
 
 # hold at the fast corner, slower flavours along each missed path
+# The kit's flavours from fast to slow are SL, L and R. A swap stands only
+# where it slows the cell and the endpoint gains hold. The first version of
+# this loop swapped R to L, which sped up the eviction inputs' hold buffers
+# and took their hold from +0.1 to -7.7 ps at FF (run p17-thyme_fbc-route).
+set speed_rank {SL 0 L 1 R 2}
 set setup_before [worst max slow]
 foreach item [missed min fast $hold_margin] {
   lassign $item pin cells
-  foreach to {R L} {
+  foreach to {L R} {
     foreach cell $cells {
       if {[get_property $pin slack_min] >= $hold_margin} break
       set master [flavour $cell $to]
-      if {$master eq "" || ($to eq "R" && ![string match *_SL [get_property $cell ref_name]])} continue
+      if {$master eq ""} continue
+      regexp {_(L|R|SL)$} [get_property $cell ref_name] -> from
+      if {[dict get $speed_rank $to] <= [dict get $speed_rank $from]} continue
+      set before [get_property $pin slack_min]
       set old [swap $cell $master]
-      if {[worst max slow] < min(0.0, $setup_before)} {
-        replace_cell $cell [lindex [get_lib_cells */$old] 0]
-        dict unset chosen [get_full_name $cell]
+      if {[get_property $pin slack_min] <= $before || [worst max slow] < min(0.0, $setup_before)} {
+        revert $cell $old
       }
     }
   }
@@ -136,8 +155,7 @@ foreach item [missed min fast $hold_margin] {
     set old [swap $cell $master]
     if {[get_property $pin slack_min] <= $before || [worst min fast] < $hold_worst
         || [worst max slow] < min(0.0, $setup_before)} {
-      replace_cell $cell [lindex [get_lib_cells */$old] 0]
-      dict unset chosen [get_full_name $cell]
+      revert $cell $old
     }
   }
 }
