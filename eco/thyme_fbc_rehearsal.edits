@@ -1,12 +1,14 @@
-# neutral rehearsal: two inverters of one spine cluster in series into _36119_
-# (_62049_/Y to the D input of APB read data bit 5), a pclk path. On release
-# 1.0 the net had 2,251.1 ps of setup slack at the slow corner and 77.5 ps of
-# hold slack at the fast corner. The cluster and the net must be chosen again
-# on the spared top from make thyme_fbc-spare-candidates.
+# neutral rehearsal: two inverters of cluster 5 in series into _37125_
+# (_63490_/Y to _63549_/A2), in the combiner 15 um from the cluster. On the
+# final database of run p17-thyme_fbc-route with its threshold swaps chosen
+# again (p17v-thyme_fbc-vt) the net had 239.4 ps of setup slack at the slow
+# corner and 203.6 ps of hold slack at the fast corner. The cluster and the
+# net must be chosen again on each new database from make
+# thyme_fbc-spare-candidates.
 create_net eco_rehearsal_0
 create_net eco_rehearsal_1
-connect spare_c00_inv_0 A _36119_
-connect spare_c00_inv_0 Y eco_rehearsal_0
-connect spare_c00_inv_1 A eco_rehearsal_0
-connect spare_c00_inv_1 Y eco_rehearsal_1
-reconnect u_apb.prdata[5]$_SDFF_PN0_ D eco_rehearsal_1
+connect spare_c05_inv_0 A _37125_
+connect spare_c05_inv_0 Y eco_rehearsal_0
+connect spare_c05_inv_1 A eco_rehearsal_0
+connect spare_c05_inv_1 Y eco_rehearsal_1
+reconnect _63549_ A2 eco_rehearsal_1
