@@ -402,6 +402,20 @@ its own under its id.
      - as p16
      - partition tree with early leaves delayed (8 leaves, 9 buffers) and
        the eco's marker repair in the make rule
+   * - p17v-thyme_fbc-vt
+     - 2026-12-26
+     - ``thyme_fbc``
+     - threshold swaps and final stage again on p17's eco database, tree
+       stage again on p17's placement, by hand
+     - +5.3
+     - 0
+     - +3.0 (final stage, FF)
+     - not run
+     - not run
+     - 3,101 hold buffers, unchanged
+     - hold swaps only toward slower flavours (the old loop swapped R to L);
+       ``pclk`` spare flops join the APB tree after it is built, longest APB
+       leaf 51.0 um against 101.6 um
    * - e1-fbc_enc-spare
      - 2026-12-26
      - ``fbc_enc``
