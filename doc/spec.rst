@@ -1246,6 +1246,16 @@ than 70 um is split by k-means into clusters of at most 25 um, each with a copy
 of the buffer at the same level. Under a clock gate the builder's clusters
 ignore their diameter, and two such leaves gave 67.6 ps of clock slew at TT.
 
+Keys whose gates cannot move up stay late, up to 45 ps on the tree stage's
+estimate. Every partition register lies on a port path, because ``scan_en``
+reaches them all, so each must be clocked within 44.45 ps (5% of the period)
+of the mean register arrival at every corner. A stage after the eco
+(``make fbc_enc-clock``) reads each register's arrival as sign-off does, the
+middle of its early and late arrival against the mean of all registers, and
+gives the clock buffer ahead of any register more than 40.45 ps off a faster
+or slower threshold flavour. A flavour swap keeps the cell's layout, so it
+needs no new wire. A swap that costs setup at SS or hold at FF is taken back.
+
 On the routed top the eco gives the earliest tap's buffer the drive that
 narrows the spread of the six taps most, read on the extracted parasitics.
 The tap report (``make taps``) gives each tap's arrival at SS, TT and FF, and

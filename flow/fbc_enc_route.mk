@@ -1,8 +1,9 @@
-.PHONY: fbc_enc-cts fbc_enc-grt fbc_enc-route fbc_enc-eco fbc_enc-final fbc_enc-gds
+.PHONY: fbc_enc-cts fbc_enc-grt fbc_enc-route fbc_enc-eco fbc_enc-clock fbc_enc-final fbc_enc-gds
 fbc_enc-cts: $(FBC_ENC_BUILD)/4_cts.odb
 fbc_enc-grt: $(FBC_ENC_BUILD)/5_1_grt.odb
 fbc_enc-route: $(FBC_ENC_BUILD)/5_2_route.odb
 fbc_enc-eco: $(FBC_ENC_BUILD)/5_3_eco.odb
+fbc_enc-clock: $(FBC_ENC_BUILD)/5_4_clock.odb
 fbc_enc-final: $(FBC_ENC_BUILD)/6_final.odb
 fbc_enc-gds: $(FBC_ENC_BUILD)/6_final.gds
 
@@ -68,9 +69,17 @@ $(FBC_ENC_BUILD)/5_3_eco.odb: $(FBC_ENC_BUILD)/eco.stamp
 	    > $(FBC_ENC_BUILD)/logs/5_3_eco_markers.out 2>&1 || { tail -20 $(FBC_ENC_BUILD)/logs/5_3_eco_markers.out; exit 1; }; \
 	fi
 
+# threshold swaps of clock buffers for the port window
+$(FBC_ENC_BUILD)/clock.stamp: fbc_enc-FORCE | $(FBC_ENC_BUILD)/5_3_eco.odb
+	$(call fbc_enc_stamp,$(FBC_ENC_BUILD)/5_3_eco.odb $(FBC_ENC_FLOW)/clock_swap.tcl $(FBC_ENC_FLOW)/clock_apply.tcl $(FBC_ENC_ROUTE_COMMON),$(FBC_ENC_ROUTE_THREADS))
+
+$(FBC_ENC_BUILD)/5_4_clock.odb: $(FBC_ENC_BUILD)/clock.stamp
+	$(call fbc_enc_route_stage,5_4_clock_choose,$(FBC_ENC_FLOW)/clock_swap.tcl)
+	$(call fbc_enc_route_stage,5_4_clock,$(FBC_ENC_FLOW)/clock_apply.tcl)
+
 # fill, netlist, layout, parasitics
-$(FBC_ENC_BUILD)/final.stamp: fbc_enc-FORCE | $(FBC_ENC_BUILD)/5_3_eco.odb
-	$(call fbc_enc_stamp,$(FBC_ENC_BUILD)/5_3_eco.odb $(FBC_ENC_FLOW)/finish.tcl $(FBC_ENC_ROUTE_COMMON),$(FBC_ENC_ROUTE_THREADS))
+$(FBC_ENC_BUILD)/final.stamp: fbc_enc-FORCE | $(FBC_ENC_BUILD)/5_4_clock.odb
+	$(call fbc_enc_stamp,$(FBC_ENC_BUILD)/5_4_clock.odb $(FBC_ENC_FLOW)/finish.tcl $(FBC_ENC_ROUTE_COMMON),$(FBC_ENC_ROUTE_THREADS))
 
 $(FBC_ENC_BUILD)/6_final.odb: $(FBC_ENC_BUILD)/final.stamp
 	$(call fbc_enc_route_stage,6_final,$(FBC_ENC_FLOW)/finish.tcl)

@@ -6,7 +6,7 @@ source flow/common/checks.tcl
 source flow/common/reports.tcl
 
 # design
-read_db $build/5_3_eco.odb
+read_db $build/5_4_clock.odb
 read_asap7_corners $platform $threshold_voltages [list $staging_macro $buffer_macro]
 
 # fill
