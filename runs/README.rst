@@ -416,6 +416,21 @@ its own under its id.
      - hold swaps only toward slower flavours (the old loop swapped R to L);
        ``pclk`` spare flops join the APB tree after it is built, longest APB
        leaf 51.0 um against 101.6 um
+   * - e3-thyme_fbc-spare
+     - 2026-12-27
+     - ``thyme_fbc``
+     - spare-cell fix rehearsal on the final database of p17v-thyme_fbc-vt:
+       edits, route of the fix's nets with held wires, GDS, sign-off's
+       frozen, equiv, gatesim, routing and drc
+     - +5.3
+     - 0
+     - +3.0
+     - not run
+     - 0 router markers
+     - unchanged
+     - two spare inverters of cluster 5 put into ``_37125_``; 4 nets
+       rerouted, 0 cells added, moved or removed; stage 283 s; the five
+       checks pass
    * - e1-fbc_enc-spare
      - 2026-12-26
      - ``fbc_enc``

@@ -87,3 +87,11 @@ metal-only fix can change::
     PASS  equiv        6 of 6 items passed, 200 s
     PASS  routing      6 of 6 items passed, 509 s
     PASS  gatesim      24 of 24 items passed, 1091 s
+    PASS  drc          3 of 3 items passed, 2766 s
+    SIGNOFF PARTIAL thyme_fbc-spare_eco (not signed off): 5 passed; not run: ...
+
+DRC ran on 150 of the die's 750 windows, the deck's default draw. The other
+checks of the variant (slack, clocks, LVS and the rest) were not run on the
+fix, and the rehearsal is not released. The start database itself was not
+signed off: p17's sign-off failed on hold at FF and on clock slew, and its
+swaps were chosen again afterwards by hand.
