@@ -431,6 +431,19 @@ its own under its id.
      - two spare inverters of cluster 5 put into ``_37125_``; 4 nets
        rerouted, 0 cells added, moved or removed; stage 283 s; the five
        checks pass
+   * - p18c-fbc_enc-route
+     - 2026-12-27
+     - ``fbc_enc``
+     - p18 finished by hand (eco route, marker repair, final), then the
+       clock swap stage on a copy, final and sign-off
+     - +28.3
+     - 0
+     - +3.0
+     - 0
+     - 0 after the marker repair
+     - 53.74% utilization
+     - p18 failed port skew (45.0 ps late on three key registers); nine key
+       leaves swapped to SL; SIGNOFF PASS with ``--record`` (27 passed)
    * - e1-fbc_enc-spare
      - 2026-12-26
      - ``fbc_enc``
