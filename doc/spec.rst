@@ -2010,12 +2010,14 @@ The following stand open.
   a hold aim of 3 ps, the stage gives +3.0 ps at FF and +5.3 ps at SS on p17's
   eco database (stage run by hand, not signed off).
 - The eco's detailed route can end its 64 passes with a short that no pass
-  clears, on M4 at the east edge of the header register file, 0.1 um inside
-  its outline, on a write data net (``header_write_data[62]`` in run
-  p16-fbc_enc-route, ``[56]`` in p18-fbc_enc-route). The eco's make rule now
-  routes such a net again with every other wire held, which cleared p16's
-  short in 72 s (p16b-fbc_enc-route), but the pin access that causes it is
-  not understood, and the repair has not yet run inside a make run.
+  clears, on M4 at the east edge of the header register file, on a write
+  data net (``header_write_data[62]`` in run p16-fbc_enc-route, ``[56]`` in
+  p18-fbc_enc-route). The wire ends 0.26 um inside the macro between two of
+  its pins, past the edge of its M4 obstruction. The eco's make rule routes
+  such a net again with every other wire held, which cleared both shorts
+  (72 s in p16b, 35 s in p18). The commands of that rule ran by hand in p18,
+  not yet inside a make run, and why the incremental route draws the stub is
+  not known.
 - The ``pclk`` spare flops of the east channel arm reached 101.5 ps of clock
   slew at TT against 60 (13 pins, run p17-thyme_fbc-route). The spares had
   pulled the APB tree's root to the middle of the die, and one leaf buffer
@@ -2025,5 +2027,4 @@ The following stand open.
 - The top's sign-off power was 13.3 mW in run p17-thyme_fbc-route against
   232.1 mW in release 1.0. Sign-off counts each partition copy with the power
   of the partition's own sign-off run, which that run's build folder lacked.
-- The metal-only fix stage has been rehearsed at the partition only (run
-  e2-fbc_enc-spare), and release 1.1 has no clean-checkout run yet.
+- Release 1.1 has no clean-checkout run yet.

@@ -100,18 +100,27 @@ proc missed {delay corner limit} {
 }
 
 # setup at the slow corner, faster flavours along each missed path
+# Paths are read again each round, since an endpoint's next path can take
+# other cells: in run p19-thyme_fbc-route the swaps on the worst path into
+# u_combiner.awaddr[9] left a second path through an RVT OA211 at -18.6 ps.
 set hold_before [worst min fast]
-foreach item [missed max slow $margin] {
-  lassign $item pin cells
-  foreach cell $cells {
-    if {[get_property $pin slack_max] >= $margin} break
-    set master [flavour $cell SL]
-    if {$master eq ""} continue
-    set old [swap $cell $master]
-    if {[worst min fast] < min(0.0, $hold_before)} {
-      revert $cell $old
+for {set round 0} {$round < 4} {incr round} {
+  set swapped 0
+  foreach item [missed max slow $margin] {
+    lassign $item pin cells
+    foreach cell $cells {
+      if {[get_property $pin slack_max] >= $margin} break
+      set master [flavour $cell SL]
+      if {$master eq ""} continue
+      set old [swap $cell $master]
+      if {[worst min fast] < min(0.0, $hold_before)} {
+        revert $cell $old
+      } else {
+        incr swapped
+      }
     }
   }
+  if {!$swapped} break
 }
 
 # hold at the fast corner, slower flavours along each missed path
