@@ -104,3 +104,66 @@ Sign-off
 ``signoff run --record`` with ten jobs, in the second checkout, with
 ``build/signoff/fbc_enc`` holding p18c's passing sign-off:
 
+::
+
+    PASS  slack        42 of 42 items passed, 150 s
+    PASS  lvs          7 of 7 items passed, 636 s
+    PASS  clocks       16 of 16 items passed, 925 s
+    PASS  mutants      2 of 2 items passed, 1575 s
+    PASS  drc          3 of 3 items passed, 1746 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS thyme_fbc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``lock`` was not applicable because that checkout had no lock folder beside
+it, and ``record`` wrote the run's figures there instead of comparing them
+with release 1.0's. Setup was +6.6 ps at SS and hold +4.5 ps at FF. The
+``pclk`` spare flops' clock pins passed the slew check (the worst clock-pin
+slew at TT was 48.8 ps, against 101.5 ps in p17), and the power was
+232.8 mW, since sign-off now found the partition's own run beside the top's.
+DRC ran on the deck's default draw of 150 of the die's 750 windows. The three
+mutation survivors are those of release 1.0.
+
+Flat timing across both levels (``scripts/flat_timing.sh`` on both sign-off
+layouts and parasitics, 10 minutes), the tap report on the sign-off
+parasitics, and ``scripts/targets.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - p19 with p18c
+   * - flat setup at SS
+     - +0.9 ps
+     - +2.9 ps
+   * - flat hold at SS / FF
+     - +5.1 / +1.4 ps
+     - +6.9 / +3.0 ps
+   * - clock insertion at SS
+     - 513.1 ps
+     - 498.2 ps
+   * - register and latch window at SS / FF
+     - 99.3 / 65.4 ps
+     - 82.9 / 75.9 ps
+   * - tap spread at SS / TT / FF
+     - 13.5 / 12.9 / 12.3 ps
+     - 14.6 / 13.7 / 12.7 ps
+   * - static IR drop, VDD / VSS, both levels
+     - 1.20 / 1.06%
+     - 1.03 / 0.95%
+   * - hold buffers, partition / top
+     - 2.14 / 3.12%
+     - 2.12 / 2.82%
+   * - SLVT share, partition / top
+     - 9.56 / 8.57%
+     - 9.43 / 8.48%
+   * - spares, partition / top
+     - none
+     - 480 (1.44%, reach 20.6 um) / 789 (1.52%, reach 18.5 um)
+
+Every target passed. The views that the top was built and signed off with
+were written from p18, not from p18c. The two differ only in the flavour of
+nine key leaf buffers inside the partition, which moves those keys' registers
+by up to 4.6 ps and no port arc that the views hold was compared. Flat timing,
+which reads p18c's own netlist and parasitics, is met. The next release run
+writes the views from the partition's final database as the flow does.
