@@ -444,6 +444,20 @@ its own under its id.
      - 53.74% utilization
      - p18 failed port skew (45.0 ps late on three key registers); nine key
        leaves swapped to SL; SIGNOFF PASS with ``--record`` (27 passed)
+   * - p19-thyme_fbc-route
+     - 2026-12-27
+     - ``thyme_fbc``
+     - views to GDS with spares on p18's partition views, p18c's layout
+       merged, sign-off, flat timing, taps, scan shift and targets
+     - +6.6
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0
+     - 789 spares, die unchanged, hold buffers 2.82%
+     - SIGNOFF PASS (28 passed); flat setup +2.9 ps, hold +6.9 / +3.0 ps;
+       every target met; the swap stage's first pass had left -18.6 ps on
+       one path, closed by reading paths again each round
    * - e1-fbc_enc-spare
      - 2026-12-26
      - ``fbc_enc``

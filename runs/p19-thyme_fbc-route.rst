@@ -164,6 +164,7 @@ parasitics, and ``scripts/targets.py``:
 Every target passed. The views that the top was built and signed off with
 were written from p18, not from p18c. The two differ only in the flavour of
 nine key leaf buffers inside the partition, which moves those keys' registers
-by up to 4.6 ps and no port arc that the views hold was compared. Flat timing,
+by up to 4.6 ps. Whether any port arc of the views changed with them was not
+checked. Flat timing,
 which reads p18c's own netlist and parasitics, is met. The next release run
 writes the views from the partition's final database as the flow does.
