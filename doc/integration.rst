@@ -556,11 +556,11 @@ Sign-off status
 ---------------
 
 The table gives release 1.0, which is the signed-off hand-off. The views and
-layouts with spare cells (release 1.1) are not signed off yet. In their first
-closure runs the partition failed only on one spare flop's clock, 0.7 ps
-beyond the port-register window (p16b-fbc_enc-route), and the top missed hold
-at FF on nine eviction inputs by up to 8.2 ps (p17-thyme_fbc-route). The chip
-should integrate release 1.0 until release 1.1 is signed off.
+layouts with spare cells (release 1.1) have passed sign-off at both levels in
+closure runs (p18c-fbc_enc-route, p19-thyme_fbc-route), with flat timing met
+(setup +2.9 ps at SS, hold +3.0 ps at FF), but not yet in a clean-checkout
+release run, and no release 1.1 hand-off set has been written. The chip
+should integrate release 1.0 until release 1.1 is released.
 
 .. list-table::
    :header-rows: 1

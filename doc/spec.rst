@@ -2005,10 +2005,11 @@ The following stand open.
   in cost up to 46 ps of setup at SS at global route, and after the eco and
   the threshold swaps nine of these inputs missed hold at FF by up to 7.7 ps
   at sign-off (run p17-thyme_fbc-route). The eco's route had left them at
-  +0.1 ps. The threshold swap stage's hold loop then swapped their buffers
-  from R to L, the faster flavour. With swaps only toward slower flavours and
-  a hold aim of 3 ps, the stage gives +3.0 ps at FF and +5.3 ps at SS on p17's
-  eco database (stage run by hand, not signed off).
+  +0.1 ps, and the threshold swap stage's hold loop then swapped their buffers
+  from R to L, the faster flavour. The loop now swaps only toward slower
+  flavours and aims at 3 ps, and in run p19-thyme_fbc-route sign-off read
+  +4.5 ps of hold at FF and +6.6 ps of setup at SS, with 898 hold buffers on
+  these inputs (675 delay cells, 28 SLVT).
 - The eco's detailed route can end its 64 passes with a short that no pass
   clears, on M4 at the east edge of the header register file, on a write
   data net (``header_write_data[62]`` in run p16-fbc_enc-route, ``[56]`` in
@@ -2018,13 +2019,6 @@ The following stand open.
   (72 s in p16b, 35 s in p18). The commands of that rule ran by hand in p18,
   not yet inside a make run, and why the incremental route draws the stub is
   not known.
-- The ``pclk`` spare flops of the east channel arm reached 101.5 ps of clock
-  slew at TT against 60 (13 pins, run p17-thyme_fbc-route). The spares had
-  pulled the APB tree's root to the middle of the die, and one leaf buffer
-  stood 101.6 um from its registers. The spares now join the APB tree after
-  it is built (section Spare cells), and the longest APB leaf on p17's
-  placement is 51.0 um, against 47.5 um in release 1.0. Not yet routed.
-- The top's sign-off power was 13.3 mW in run p17-thyme_fbc-route against
-  232.1 mW in release 1.0. Sign-off counts each partition copy with the power
-  of the partition's own sign-off run, which that run's build folder lacked.
-- Release 1.1 has no clean-checkout run yet.
+- Release 1.1 has no clean-checkout run yet. Its closure runs give SIGNOFF
+  PASS at both levels (p18c-fbc_enc-route, p19-thyme_fbc-route), with the
+  partition's clock swap stage run by hand.

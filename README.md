@@ -6,7 +6,7 @@ Thyme-FBC is the lossless framebuffer-compression writeback encoder of a mobile 
 
 The picture is the streamed GDS of the routed top of run p15-thyme_fbc-route with the partitions' layouts in place, drawn by `flow/common/layout_picture.py` (`make thyme_fbc-picture`): the spine's cells in orange, the partitions' cells in light blue with their seven register files each in dark blue, the H-tree on M6 and M7 and its buffers in red, and the eviction, AXI and APB pins in green.
 
-Release 1.0, commit `ae22d3e`, is signed off at both levels. The flow on main adds spare cells for release 1.1, which is not signed off yet: its closure runs so far fail sign-off at both levels (section Release 1.1). The encoder runs two pixel lanes (section Throughput of the specification). A clean-checkout `make signoff` of that commit (run release-1.0) built both levels to GDS and gave SIGNOFF PASS at `fbc_enc` (27 checks passed) and at `thyme_fbc` (29 passed, setup +5.0 ps at SS, hold +2.1 ps at FF), and `signoff run --release` passed at both levels (section Release 1.0). Flat timing across both levels, on the partitions' routed netlists and parasitics, meets setup (+0.9 ps at SS) and hold at both corners, and the project's target script passes every target with an empty pending list. The release's databases are byte-identical to those of the closure runs p10-fbc_enc-route and p15-thyme_fbc-route, whose records give the details.
+Release 1.0, commit `ae22d3e`, is signed off at both levels. The flow on main adds spare cells for release 1.1, whose closure runs give SIGNOFF PASS at both levels but which has no clean-checkout run yet (section Release 1.1). The encoder runs two pixel lanes (section Throughput of the specification). A clean-checkout `make signoff` of that commit (run release-1.0) built both levels to GDS and gave SIGNOFF PASS at `fbc_enc` (27 checks passed) and at `thyme_fbc` (29 passed, setup +5.0 ps at SS, hold +2.1 ps at FF), and `signoff run --release` passed at both levels (section Release 1.0). Flat timing across both levels, on the partitions' routed netlists and parasitics, meets setup (+0.9 ps at SS) and hold at both corners, and the project's target script passes every target with an empty pending list. The release's databases are byte-identical to those of the closure runs p10-fbc_enc-route and p15-thyme_fbc-route, whose records give the details.
 
 ## Targets and results
 
@@ -49,24 +49,25 @@ The databases of the release are byte-identical to those of p10-fbc_enc-route an
 
 ## Release 1.1 (in progress)
 
-Release 1.1 adds spare cells for metal-only fixes at both levels, inside release 1.0's outline, with the RTL, pins and budgets of release 1.0 (specification, section Spare cells; integration notes, section Spare cells). It has no commit yet: the clean-checkout `make signoff` has not been run. The closure runs so far give the figures below beside release 1.0's.
+Release 1.1 adds spare cells for metal-only fixes at both levels, inside release 1.0's outline, with the RTL, pins and budgets of release 1.0 (specification, section Spare cells; integration notes, section Spare cells). It has no commit yet, because the clean-checkout `make signoff` has not been run. The closure runs p18c-fbc_enc-route and p19-thyme_fbc-route, built in a second checkout on the flow of commits `4800d61` and `9c42658`, give SIGNOFF PASS at both levels with the figures below.
 
-| figure | release 1.0 (`ae22d3e`) | with spares, closure runs so far |
+| figure | release 1.0 (`ae22d3e`) | with spares (p18c, p19) |
 |---|---|---|
-| cells, partition / spine | 32,838 / 51,204 | 33,466 / 52,217 (p16b, p17) |
-| cell area, partition / spine | 5,331.8 / 9,762.9 um² | 5,400.1 / 9,879.7 um² |
-| spares, partition / spine | none | 480 in 40 clusters (1.43%) / 789 in 51 clusters (1.51%), every row site within 20.6 / 18.4 um of a full cluster |
-| partition utilization after routing | 53.26% | 53.76% |
-| setup at SS, partition / top | +15.7 / +5.0 ps | +30.5 ps (p16b, sign-off) / +5.3 ps (p17, final stage) |
-| hold at FF, partition / top | +3.1 / +2.1 ps | +3.0 ps (p16b, sign-off) / -8.2 ps on nine eviction inputs (p17, final stage) |
-| flat timing | setup +0.9 ps, hold +5.1 / +1.4 ps | not run |
-| power, partition / top | 54.8 / 232.1 mW | 54.8 mW (p16b) / 13.3 mW at sign-off (p17), against 232.1 mW with release 1.0's views; the partition views written from p16 appear to carry little of the partition's power, not yet read |
-| static IR drop, VDD | 1.20% (partition 0.41%, top 0.79%) | partition 0.40% (p16b) / top 0.56% (VSS 0.59%, p17) |
-| hold buffers, partition / top | 2.14% / 3.12% of cell area | 2.25% / 2.95% |
-| SLVT share, partition / top | 9.56% / 8.57% | 9.38% / 8.35% |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF FAIL (p16b: one spare flop's clock 0.7 ps early, and the record of release 1.0's figures); top SIGNOFF FAIL (p17: hold at FF on nine eviction inputs, clock-pin slew at TT on 13 pins of `pclk` spare flops in the channel arm, and LVS against a repaired partition layout that the top GDS did not merge) |
+| cells, partition / spine | 32,838 / 51,204 | 33,387 / 51,897 |
+| cell area, partition / spine | 5,331.8 / 9,762.9 um² | 5,396.5 / 9,874.6 um² |
+| spares, partition / spine | none | 480 in 40 clusters (1.44%) / 789 in 51 clusters (1.52%), every row site within 20.6 / 18.5 um of a full cluster |
+| partition utilization after routing | 53.26% | 53.74% |
+| setup at SS, partition / top / flat | +15.7 / +5.0 / +0.9 ps | +28.3 / +6.6 / +2.9 ps |
+| hold at FF, partition / top / flat | +3.1 / +2.1 / +1.4 ps | +3.0 / +4.5 / +3.0 ps |
+| power, partition / top | 54.8 / 232.1 mW | 54.8 / 232.8 mW |
+| static IR drop, VDD / VSS, both levels | 1.20% / 1.06% | 1.03% / 0.95% |
+| hold buffers, partition / top | 2.14% / 3.12% of cell area | 2.12% / 2.82% |
+| hold buffers on the eviction inputs | 1,155 (757 delay cells, 14 SLVT) | 898 (675 delay cells, 28 SLVT) |
+| SLVT share, partition / top | 9.56% / 8.57% | 9.43% / 8.48% |
+| clock insertion, window at SS, tap spread | 513.1 ps, 99.3 ps, 13.5 ps | 498.2 ps, 82.9 ps, 14.6 ps |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (27 and 28 passed), in a checkout without the lock |
 
-The spares stage of each level places the clusters after placement, and the target script counts them by function and measures their reach (`make spare-drive` gives each spare's slew into 25 um of wire). The partition's lone spare flop beside its payload macro came out 45.1 ps ahead of the mean register arrival (limit 44.45 ps), and the tree stage now delays such leaves; that run (p18-fbc_enc-route) had not finished routing when this was written. The eco's route left one short in p16-fbc_enc-route, which the eco now routes again with every other wire held. At the top the eviction inputs again decide closure: their delay cells cost setup at SS, and the eco and the threshold swap stage left nine of them short of hold at FF (run p17-thyme_fbc-route). The metal-only fix stage was rehearsed on the partition of p16-fbc_enc-route (run e2-fbc_enc-spare: four nets rerouted, no cell moved, frozen, equivalence, gate simulation and DRC passed) and not yet at the top.
+Three causes found on the way are fixed in the flow. The partition's tracker keys came out up to 45.0 ps late against the 44.45 ps port window (p18-fbc_enc-route), and a new stage after the eco swaps the threshold flavour of the clock buffers ahead of such registers. The top's threshold swap stage had swapped hold buffers toward the faster flavour, which left nine eviction inputs short of hold at FF (p17v-thyme_fbc-vt), and its setup loop now reads paths again each round. The `pclk` spare flops had pulled the APB tree across the die (101.5 ps of clock slew in p17), and they now join that tree after it is built. The top was built on views written from p18, before the partition's clock swaps, and merged p18c's layout; flat timing reads p18c's own netlist and is met. The metal-only fix stage was rehearsed at both levels (runs e2-fbc_enc-spare and e3-thyme_fbc-spare: four nets rerouted, no cell added, moved or removed; frozen, equivalence, gate simulation, routing and DRC passed).
 
 ## Status
 
@@ -75,12 +76,9 @@ The RTL was frozen at commit `ec9cdbd`, and the lane count was set to 2 afterwar
 Closed: the specification, interface, design-review and integration documents, with reviews of the changed clock plan and lane count; the reference model and Murphi models; the RTL at two and four lanes and its self-checking testbench; coverage, mutants and a short bench at four lanes in CI; the partition at two lanes from synthesis to GDS, signed off with SIGNOFF PASS (p10-fbc_enc-route) at 53.26% utilization after routing; one clock plan across both levels, with insertion 513.1 ps, a register window of 99.3 ps at SS and a tap spread of 13.5 ps; flat timing across both levels met at SS and FF in both modes; the top on the two-lane partition from synthesis to GDS, signed off with SIGNOFF PASS (p15-thyme_fbc-route); the hand-off views (`make handoff`) and their check; release 1.0 from a clean checkout (run release-1.0); the H-tree script (`flow/thyme_fbc/htree.tcl`) and one pin-order file for each level.
 
 Open (the open-item list `tb/pending` is empty, since release 1.0 is signed off and release 1.1 has no sign-off run of its own yet):
-- Release 1.1 is not built. Its clean-checkout `make signoff`, `--release` runs and hand-off are still to run, with the partition's tree change and the eco's marker repair that came after p16-fbc_enc-route.
-- The eviction inputs carry hold delay cells (1,155 in release 1.0, 1,281 in p17-thyme_fbc-route). Without derates their registers are clocked level with the register that the eviction budget counts from, but the hold check adds its derates and recovers no common clock path between the two. Closing hold by the clock would widen the register window to about 145 ps against 100 (run p15t-thyme_fbc-cts), so the cells stay, and in p17-thyme_fbc-route nine of these inputs missed hold at FF by up to 8.2 ps after the setup repair.
-- The `pclk` spare flops in the east channel arm reached 101.5 ps of clock slew at TT against 60 (p17-thyme_fbc-route); their leaves have not been read yet.
-- The partition's eco route left one short at the header register file in two runs, and its repair with held wires has run only by hand (p16b-fbc_enc-route). The partition's tree change for lone early flops has not reached sign-off (p18-fbc_enc-route stopped at the eco).
-- The top's sign-off power fell from 232.1 mW to 13.3 mW with the partition views written from p16-fbc_enc-route (p17-thyme_fbc-route), which points at those views' power; not yet read.
-- The metal-only fix stage has been rehearsed on the partition only (run e2-fbc_enc-spare).
+- Release 1.1 is not built. Its clean-checkout `make signoff`, `--release` runs, hand-off and comparison with release 1.0's hand-off are still to run, and the new partition stage (clock swaps) has run by hand only (p18c-fbc_enc-route).
+- The eviction inputs carry hold delay cells (1,155 in release 1.0, 898 in p19-thyme_fbc-route). Without derates their registers are clocked level with the register that the eviction budget counts from, but the hold check adds its derates and recovers no common clock path between the two. Closing hold by the clock would widen the register window to about 145 ps against 100 (run p15t-thyme_fbc-cts), so the cells stay as the least cost.
+- The partition's eco route leaves one short at the header register file (p16, p18), which the eco's marker repair routes again with every other wire held. Why the incremental route draws that wire is not known, and the repair has run with the make rule's commands by hand, not inside a make run.
 - The cell counts exceed the estimates (partition about 30,000 at two lanes against 24,000, spine about 39,000 logic cells against 15,000).
 - The locked limits give `cells` as 48,000 for the top and 30,000 for the partition, twice the requirements' estimates of 24,000 a partition and 15,000 for the spine, and the partition's limits carry no port budgets. The limits are kept as locked.
 
