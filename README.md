@@ -111,7 +111,7 @@ The flow needs the tools of this machine: OpenROAD-flow-scripts (`$FLOW_HOME`) w
 | `make model` | the Murphi protocol models (not in CI) |
 | `make bench-lanes` | a short bench run at two and four lanes (`scripts/bench_lanes.sh`, CI runs it at four, the count that the package does not set) |
 | `make xcheck` | four-state reset simulation (Icarus) |
-| `make fbc_enc-gds`, `make thyme_fbc-gds` | one level through clock tree, global and detailed route, eco, threshold swaps (top), fill and GDS |
+| `make fbc_enc-gds`, `make thyme_fbc-gds` | one level through clock tree, global and detailed route, eco, clock buffer swaps (partition) or threshold swaps (top), fill and GDS |
 | `make scan-shift`, `make top-scan-shift` | gate-level shift through every chain of the partition (Icarus, about 4 minutes) and of the top (Verilator, about 6 minutes) |
 | `make taps`, `make flat-timing`, `make targets` | tap arrivals at every corner, flat timing across both levels in sta, and the specification's targets that the signoff command does not measure |
 | `make hold-buffers` | the top's hold buffers sorted by the path that each serves (eviction inputs, spine to partition, partition to spine, inside the spine, other ports), with area, delay cells and SLVT cells per class and one line per buffer in `build/thyme_fbc/reports/hold_buffers.tsv` (`make hold-buffers-catches` shows the sort on a small case and its refusal of a truncated database and of a stray hold name) |
