@@ -168,3 +168,35 @@ by up to 4.6 ps. Whether any port arc of the views changed with them was not
 checked. Flat timing,
 which reads p18c's own netlist and parasitics, is met. The next release run
 writes the views from the partition's final database as the flow does.
+
+Hand-off set against release 1.0's
+----------------------------------
+
+``make handoff`` on p18c and p19 in the second checkout gave HANDOFF PASS.
+Its files against release 1.0's set, compared with ``cmp`` and ``diff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - against release 1.0
+   * - pin tables and budgets files of both levels
+     - equal
+   * - both pin-order files and the H-tree script
+     - equal
+   * - abstracts (``fbc_enc.lef``, ``thyme_fbc.lef``)
+     - equal
+   * - SDCs of both modes at both levels
+     - every delay value equal; each budget's reference pin is another
+       register, the one nearest the new mean arrival (at the top the
+       ``pclk`` reference of the functional mode is the spare flop
+       ``spare_c42_apbflop_0``), and two derate lines of the partition's
+       functional SDC stand in another order
+   * - partition clock latency at SS / FF
+     - registers' mean 268.2 / 165.9 ps against 275.7 / 170.4 ps, 7,308
+       registers against 7,268
+   * - timing models, netlists, parasitics and layouts
+     - differ, with the spare cells, the new tree and routing
+
+This is a rehearsal of the comparison that release 1.1 needs. Release 1.1's
+own set comes from its clean-checkout run.
