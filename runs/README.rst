@@ -458,6 +458,36 @@ its own under its id.
      - SIGNOFF PASS (28 passed); flat setup +2.9 ps, hold +6.9 / +3.0 ps;
        every target met; the swap stage's first pass had left -18.6 ps on
        one path, closed by reading paths again each round
+   * - e4-fbc_enc-spare
+     - 2026-12-27
+     - ``fbc_enc``
+     - spare-cell fix rehearsal on the final database of p18c-fbc_enc-route
+       (signed off): edits, route of the fix's nets with held wires, GDS,
+       sign-off's frozen, equiv, gatesim, routing and drc
+     - +28.3
+     - 0
+     - +3.0
+     - not run
+     - 0 router markers
+     - unchanged
+     - two spare inverters of cluster 0 put into ``_18560_``; 4 nets
+       rerouted, 0 cells added, moved or removed; stage 143 s; the five
+       checks pass
+   * - e5-thyme_fbc-spare
+     - 2026-12-27
+     - ``thyme_fbc``
+     - spare-cell fix rehearsal on the final database of p19-thyme_fbc-route
+       (signed off): edits, route of the fix's nets with held wires, GDS,
+       sign-off's frozen, equiv, gatesim, routing and drc
+     - +6.6
+     - 0
+     - +4.8
+     - not run
+     - 0 router markers
+     - unchanged
+     - two spare inverters of cluster 5 put into ``_37129_``; 4 nets
+       rerouted, 0 cells added, moved or removed; stage 225 s; see the
+       record for drc
    * - e1-fbc_enc-spare
      - 2026-12-26
      - ``fbc_enc``
