@@ -486,8 +486,8 @@ its own under its id.
      - 0 router markers
      - unchanged
      - two spare inverters of cluster 5 put into ``_37129_``; 4 nets
-       rerouted, 0 cells added, moved or removed; stage 225 s; see the
-       record for drc
+       rerouted, 0 cells added, moved or removed; stage 225 s; the five
+       checks pass
    * - e1-fbc_enc-spare
      - 2026-12-26
      - ``fbc_enc``

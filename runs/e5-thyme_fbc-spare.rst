@@ -49,3 +49,9 @@ metal-only fix can change)::
     PASS  frozen       4 of 4 items passed, 120 s
     PASS  routing      6 of 6 items passed, 332 s
     PASS  gatesim      24 of 24 items passed, 630 s
+    PASS  drc          3 of 3 items passed, 1849 s
+    SIGNOFF PARTIAL thyme_fbc-spare_eco (not signed off): 5 passed; not run: ...
+
+DRC ran on the deck's default draw of 150 of the die's 750 windows. The
+other checks of the variant were not run on the fix, and the rehearsal is
+not released.

@@ -67,7 +67,7 @@ Release 1.1 adds spare cells for metal-only fixes at both levels, inside release
 | clock insertion, window at SS, tap spread | 513.1 ps, 99.3 ps, 13.5 ps | 498.2 ps, 82.9 ps, 14.6 ps |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (27 and 28 passed), in a checkout without the lock |
 
-Three causes found on the way are fixed in the flow. The partition's tracker keys came out up to 45.0 ps late against the 44.45 ps port window (p18-fbc_enc-route), and a new stage after the eco swaps the threshold flavour of the clock buffers ahead of such registers. The top's threshold swap stage had swapped hold buffers toward the faster flavour, which left nine eviction inputs short of hold at FF (p17v-thyme_fbc-vt), and its setup loop now reads paths again each round. The `pclk` spare flops had pulled the APB tree across the die (101.5 ps of clock slew in p17), and they now join that tree after it is built. The top was built on views written from p18, before the partition's clock swaps, and merged p18c's layout; flat timing reads p18c's own netlist and is met. The metal-only fix stage was rehearsed at both levels on these signed-off databases (runs e4-fbc_enc-spare and e5-thyme_fbc-spare: four nets rerouted, no cell added, moved or removed, in 143 s and 225 s; frozen, equivalence, routing and gate simulation passed at both). `make handoff` on the two databases passed its check, and its pin tables, budgets files, pin-order files and abstracts are equal to release 1.0's (record of p19-thyme_fbc-route).
+Three causes found on the way are fixed in the flow. The partition's tracker keys came out up to 45.0 ps late against the 44.45 ps port window (p18-fbc_enc-route), and a new stage after the eco swaps the threshold flavour of the clock buffers ahead of such registers. The top's threshold swap stage had swapped hold buffers toward the faster flavour, which left nine eviction inputs short of hold at FF (p17v-thyme_fbc-vt), and its setup loop now reads paths again each round. The `pclk` spare flops had pulled the APB tree across the die (101.5 ps of clock slew in p17), and they now join that tree after it is built. The top was built on views written from p18, before the partition's clock swaps, and merged p18c's layout; flat timing reads p18c's own netlist and is met. The metal-only fix stage was rehearsed at both levels on these signed-off databases (runs e4-fbc_enc-spare and e5-thyme_fbc-spare: four nets rerouted, no cell added, moved or removed, in 143 s and 225 s; frozen, equivalence, routing, gate simulation and DRC passed at both). `make handoff` on the two databases passed its check, and its pin tables, budgets files, pin-order files and abstracts are equal to release 1.0's (record of p19-thyme_fbc-route).
 
 ## Status
 
