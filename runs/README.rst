@@ -444,6 +444,19 @@ its own under its id.
      - 53.74% utilization
      - p18 failed port skew (45.0 ps late on three key registers); nine key
        leaves swapped to SL; SIGNOFF PASS with ``--record`` (27 passed)
+   * - p18m-fbc_enc-eco
+     - 2026-12-27
+     - ``fbc_enc``
+     - eco with marker repair and clock swap stage inside make, on a copy of
+       p18's build folder
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1 short, 0 after the marker repair
+     - unchanged
+     - ``5_3_eco.odb`` and ``5_4_clock.odb`` byte-identical to those made by
+       hand in p18 and p18c
    * - p19-thyme_fbc-route
      - 2026-12-27
      - ``thyme_fbc``
