@@ -10,13 +10,13 @@ queue sits. Software programs it over APB on its east edge. It is built in
 ASAP7 for 1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C) and timed
 at TT and FF as well.
 
-Both levels are signed off. Release 1.0 is commit ``ae22d3e``, built from a
-clean checkout by ``make signoff`` (run release-1.0). It gave SIGNOFF PASS at
+Both levels are signed off. Release 1.1 is commit ``75bb241``, built from a
+clean checkout by ``make signoff`` (run release-1.1). It gave SIGNOFF PASS at
 ``fbc_enc`` and at ``thyme_fbc``, and with ``--release`` at both, with flat
-timing across both levels and every target of the specification met. Its
-databases are byte-identical to those of the closure runs p10-fbc_enc-route and
-p15-thyme_fbc-route. The hand-off views are written from the final databases
-in the build folder by ``make handoff``.
+timing across both levels and every target of the specification met. It adds
+spare cells to release 1.0 (``ae22d3e``) inside the same outline, with the same
+RTL, pins, budgets, pin order and abstracts. The hand-off views are written
+from the final databases in the build folder by ``make handoff``.
 Section Sign-off status lists what is open.
 
 Instantiation and parameters
@@ -555,12 +555,12 @@ fault at a time into a copy of the set and confirms that the check refuses each.
 Sign-off status
 ---------------
 
-The table gives release 1.0, which is the signed-off hand-off. The views and
-layouts with spare cells (release 1.1) have passed sign-off at both levels in
-closure runs (p18c-fbc_enc-route, p19-thyme_fbc-route), with flat timing met
-(setup +2.9 ps at SS, hold +3.0 ps at FF), but not yet in a clean-checkout
-release run, and no release 1.1 hand-off set has been written. The chip
-should integrate release 1.0 until release 1.1 is released.
+The table gives release 1.1, which is the signed-off hand-off and replaces
+release 1.0. Against release 1.0's set, its pin tables, budgets files,
+pin-order files, H-tree script and abstracts are equal, and its SDCs differ
+only in the register that each budget counts from (record of run
+release-1.1). Its timing models, netlists, parasitics and layouts are new, so
+the chip must read every view of this set together.
 
 .. list-table::
    :header-rows: 1
@@ -571,24 +571,24 @@ should integrate release 1.0 until release 1.1 is released.
      - verdict
      - open
    * - ``fbc_enc``, two lanes
-     - release-1.0 (as p10-fbc_enc-route)
+     - release-1.1 (as p18c-fbc_enc-route)
      - SIGNOFF PASS, and with ``--release``
      - none
    * - ``thyme_fbc``, two lanes
-     - release-1.0 (as p15-thyme_fbc-route)
+     - release-1.1
      - SIGNOFF PASS, and with ``--release``
      - none
    * - both levels, flat
-     - release-1.0
+     - release-1.1
      - met
-     - none: setup +0.9 ps at SS, hold +5.1 ps at SS and +1.4 ps at FF,
-       insertion 513.1 ps and register window 99.3 ps at SS
+     - none: setup +1.3 ps at SS, hold +6.9 ps at SS and +1.4 ps at FF,
+       insertion 494.4 ps and register window 79.6 ps at SS
 
-The top's full run passed slack (setup +5.0 ps at SS, hold +2.1 ps at FF),
+The top's full run passed slack (setup +5.3 ps at SS, hold +4.0 ps at FF),
 levels, electrical, clocks, IR drop, macros, DRC on its sample, LVS, gate-level
-simulation, power, mutants, RTL comparison and equivalence. The pending list is
-empty, and the views must be written again with ``make handoff`` from the final
-databases.
+simulation, power, mutants, RTL comparison, equivalence and the outline goal.
+The pending list is empty, and the views must be written again with
+``make handoff`` from the final databases.
 
 The following are not settled by anything in the repository and stay open for
 the chip team:

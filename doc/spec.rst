@@ -1675,7 +1675,8 @@ partition's utilization target. The partition had 53.26% after routing in
 release 1.0, and its spares with their 80 tie cells take 67.1 um², 0.50 points
 of its 13,487 um² core, which leaves 0.24 points (32 um²) below the target's
 upper bound of 54% for the growth of repair. A second cluster grid would leave
-no room for hold and timing repair.
+no room for hold and timing repair. Release 1.1 came out at 53.74% after
+routing (run release-1.1).
 
 The spares are placed by a stage of their own after global placement and
 placement repair (``make fbc_enc-spares``, ``make thyme_fbc-spares``), before
@@ -2009,16 +2010,15 @@ The following stand open.
   from R to L, the faster flavour. The loop now swaps only toward slower
   flavours and aims at 3 ps, and in run p19-thyme_fbc-route sign-off read
   +4.5 ps of hold at FF and +6.6 ps of setup at SS, with 898 hold buffers on
-  these inputs (675 delay cells, 28 SLVT).
+  these inputs (675 delay cells, 28 SLVT). Release 1.1 has 882 (578 delay
+  cells, 9 SLVT), with +4.0 ps of hold at FF and +5.3 ps of setup at SS (run
+  release-1.1).
 - The eco's detailed route can end its 64 passes with a short that no pass
   clears, on M4 at the east edge of the header register file, on a write
   data net (``header_write_data[62]`` in run p16-fbc_enc-route, ``[56]`` in
   p18-fbc_enc-route). The wire ends 0.26 um inside the macro between two of
   its pins, past the edge of its M4 obstruction. The eco's make rule routes
   such a net again with every other wire held, which cleared both shorts
-  (72 s in p16b, 35 s in p18). The commands of that rule ran by hand in p18,
-  not yet inside a make run, and why the incremental route draws the stub is
-  not known.
-- Release 1.1 has no clean-checkout run yet. Its closure runs give SIGNOFF
-  PASS at both levels (p18c-fbc_enc-route, p19-thyme_fbc-route), with the
-  partition's clock swap stage run by hand.
+  (72 s in p16b, 35 s in p18). Inside make it cleared the same short in runs
+  p18m-fbc_enc-eco and release-1.1. Why the incremental route draws the stub
+  is not known.

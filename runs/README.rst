@@ -501,6 +501,21 @@ its own under its id.
      - two spare inverters of cluster 5 put into ``_37129_``; 4 nets
        rerouted, 0 cells added, moved or removed; stage 225 s; the five
        checks pass
+   * - release-1.1
+     - 2026-12-27
+     - both
+     - clean-checkout ``make signoff`` of ``75bb241``, both levels to GDS,
+       sign-off, the project's checks and ``make handoff``
+     - +5.3
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - die 243.5 x 299.7 um, partition 96.768 x 144.720 um at 53.74%
+     - partition byte-identical to p18c-fbc_enc-route; SIGNOFF PASS at both
+       levels and with ``--release``; flat setup +1.3 ps, hold +6.9 / +1.4 ps;
+       every target met; hand-off pins, budgets, pin order and abstracts equal
+       to release 1.0's
    * - e1-fbc_enc-spare
      - 2026-12-26
      - ``fbc_enc``
