@@ -12,6 +12,7 @@ include flow/fbc_enc_route.mk
 include flow/thyme_fbc.mk
 include flow/handoff.mk
 include flow/spare_eco.mk
+include flow/release_1_2.mk
 include model/model.mk
 
 .PHONY: test bench mutants early floorcheck xcheck scan-shift top-scan-shift taps flat-timing targets hold-buffers hold-buffers-catches synth place signoff handoff
