@@ -2,6 +2,8 @@ HANDOFF := build/handoff
 HANDOFF_PARTITION_DB ?= build/fbc_enc/6_final.odb
 HANDOFF_TOP_DB ?= build/thyme_fbc/6_final.odb
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_SIGNOFF)/thyme_fbc
+HANDOFF_TAPS ?= build/thyme_fbc/reports
 HANDOFF_THREADS ?= $(or $(THREADS),4)
 HANDOFF_OPENROAD := openroad -no_init -threads $(HANDOFF_THREADS) -exit
 HANDOFF_MANIFEST := $(HANDOFF)/manifest.csv
@@ -14,8 +16,8 @@ HANDOFF_TOP := $(HANDOFF)/thyme_fbc
 # (make signoff). Each view is recorded against its database's checksum.
 HANDOFF_INPUTS := $(HANDOFF_PARTITION_DB) $(basename $(HANDOFF_PARTITION_DB)).spef $(basename $(HANDOFF_PARTITION_DB)).gds \
   $(HANDOFF_TOP_DB) $(basename $(HANDOFF_TOP_DB)).gds \
-  $(foreach level,fbc_enc thyme_fbc,$(HANDOFF_SIGNOFF)/$(level)/report.json \
-    $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef))
+  $(foreach folder,$(HANDOFF_SIGNOFF)/fbc_enc $(HANDOFF_TOP_SIGNOFF),$(folder)/report.json \
+    $(foreach corner,SS TT FF,$(folder)/parasitics/$(corner).spef))
 
 # runs one step with its log and time: $(1) step, $(2) command
 define handoff_step
@@ -33,7 +35,7 @@ endef
 HANDOFF_PARTITION_ENV := HANDOFF_DATABASE=$(HANDOFF_PARTITION_DB) HANDOFF_OUT=$(HANDOFF_PARTITION) HANDOFF_WORK=$(HANDOFF_WORK) \
   HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/fbc_enc/parasitics/SS.spef THYME_FBC_CORNER=slow
 HANDOFF_TOP_ENV := HANDOFF_DATABASE=$(HANDOFF_TOP_DB) HANDOFF_OUT=$(HANDOFF_TOP) HANDOFF_WORK=$(HANDOFF_WORK) \
-  HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/thyme_fbc/parasitics/SS.spef HANDOFF_PARTITION_LIBERTY=$(HANDOFF_PARTITION)/fbc_enc_slow.lib \
+  HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef HANDOFF_PARTITION_LIBERTY=$(HANDOFF_PARTITION)/fbc_enc_slow.lib \
   THYME_FBC_CORNER=slow
 
 .PHONY: handoff-catches
@@ -91,16 +93,16 @@ handoff:
 
 # top layout, streamed by the flow with the partitions in place, and parasitics
 	python3 scripts/handoff.py copy --manifest $(HANDOFF_MANIFEST) --level thyme_fbc --database $(HANDOFF_TOP_DB) \
-	  --report $(HANDOFF_SIGNOFF)/thyme_fbc/report.json $(basename $(HANDOFF_TOP_DB)).gds $(HANDOFF_TOP)/thyme_fbc.gds \
-	  $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/thyme_fbc/parasitics/$(corner).spef $(HANDOFF_TOP)/thyme_fbc_$(corner).spef)
+	  --report $(HANDOFF_TOP_SIGNOFF)/report.json $(basename $(HANDOFF_TOP_DB)).gds $(HANDOFF_TOP)/thyme_fbc.gds \
+	  $(foreach corner,SS TT FF,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef $(HANDOFF_TOP)/thyme_fbc_$(corner).spef)
 
 # h-tree script, tap report and pin orders as the flow reads them
 	mkdir -p $(HANDOFF)/scripts
 	cp flow/thyme_fbc/htree.tcl flow/thyme_fbc/pin_order.tcl $(HANDOFF)/scripts/
 	cp flow/fbc_enc/pin_order.tcl $(HANDOFF)/scripts/fbc_enc_pin_order.tcl
 	for corner in slow typical fast; do \
-	  [ -s build/thyme_fbc/reports/taps_$$corner.txt ] || { echo "FAIL handoff: no tap report at $$corner (make taps)"; exit 1; }; \
-	  cp build/thyme_fbc/reports/taps_$$corner.txt $(HANDOFF)/scripts/; \
+	  [ -s $(HANDOFF_TAPS)/taps_$$corner.txt ] || { echo "FAIL handoff: no tap report at $$corner (make taps)"; exit 1; }; \
+	  cp $(HANDOFF_TAPS)/taps_$$corner.txt $(HANDOFF)/scripts/; \
 	done
 
 	@for file in $(HANDOFF)/logs/*.time; do printf '%-18s %s\n' $$(basename $$file .time) "$$(cat $$file)"; done

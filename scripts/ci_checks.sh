@@ -42,6 +42,15 @@ function_checks() {
   step function signoff-thyme_fbc signoff run signoff/thyme_fbc.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci_thyme_fbc
 }
 
+# release 1.2: the patches still apply, and the patched bench, its mutants and
+# coverage pass on the patched RTL
+release_checks() {
+  step release release-1.2-sources make --no-print-directory release-1.2-sources
+  step release reset-xcheck-release-1.2 bash scripts/reset_xcheck.sh build/release_1_2/rtl build/release_1_2/reset_xcheck
+  step release signoff-release-1.2 signoff run signoff/thyme_fbc_release_1_2.toml -j "$threads" \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_release_1_2
+}
+
 # partition flow through global placement, and constraints before routing
 flow_checks() {
   step flow fbc_enc-place make --no-print-directory fbc_enc-place THREADS="$threads"
@@ -68,15 +77,17 @@ function_checks > "$logs/function.log" 2>&1 &
 function_pid=$!
 flow_checks > "$logs/flow.log" 2>&1 &
 flow_pid=$!
-wait "$function_pid" "$flow_pid"
+release_checks > "$logs/release.log" 2>&1 &
+release_pid=$!
+wait "$function_pid" "$flow_pid" "$release_pid"
 
-cat "$logs/function.log" "$logs/flow.log"
+cat "$logs/function.log" "$logs/flow.log" "$logs/release.log"
 
 echo "=== summary"
 cat "$logs"/*.result
 passed=$(cat "$logs"/*.result | grep -c "^pass")
 failed=$(cat "$logs"/*.result | grep -c "^FAIL")
-expected=25
+expected=28
 if ((passed + failed != expected)); then
   echo "expected $expected steps, $((passed + failed)) reported"
   failed=$((failed + expected - passed - failed))

@@ -15,7 +15,8 @@ PHYSICAL_NAMES = re.compile(r"^(DECAP|FILLER)")
 HOLD_BUFFER = re.compile(r"(^|/)hold\d+$")
 DUMP_MARK = "TARGETS "
 # spare cells are named spare_c<cluster>_<function>_<k>, with tie cells beside them
-SPARE = re.compile(r"^spare_c(\d+)_")
+SPARE = re.compile(r"^spare_c(\d+)_([a-z0-9]+)_\d+$")
+TIE_NET = re.compile(r"^spare_c\d+_low_\d+$")
 SPARE_FUNCTIONS = [("inverter", r"INV"), ("buffer", r"BUF"), ("nand2", r"NAND2x"), ("nor2", r"NOR2x"),
                    ("aoi", r"AOI\d"), ("oai", r"OAI\d"), ("xor", r"X(N)?OR\d"), ("flop", r"(S)?DFF|SDFH")]
 SPARE_REACH_UM = 25.0
@@ -43,8 +44,17 @@ def dump(path):
         spare = SPARE.match(inst.getName())
         if spare and not master.getName().startswith("TIE"):
             box = inst.getBBox()
+            # A spare gate is in use once a fix has put its output on a net. A
+            # spare flop is clocked and on a chain from the start, so it is in
+            # use once its D leaves the tie net.
+            if inst.findITerm("D") is not None:
+                net = inst.findITerm("D").getNet()
+                used = net is None or not TIE_NET.match(net.getName())
+            else:
+                used = any(term.isOutputSignal() and term.getNet() is not None for term in inst.getITerms())
             found["spares"].append([int(spare.group(1)), master.getName(),
-                                    (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu])
+                                    (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu,
+                                    spare.group(2), used])
         if master.isBlock():
             found["macro_area"] += area
             box = inst.getBBox()
@@ -220,10 +230,16 @@ def spares(table, level, path, found):
     """Spare cells by function, their share of the cells, and the reach from every row site to a full cluster."""
     if not found["rows"]:
         raise Missing(f"no rows in {path}")
-    counts, clusters = {}, {}
-    for cluster, master, x, y in found["spares"]:
+    counts, clusters, cells, used = {}, {}, {}, {}
+    # dumps written before use was recorded hold four fields a spare
+    recorded = all(len(spare) == 6 for spare in found["spares"])
+    for spare in found["spares"]:
+        cluster, master, x, y = spare[:4]
         function = spare_function(master)
         counts[function] = counts.get(function, 0) + 1
+        if recorded:
+            cells[spare[4]] = cells.get(spare[4], 0) + 1
+            used[spare[4]] = used.get(spare[4], 0) + spare[5]
         entry = clusters.setdefault(cluster, {"functions": set(), "x": [], "y": []})
         entry["functions"].add(function)
         entry["x"].append(x)
@@ -236,7 +252,14 @@ def spares(table, level, path, found):
     table.line("spare_cells", level, f"{share:.2f} %", "at least 1 %", share >= SPARE_SHARE_MIN and not missing,
                f"{path}, {total} spares in {len(clusters)} clusters: {mix}"
                + (f", no {' '.join(missing)}" if missing else ""))
+    if recorded:
+        table.line("spare_use", level, f"{sum(used.values())} used", "counted", True,
+                   f"{path}, used and left by cell function: "
+                   + ", ".join(f"{name} {used[name]}/{cells[name] - used[name]}" for name in sorted(cells)))
+    else:
+        table.miss("spare_use", level, f"{path} does not record which spares are in use")
 
+    # reach counts every spare, used or not, as placed
     full = [(sum(entry["x"]) / len(entry["x"]), sum(entry["y"]) / len(entry["y"]))
             for entry in clusters.values() if entry["functions"] >= required]
     if not full:
@@ -378,7 +401,7 @@ def main():
         for level, path in ((args.partition, args.partition_odb), (args.top, args.top_odb)):
             if level in args.spares_only:
                 found = attempt(read_database, path)
-                measure(table, ["spare_cells", "spare_reach"], level, lambda found: spares(table, level, path, found), found)
+                measure(table, ["spare_cells", "spare_use", "spare_reach"], level, lambda found: spares(table, level, path, found), found)
         return finish(table)
     partition = attempt(read_database, args.partition_odb)
     top = attempt(read_database, args.top_odb)
@@ -388,7 +411,7 @@ def main():
     for level, path, found in ((args.partition, args.partition_odb, partition), (args.top, args.top_odb, top)):
         measure(table, ["hold_buffer_area", "slvt_share"], level, lambda found: cell_mix(table, level, path, found), found)
     for level, path, found in ((args.partition, args.partition_odb, partition), (args.top, args.top_odb, top)):
-        measure(table, ["spare_cells", "spare_reach"], level, lambda found: spares(table, level, path, found), found)
+        measure(table, ["spare_cells", "spare_use", "spare_reach"], level, lambda found: spares(table, level, path, found), found)
     measure(table, ["ir_drop"], "VDD VSS", lambda: ir_drop(table, args))
     measure(table, ["clock_insertion", "clock_skew", "register_file_clock"], "flat", lambda: flat_clock(table, args))
     measure(table, ["tap_spread"], "all", lambda: tap_spread(table, args))
