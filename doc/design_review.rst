@@ -456,3 +456,73 @@ flops add 40 sinks to each partition's tree and 75 to the spine's (51 on
 from the nearest spine register, while release 1.0's register window was
 99.3 ps against 100 at SS. Flat timing of the runs with spares measures the
 window.
+
+Register fix review
+-------------------
+
+Release 1.2 changes the APB register block as a metal-only fix of release
+1.1's top (specification, section RTL freeze). The review read the change, the
+RTL patch, the edit list and its mapping (Metal-only fixes with spare cells,
+section Release 1.2 register fix) against the requirements before the fix's
+first sign-off run, and after its first trial on release 1.1's database (run
+e6-thyme_fbc-fix). It worked an access in the first cycle after ``presetn``,
+back-to-back accesses with and without a commit wait, and a read and a write
+of every class of address through the patched RTL, a model of the rewired
+netlist built from the edit list, and the interface specification. Those
+three agreed in every case, over 90,753 cycles of simulation with random
+accesses and resets, and a Yosys induction proof found the patched RTL and the
+rewired model equal. It checked each net of the edit list against release
+1.1's netlist and found the pins, nets and polarity as the mapping gives them.
+The simulation and the proof were scratch work of the review and are not kept
+in the repository. The equivalence of the fixed netlist with the patched RTL
+is proved by the fix's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The change lets software restore a saved image of every register, but
+       after ``presetn`` with only surface 0 programmed, the image's
+       ``RING_SIZE`` words of 0 for surfaces 1 to 7 answer ``pslverr``, 7 of
+       49 writes, and a restore that stops on an error stops there.
+     - serious
+     - None in the logic, since a ``RING_SIZE`` write below 16 must still be
+       refused. The interface specification tells software to skip the
+       ``RING_SIZE`` word of a surface that was never programmed, or to expect
+       ``pslverr`` there.
+     - the restore case of the patched ``+test=registers``
+   * - M2
+     - The register table listed ``REVISION`` (0x00C) before ``STATUS``
+       (0x008).
+     - minor
+     - The rows are in address order.
+     - interface specification, section Register map
+   * - M3
+     - The interface specification said that the ``REVISION`` bits come from
+       tie cells, where only the two bits that read 1 do. The other bits read 0
+       through release 1.1's logic, and the three AND-OR spares of clusters 47
+       to 49 are all used.
+     - minor
+     - The text names the two bits and says what setting another bit takes,
+       and the mapping says where its AND-OR gate would come from.
+     - interface specification, section Register map
+   * - M4
+     - The first CI step for the fix ran the patched bench only, so a mutant
+       of the patched register block would have shown only in
+       ``make signoff``.
+     - minor
+     - CI runs the bench, mutants and coverage of the fix's configuration on
+       the patched sources, beside the other groups.
+     - CI (``scripts/ci_checks.sh``, group release)
+
+The review could not judge the fix's full sign-off, the clock after the fix
+(some new wires run on M6 near the H-tree, where a held clock net loses its
+doubled spacing in the route), the testbench patch or flat timing. The
+release run's clock slew, tap report and flat timing measure the clock after
+the fix.

@@ -334,6 +334,11 @@ read 0 and ignore writes.
      - [7:0] ``BUSY`` per surface (the surface is not idle), [15:8] ``PENDING``
        per surface (from the commit until the record is applied), [16]
        ``READY`` (the core has loaded all eight records)
+   * - 0x00C
+     - ``REVISION``
+     - RO
+     - 0x00000102
+     - [15:8] major revision, [7:0] minor revision (from release 1.2)
    * - 0x010 + 4e
      - ``PROTOCOL_ERRORS`` e
      - RO
@@ -372,8 +377,24 @@ read 0 and ignore writes.
      - [7:0] header table base bits [39:32]. A write here commits the whole
        record of surface s.
 
-Any other address, or a write to an RO register, answers ``pslverr``. Such a
-write has no effect and such a read returns 0.
+A write to an RO register has no effect and answers OKAY. Any other address,
+the unused words of a surface (0x114 to 0x11C + 0x20s) and a ``RING_SIZE``
+write below 16 answer ``pslverr``. Such a write has no effect and such a read
+returns 0. A write never returns read data, so ``apb_prdata`` is 0 at the end
+of every write.
+
+Releases 1.0 and 1.1 differ from this in two points. A write to an RO register
+answers ``pslverr``, and ``REVISION`` does not exist, so 0x00C answers
+``pslverr`` as an unmapped address. Software tells the releases apart by a read
+of 0x00C. The change was made as a metal-only fix of release 1.1. The two
+bits of ``REVISION`` that read 1 come from tie cells through spare inverters,
+so that a later metal fix can clear them, and setting another bit takes one
+more spare AND-OR gate and inverter at that bit's register.
+
+Software that saves every register and writes the image back, for example
+around a power-state change, must skip the ``RING_SIZE`` word of a surface
+that was never programmed, or expect ``pslverr`` there. Such a word reads 0,
+and a write below 16 is refused.
 
 The five surface registers are shadows, and reads return the shadow. The commit
 copies the shadow into a committed copy on the ``pclk`` side and sends it across

@@ -172,3 +172,92 @@ and that change is kept as a patch in ``eco/`` and applied to a copy of the
 RTL. The netlist synthesized from that copy is then given as
 ``-D synth=FILE``, so that ``equiv`` proves the rewired netlist against the new
 function.
+
+Release 1.2 register fix
+------------------------
+
+Release 1.2 changes the APB register block of release 1.1 as the interface
+specification gives it (section Register map): a write to a read-only register
+answers OKAY, and ``REVISION`` at 0x00C reads 0x00000102. It is made on the
+top's final database with spare cells, and the partitions are not touched.
+
+The change is kept in ``eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``eco/release_1_2_rtl.patch``
+     - the RTL change, against ``rtl/``
+   * - ``eco/release_1_2_tb.patch``
+     - the testbench change, against ``tb/``
+   * - ``eco/release_1_2.edits``
+     - the edit list, written by ``flow/thyme_fbc/release_1_2_edits.tcl``
+
+``make release-1.2-sources`` copies ``rtl/`` and ``tb/`` into
+``build/release_1_2``, applies both patches and writes a design file for the
+copy. ``make release-1.2-synth`` synthesizes the patched RTL with the top's
+own synthesis rule, and that netlist is the reference for equivalence.
+``make thyme_fbc-release-1.2`` runs the fix stage above with the committed
+edit list into ``build/release_1_2/fix``. ``make release-1.2-edits`` writes the
+list again from the top's final database and fails where it differs from the
+committed one. ``signoff/thyme_fbc_release_1_2.toml`` signs the fix off.
+
+Mapping
+~~~~~~~
+
+In release 1.1 the D inputs of the block's response registers are
+
+.. code-block:: text
+
+   pslverr_d   = presetn_sync & serve & error
+   prdata_d[k] = presetn_sync & serve & !pwrite & !error & read_data[k]
+
+where ``error`` is 1 for a write to a read-only register and for any access to
+an address outside the map, 0x00C among them. The new function differs only in
+words 0 to 15 of the address space (``paddr[11:6]`` = 0). There the new error
+is the old one restricted to words 9 to 15, and a served read of word 3 returns
+``REVISION``. The old ``pslverr_d`` is exactly ``presetn_sync & serve`` at word
+3, so it serves as the qualifier of that read and no other net of the old
+logic is needed.
+
+.. code-block:: text
+
+   low_page      = (paddr[11:6] == 0)
+   words_9_15    = paddr[5] & (paddr[4] | paddr[3] | paddr[2])
+   pslverr_d'    = pslverr_d & (!low_page | words_9_15)
+   revision_read = pslverr_d & low_page & !pwrite & (paddr[5:2] == 3)
+   prdata_d'[k]  = prdata_d[k] | (revision_read & REVISION[k])
+
+Word 1 (``CONTROL``) falls inside the mask, which is harmless because its old
+error is already 0. Only bits 1 and 8 of ``REVISION`` are 1, so only
+``prdata[1]`` and ``prdata[8]`` change. Each of those bits comes from a spare
+inverter whose input stays on its cluster's tie-low net. A later metal fix
+clears a bit by moving the AND-OR input from that inverter to a tie-low net,
+and sets another bit with one more spare AND-OR and inverter on that bit's
+register. The fix uses the AND-OR gates of clusters 47 to 49, so such a gate
+would come from cluster 46 or 50, about 35 um from the registers.
+
+The address and write nets are taken behind the top's input buffers. The
+generator takes each gate from the free spares nearest to the three
+registers, which sit together near cluster 48 in the channel east of the
+spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - spares
+   * - ``low_page`` and its inverse
+     - three NOR2, one AND3, one inverter
+   * - ``words_9_15``
+     - one OA21, one AO21
+   * - ``pslverr_d'``
+     - one OA21
+   * - ``revision_read``
+     - two NOR2, two AND3
+   * - ``REVISION[1]`` and ``REVISION[8]`` into ``prdata``
+     - two inverters on tie nets, two AO21
+
+That is 16 spares from clusters 47, 48 and 49, and 16 new nets.

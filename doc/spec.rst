@@ -1940,6 +1940,15 @@ at most 14,005 um² for the partition and 72,989 um² for the die.
 Release 1.1 keeps the RTL of release 1.0. It adds spare cells (section Spare
 cells) and changes constraints and flow scripts only.
 
+Release 1.2 keeps the RTL, testbench and scripts of release 1.1, so that make
+rebuilds its databases. It changes the APB register block as a metal-only fix
+of release 1.1's top, made with spare cells. A write to a read-only register
+answers OKAY, and a new register ``REVISION`` at 0x00C reads 0x00000102 (the
+interface specification, section Register map). The RTL and testbench change
+stand as patches in ``eco/`` that make applies to a copy. The fix and its
+mapping onto spare cells are given in Metal-only fixes with spare cells,
+section Release 1.2 register fix.
+
 A later change to the RTL needs a reason from a report, a review or a failing
 test, and the run record that gives it. Changes to constraints and flow scripts
 continue under the same rule for the outline, which stays fixed.

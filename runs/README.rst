@@ -545,3 +545,18 @@ its own under its id.
      - two spare inverters of cluster 33 put into ``net2469``; 4 nets
        rerouted and 0 cells moved; stage 142 s; frozen, equiv, gatesim and
        drc pass
+   * - e6-thyme_fbc-fix
+     - 2026-12-27
+     - ``thyme_fbc``
+     - release 1.2's register fix on release 1.1's final database: edits,
+       route of the fix's nets with held wires, GDS, sign-off's logic, timing
+       and layout groups
+     - +5.3
+     - 0
+     - +4.0
+     - not run
+     - 0 router markers
+     - unchanged
+     - 16 spares of clusters 47 to 49; 39 nets rerouted, 0 cells added,
+       moved or removed; stage 345 s; equiv against the patched RTL's netlist
+       passes and against release 1.1's fails on the three changed registers

@@ -88,7 +88,7 @@ Open (the open-item list `tb/pending` is empty, since release 1.1 is signed off)
 - The eviction inputs carry hold delay cells (1,155 in release 1.0, 882 in release 1.1, 578 of them delay cells). Without derates their registers are clocked level with the register that the eviction budget counts from, but the hold check adds its derates and recovers no common clock path between the two. Closing hold by the clock would widen the register window to about 145 ps against 100 (run p15t-thyme_fbc-cts), so the cells stay as the least cost.
 - The partition's eco route leaves one short at the header register file (p16, p18, release-1.1), which the eco's make rule routes again with every other wire held. Why the incremental route draws that wire is not known.
 - The cell counts exceed the estimates (partition about 30,000 at two lanes against 24,000, spine about 39,000 logic cells against 15,000).
-- The locked limits give `cells` as 48,000 for the top and 30,000 for the partition, twice the requirements' estimates of 24,000 a partition and 15,000 for the spine, and the partition's limits carry no port budgets. The limits are kept as locked.
+- The locked limits give `cells` as 48,000 for the partition and 30,000 for the top, each twice that level's estimate (24,000 and 15,000), and sign-off's size bar is 1.5 times that figure. The partition's 30,246 synthesized cells (release-1.1) are under its 48,000. The top's 41,563 are above its 30,000 and under the bar of 45,000. The partition's limits carry no port budgets, which the project writes in its own budgets files.
 
 ## Layout of the repository
 
