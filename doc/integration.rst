@@ -58,6 +58,16 @@ Other package settings that the chip sees are 8 surfaces, a 40-bit address,
 256-bit AXI data, 9-bit AXI IDs and 64 tracker entries per encoder. The ports,
 register map and protocols are specified in the interface specification.
 
+Release 1.2 changes the register block. A write to a read-only register is
+ignored and answers OKAY, where releases 1.0 and 1.1 answer ``pslverr``, and a
+new read-only register ``REVISION`` at 0x00C reads 0x00000102 (major revision
+1, minor revision 2). The earlier releases answer ``pslverr`` at 0x00C, so
+software tells the releases apart by a read of that address. Software that
+restores a saved image of the registers must skip the ``RING_SIZE`` word of a
+surface that was never programmed, which reads 0 and whose write is still
+refused (interface specification, section Register map). The ports, pins,
+budgets and outline are those of release 1.1.
+
 Ports and budgets
 -----------------
 

@@ -549,8 +549,7 @@ its own under its id.
      - 2026-12-27
      - ``thyme_fbc``
      - release 1.2's register fix on release 1.1's final database: edits,
-       route of the fix's nets with held wires, GDS, sign-off's logic, timing
-       and layout groups
+       route of the fix's nets with held wires, GDS, sign-off
      - +5.3
      - 0
      - +4.0
@@ -559,4 +558,5 @@ its own under its id.
      - unchanged
      - 16 spares of clusters 47 to 49; 39 nets rerouted, 0 cells added,
        moved or removed; stage 345 s; equiv against the patched RTL's netlist
-       passes and against release 1.1's fails on the three changed registers
+       passes and against release 1.1's fails on the three changed registers;
+       the full sign-off then passed 30 checks and failed only ``record``

@@ -70,7 +70,23 @@ found it equal to the committed one. Given
 ``tests/cases/release_1_2/other_cluster.edits``, in which one AND3 comes from
 cluster 46 instead of 47, it printed the difference and failed.
 
-Not run here: the bench and gate simulation (the testbench patch did not
-exist yet), coverage, mutants, DRC, LVS, the goals and the record. The
-release run repeats the fix on its own rebuilt databases with the full
-sign-off.
+Once the testbench patch was in (commit ``70206fa``), a full sign-off of the
+same fixed database (-j 8, 41 minutes, alongside the release run's top flow)
+passed 30 checks, among them bench, gate simulation on the synthesized and
+the fixed netlist from three random starts and all ones, coverage, mutants,
+DRC, LVS and all nine goals. It failed only ``record``, since
+``runs/signoff.csv`` held no row for the fix, which the release run's
+``--record`` writes::
+
+    PASS  gatesim      24 of 24 items passed, 1188 s
+    PASS  mutants      2 of 2 items passed, 2256 s
+    PASS  drc          3 of 3 items passed, 2440 s
+    PASS  goals        9 of 9 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            run runs/signoff.csv has no row for thyme_fbc_release_1_2
+    SIGNOFF FAIL thyme_fbc_release_1_2 (not signed off): 30 passed; failed: record
+
+Mutants caught 28 of 30 (one more proved equivalent) and 19 of 20 in control
+logic, the survivors being those of release 1.1 outside the register block.
+Coverage read 100% of lines and 99.8% of branches. DRC ran on the deck's
+default draw of windows, with 0 violations and 102,287 stock markers.
