@@ -10,14 +10,17 @@ queue sits. Software programs it over APB on its east edge. It is built in
 ASAP7 for 1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C) and timed
 at TT and FF as well.
 
-Both levels are signed off. Release 1.1 is commit ``75bb241``, built from a
-clean checkout by ``make signoff`` (run release-1.1). It gave SIGNOFF PASS at
-``fbc_enc`` and at ``thyme_fbc``, and with ``--release`` at both, with flat
-timing across both levels and every target of the specification met. It adds
-spare cells to release 1.0 (``ae22d3e``) inside the same outline, with the same
-RTL, pins, budgets, pin order and abstracts. The hand-off views are written
-from the final databases in the build folder by ``make handoff``.
-Section Sign-off status lists what is open.
+Both levels are signed off. Release 1.2 is commit ``70206fa``, built from a
+clean checkout by ``make signoff`` (run release-1.2). It is release 1.1
+(``75bb241``) with a metal-only fix of the APB register block at the top,
+made with 16 spare cells on release 1.1's final top database, and with the
+same partitions, pins, budgets, pin order, abstracts and outline. It gave
+SIGNOFF PASS at ``fbc_enc``, at ``thyme_fbc`` and on the fix, and with
+``--release`` on the fix, with flat timing across both levels and every target
+of the specification met on the fixed top. The hand-off views are written
+from the partition's and the fixed top's final databases by ``make signoff``,
+or by ``make handoff`` with the fix's database as shown in section Hand-off
+views. Section Sign-off status lists what is open.
 
 Instantiation and parameters
 ----------------------------
@@ -473,6 +476,16 @@ rebuilds none of these. They come from ``make fbc_enc-gds``,
 ``make signoff`` runs. On the p9 databases with four threads the views took
 under three minutes.
 
+From release 1.2 the top's views come from the fixed database. ``make
+signoff`` writes them so, and by hand the fix's database, sign-off folder and
+tap reports are given as
+
+.. code-block:: sh
+
+   make handoff HANDOFF_TOP_DB=build/release_1_2/fix/6_final.odb \
+     HANDOFF_TOP_SIGNOFF=build/signoff/thyme_fbc_release_1_2 \
+     HANDOFF_TAPS=build/release_1_2/fix/reports
+
 .. list-table::
    :header-rows: 1
    :widths: 34 44 22
@@ -565,12 +578,11 @@ fault at a time into a copy of the set and confirms that the check refuses each.
 Sign-off status
 ---------------
 
-The table gives release 1.1, which is the signed-off hand-off and replaces
-release 1.0. Against release 1.0's set, its pin tables, budgets files,
-pin-order files, H-tree script and abstracts are equal, and its SDCs differ
-only in the register that each budget counts from (record of run
-release-1.1). Its timing models, netlists, parasitics and layouts are new, so
-the chip must read every view of this set together.
+The table gives release 1.2, which is the signed-off hand-off and replaces
+release 1.1. Against release 1.1's set, the partition's views, the pin tables,
+the budgets files, the pin-order files and both abstracts are equal (record of
+run release-1.2). The top's netlist, parasitics, layout and SDCs come from the
+fixed database, so the chip must read every top view of this set together.
 
 .. list-table::
    :header-rows: 1
@@ -581,24 +593,31 @@ the chip must read every view of this set together.
      - verdict
      - open
    * - ``fbc_enc``, two lanes
-     - release-1.1 (as p18c-fbc_enc-route)
+     - release-1.2 (as release-1.1)
+     - SIGNOFF PASS
+     - none
+   * - ``thyme_fbc``, release 1.1's top
+     - release-1.2 (as release-1.1)
+     - SIGNOFF PASS
+     - none
+   * - ``thyme_fbc`` with the fix (``thyme_fbc_release_1_2``)
+     - release-1.2
      - SIGNOFF PASS, and with ``--release``
      - none
-   * - ``thyme_fbc``, two lanes
-     - release-1.1
-     - SIGNOFF PASS, and with ``--release``
-     - none
-   * - both levels, flat
-     - release-1.1
+   * - both levels, flat, on the fixed top
+     - release-1.2
      - met
      - none: setup +1.3 ps at SS, hold +6.9 ps at SS and +1.4 ps at FF,
        insertion 494.4 ps and register window 79.6 ps at SS
 
-The top's full run passed slack (setup +5.3 ps at SS, hold +4.0 ps at FF),
-levels, electrical, clocks, IR drop, macros, DRC on its sample, LVS, gate-level
-simulation, power, mutants, RTL comparison, equivalence and the outline goal.
-The pending list is empty, and the views must be written again with
-``make handoff`` from the final databases.
+The fix's full run passed slack (setup +5.3 ps at SS, hold +4.0 ps at FF),
+frozen (no change to base layers, pins, pin order or outline), the goals (no
+cell added, moved, resized or removed, 39 nets rerouted), levels, electrical,
+clocks, IR drop, macros, DRC on its sample, LVS, gate-level simulation of the
+patched bench on the fixed netlist, power, mutants, RTL comparison with the
+patched RTL and equivalence with its synthesized netlist. ``--release`` at
+``fbc_enc`` and ``thyme_fbc`` ran in release-1.1 on the same databases. The
+pending list is empty.
 
 The following are not settled by anything in the repository and stay open for
 the chip team:

@@ -1999,6 +1999,10 @@ Open items
 
 The following stand open.
 
+- Release 1.2 keeps ``pslverr`` on a ``RING_SIZE`` write below 16, so software
+  that restores a saved register image must skip the ``RING_SIZE`` word of a
+  surface that was never programmed (interface specification, section
+  Register map).
 - Both levels exceed the estimated cell counts (section Floorplan). At the lane
   count of 2 the partition has about 30,000 cells, the size to which its plan is
   corrected (section Throughput).

@@ -560,3 +560,20 @@ its own under its id.
        moved or removed; stage 345 s; equiv against the patched RTL's netlist
        passes and against release 1.1's fails on the three changed registers;
        the full sign-off then passed 30 checks and failed only ``record``
+   * - release-1.2
+     - 2026-12-27
+     - both
+     - clean-checkout build of ``70206fa``: both levels to GDS, release 1.2's
+       register fix on the top, sign-off at both levels and on the fix, the
+       project's checks on the fixed top and ``make handoff``
+     - +5.3
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - die 243.5 x 299.7 um, partition 96.768 x 144.720 um at 53.74%
+     - both levels byte-identical to release 1.1; the fix uses 16 spares and
+       reroutes 39 nets with 0 cells added, moved or removed; SIGNOFF PASS at
+       both levels and on the fix, RELEASEROW; flat setup +1.3 ps, hold
+       +6.9 / +1.4 ps; every target met; hand-off views of the partition,
+       pins, budgets, pin order and abstracts equal to release 1.1's

@@ -32,3 +32,20 @@ thyme_fbc,superblock_rate_ratio,1
 thyme_fbc,synth_cells,41563
 thyme_fbc,timed_endpoints,77991
 thyme_fbc,wire_length_um,607902
+thyme_fbc_release_1_2,bench_lanes,2
+thyme_fbc_release_1_2,bench_order_latency_cycles,10
+thyme_fbc_release_1_2,bench_superblock_cycles,128
+thyme_fbc_release_1_2,cell_area_um2,9903.33
+thyme_fbc_release_1_2,core_area_um2,72988.9
+thyme_fbc_release_1_2,die_area_um2,72988.9
+thyme_fbc_release_1_2,excepted_endpoints,25851
+thyme_fbc_release_1_2,exceptions,15
+thyme_fbc_release_1_2,hold_slack_ns,0.004005
+thyme_fbc_release_1_2,max_delays_ns,4.445
+thyme_fbc_release_1_2,period_ns,0.889
+thyme_fbc_release_1_2,power_mw,232.644
+thyme_fbc_release_1_2,setup_slack_ns,0.005322
+thyme_fbc_release_1_2,superblock_rate_ratio,1
+thyme_fbc_release_1_2,synth_cells,41345
+thyme_fbc_release_1_2,timed_endpoints,77991
+thyme_fbc_release_1_2,wire_length_um,608561

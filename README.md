@@ -4,35 +4,62 @@ Thyme-FBC is the lossless framebuffer-compression writeback encoder of a mobile 
 
 ![routed top](doc/images/thyme_fbc_route.png)
 
-The picture is the streamed GDS of the routed top of run release-1.1 with the partitions' layouts in place, drawn by `flow/common/layout_picture.py` (`make thyme_fbc-picture`): the spine's cells in orange, the partitions' cells in light blue with their seven register files each in dark blue, the H-tree on M6 and M7 and its buffers in red, and the eviction, AXI and APB pins in green.
+The picture is the streamed GDS of the fixed top of run release-1.2 with the partitions' layouts in place (the same picture, byte for byte, as that of release 1.1's top, since it draws no signal wire), drawn by `flow/common/layout_picture.py` (`make thyme_fbc-picture`): the spine's cells in orange, the partitions' cells in light blue with their seven register files each in dark blue, the H-tree on M6 and M7 and its buffers in red, and the eviction, AXI and APB pins in green.
 
-Release 1.1, commit `75bb241`, is signed off at both levels. It adds spare cells for metal-only fixes to release 1.0 (`ae22d3e`), inside the same outline and with the same RTL, pins and budgets. The encoder runs two pixel lanes (section Throughput of the specification). A clean-checkout `make signoff` of that commit (run release-1.1) built both levels to GDS and gave SIGNOFF PASS at `fbc_enc` (28 checks passed, setup +28.3 ps at SS, hold +3.0 ps at FF) and at `thyme_fbc` (29 passed, setup +5.3 ps at SS, hold +4.0 ps at FF), and `signoff run --release` passed at both levels (section Release 1.1). Flat timing across both levels, on the partitions' routed netlists and parasitics, meets setup (+1.3 ps at SS) and hold at both corners, and the project's target script passes every target with an empty pending list.
+Release 1.2, commit `70206fa`, is signed off at both levels and on its fix. It is release 1.1 (`75bb241`) with a metal-only fix of the APB register block at the top: a write to a read-only register answers OKAY, and a new register `REVISION` at 0x00C reads 0x00000102 (interface specification, section Register map). The encoder runs two pixel lanes (section Throughput of the specification). A clean-checkout `make signoff` (run release-1.2) rebuilt release 1.1's databases, rewired 16 spare cells on the top's final database, and gave SIGNOFF PASS at `fbc_enc`, at `thyme_fbc` and on the fix (`thyme_fbc_release_1_2`, setup +5.3 ps at SS, hold +4.0 ps at FF, no cell added, moved or removed), and `signoff run --release` passed on the fix (section Release 1.2). Flat timing across both levels on the fixed top meets setup (+1.3 ps at SS) and hold at both corners, and the project's target script passes every target with an empty pending list.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock period, core | 889 ps | `fbc_enc`: setup +28.3 ps at SS; top: setup +5.3 ps at SS; flat +1.3 ps at SS | release-1.1 at `75bb241` |
-| hold | met at every corner | `fbc_enc`: met (+3.0 ps at FF); top: met (+4.0 ps at FF); flat: met (+6.9 ps at SS, +1.4 ps at FF) | release-1.1 at `75bb241` |
+| clock period, core | 889 ps | `fbc_enc`: setup +28.3 ps at SS; top: setup +5.3 ps at SS; flat +1.3 ps at SS | release-1.2 at `70206fa` |
+| hold | met at every corner | `fbc_enc`: met (+3.0 ps at FF); top: met (+4.0 ps at FF); flat: met (+6.9 ps at SS, +1.4 ps at FF) | release-1.2 at `70206fa` |
 | lane count | 2 to 4, nearest the partition estimate | 2 lanes: 30,253 cells against 35,237 at four lanes | p10-fbc_enc-route |
 | superblock interval | 256 / lanes | 128.00 cycles at two lanes, 64.00 at four | testbench `+test=workload`, `scripts/bench_lanes.sh 4` |
 | raw slice at full input rate | 256 / lanes | 128.00 cycles | testbench `+test=raw_one` |
 | input rate at eight slots | full at two lanes (94% at four) | 100% (128.00 cycles) | testbench `+test=workload` |
 | ordering latency | at most 12 cycles | 10 cycles | testbench `+test=workload` |
-| partition utilization | 53% | 53.74% after routing | release-1.1 at `75bb241` |
-| partition aspect | about 1:1.5 | 96.768 x 144.720 um (1:1.496) | release-1.1 at `75bb241` |
-| channel between partitions | at most 12 um | 10.224 um | release-1.1 at `75bb241` |
-| SLVT share | at most 28% of cells | 9.43% (`fbc_enc`), 8.22% (top) | release-1.1 at `75bb241` |
-| hold buffers | under 10% of cell area | 2.12% (`fbc_enc`), 3.14% (top) | release-1.1 at `75bb241` |
-| H-tree tap spread | at most 20 ps | 13.4 ps at SS, 11.6 at TT, 11.0 at FF | release-1.1 at `75bb241` |
-| clock insertion | at most 595 ps | 494.4 ps at SS in flat timing | release-1.1 at `75bb241` |
-| register and latch window | at most 100 ps | 79.6 ps at SS (414.8 to 494.4 ps), 63.9 ps at FF, in flat timing; register files 347.7 to 402.4 ps at SS (67.1 to 12.4 ps ahead of the window) and 219.0 to 259.2 ps at FF (35.3 ps ahead to 4.9 ps inside it), within the 150 ps that the specification allows them | release-1.1 at `75bb241` |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | VDD 0.97% (partition 0.40%, top 0.57%); VSS 1.03% (partition 0.36%, top 0.67%) | release-1.1 at `75bb241` |
-| scan shift | every chain loads and unloads | partition: 124,206 bits, 0 mismatches; top: 857,996 bits with capture, 0 mismatches | release-1.1 at `75bb241` |
-| spare cells | about 1.5% of cells (at least 1%), every site within 25 um of a full cluster | partition 480 (1.44%), 20.6 um; top 789 (1.51%), 18.5 um | release-1.1 at `75bb241` |
+| partition utilization | 53% | 53.74% after routing | release-1.2 at `70206fa` |
+| partition aspect | about 1:1.5 | 96.768 x 144.720 um (1:1.496) | release-1.2 at `70206fa` |
+| channel between partitions | at most 12 um | 10.224 um | release-1.2 at `70206fa` |
+| SLVT share | at most 28% of cells | 9.43% (`fbc_enc`), 8.22% (top) | release-1.2 at `70206fa` |
+| hold buffers | under 10% of cell area | 2.12% (`fbc_enc`), 3.14% (top) | release-1.2 at `70206fa` |
+| H-tree tap spread | at most 20 ps | 13.4 ps at SS, 11.6 at TT, 10.9 at FF (tap report of the fixed top; the target script reads 11.0 at FF from the same arrivals) | release-1.2 at `70206fa` |
+| clock insertion | at most 595 ps | 494.4 ps at SS in flat timing | release-1.2 at `70206fa` |
+| register and latch window | at most 100 ps | 79.6 ps at SS (414.8 to 494.4 ps), 63.9 ps at FF, in flat timing; register files 347.7 to 402.4 ps at SS (67.1 to 12.4 ps ahead of the window) and 219.0 to 259.2 ps at FF (35.3 ps ahead to 4.9 ps inside it), within the 150 ps that the specification allows them | release-1.2 at `70206fa` |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | VDD 0.97% (partition 0.40%, top 0.57%); VSS 1.03% (partition 0.36%, top 0.67%) | release-1.2 at `70206fa` |
+| scan shift | every chain loads and unloads | partition: 124,206 bits, 0 mismatches; top: 857,996 bits with capture, 0 mismatches | release-1.2 at `70206fa` |
+| spare cells | about 1.5% of cells (at least 1%), every site within 25 um of a full cluster | partition 480 (1.44%), 20.6 um; top 789 (1.51%), 18.5 um, 16 of them used by release 1.2's fix | release-1.2 at `70206fa` |
 | coverage | 90% of lines and branches | lines 100%, branches 496 of 497 (`thyme_fbc` bench at two lanes) | `signoff run --only coverage` |
-| mutation check | 26 of 30 and 14 of 20 caught | top 28 and 19, partition 27 and 18 | release-1.1 at `75bb241` |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | `fbc_enc`: SIGNOFF PASS (28 passed, 29 with `--release`); `thyme_fbc`: SIGNOFF PASS (29 passed, 30 with `--release`) | release-1.1 at `75bb241` |
+| mutation check | 26 of 30 and 14 of 20 caught | top 28 and 19, partition 27 and 18 | release-1.2 at `70206fa` |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | `fbc_enc`: SIGNOFF PASS (28 passed); `thyme_fbc`: SIGNOFF PASS (29 passed); the fix `thyme_fbc_release_1_2`: SIGNOFF PASS (30 passed, FIXRELEASE2 with `--release`); `--release` at both levels in release-1.1 on the same databases | release-1.2 at `70206fa` |
+
+## Release 1.2
+
+Release 1.2 is commit `70206fa`, built from a clean checkout with an empty build folder (run release-1.2, record `runs/release-1.2.rst`). Its partition was built by a first `make fbc_enc-gds` in the same clone at `ed75dfb`, before the clone was brought to `70206fa`, which changes no input of any stage, and `make signoff` then found the partition up to date. It keeps the RTL, testbench and scripts of release 1.1, so make rebuilds release 1.1's databases byte for byte, and it changes the APB register block by a metal-only fix on the top's final database. A write to a read-only register is ignored and answers OKAY instead of `pslverr`, and `REVISION` at 0x00C reads 0x00000102, so software tells the releases apart by a read of that address. The change stands in `eco/` as patches to the RTL and testbench, applied to a copy, and as an edit list that rewires 16 spare cells near the APB block (notes on metal-only fixes, section Release 1.2 register fix). The partitions are not touched.
+
+| level | sign-off | `--release` |
+|---|---|---|
+| `fbc_enc` | SIGNOFF PASS, 28 checks passed | not run (release 1.1's, on the same database) |
+| `thyme_fbc`, release 1.1's top | SIGNOFF PASS, 29 checks passed | not run (release 1.1's, on the same database) |
+| `thyme_fbc_release_1_2`, the fix | SIGNOFF PASS, 30 checks passed | FIXRELEASE |
+| both levels, flat, on the fix | setup +1.3 ps at SS, hold +6.9 ps at SS and +1.4 ps at FF | |
+
+| figure | release 1.1 (`75bb241`) | release 1.2 (`70206fa`) |
+|---|---|---|
+| spares used at the top, by function | none | 16 of 789: NOR2 5, AND3 3, AO21 3, inverter 3 (two as tie-high for `REVISION`), OA21 2 |
+| spares left at the top | 789 | 773: inverter 99, buffer 51, NAND2 102, NOR2 97, AOI21 51, OAI22 51, XNOR2 51, AO21 48, OA211 51, OA21 49, AND3 48, flops 51 on `clk` and 24 on `pclk` |
+| nets rerouted by the fix | | 39 (16 new, 14 tapped, 9 tie nets), 0 router markers |
+| frozen: cells added, moved, resized, removed | | 0, 0, 0, 0; base layers, pins, pin order and outline unchanged |
+| wire length at the top | 607,902 um | 608,561 um |
+| setup at SS, top / flat | +5.3 / +1.3 ps | +5.3 / +1.3 ps |
+| hold at FF, top / flat | +4.0 / +1.4 ps | +4.0 / +1.4 ps |
+| power at the top | 232.6 mW | 232.6 mW |
+| clock insertion, window at SS, tap spread | 494.4 ps, 79.6 ps, 13.4 ps | 494.4 ps, 79.6 ps, 13.4 ps |
+| mutants at the top | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (patched RTL and bench) |
+| sign-off | SIGNOFF PASS at both levels, and with `--release` | SIGNOFF PASS at both levels and on the fix, and with `--release` on the fix |
+
+The patched testbench fails on release 1.1's RTL (53 failed checks in `+test=registers`, 5 in `+test=apb_reset`) and passes on the patched RTL and, in sign-off's gate simulation, on the fixed netlist. Sign-off's `equiv` proves the fixed netlist equal to the netlist synthesized from the patched RTL, and against release 1.1's netlist it fails on exactly the three changed registers (run e6-thyme_fbc-fix). The hand-off set from the fixed top passed its check. Against release 1.1's, the partition's views, the pin tables, the budgets files, the pin-order files, the H-tree script, the tap reports and both abstracts are byte-identical, the partition's layout and parasitics differ only in dates, and the top's SDCs differ only in the register that the `clk` budgets count from. The top's netlist, parasitics and layout are new with the fix.
 
 ## Release 1.1
 
@@ -82,11 +109,14 @@ The databases of the release are byte-identical to those of p10-fbc_enc-route an
 
 The RTL was frozen at commit `ec9cdbd`, and the lane count was set to 2 afterwards, which re-froze the partition's outline at 96.768 x 144.720 um (specification, section RTL freeze). The top's die follows from the partition: 243.54 x 299.70 um, a 72,989 um² bounding box (run p15-thyme_fbc-route), which the locked limits now hold as the outline of release 1.0. The later RTL changes are listed in that section with the report and run that called for each.
 
-Closed: the specification, interface, design-review and integration documents, with reviews of the changed clock plan and lane count; the reference model and Murphi models; the RTL at two and four lanes and its self-checking testbench; coverage, mutants and a short bench at four lanes in CI; the partition at two lanes from synthesis to GDS, signed off with SIGNOFF PASS (p10-fbc_enc-route) at 53.26% utilization after routing; one clock plan across both levels, with insertion 513.1 ps, a register window of 99.3 ps at SS and a tap spread of 13.5 ps; flat timing across both levels met at SS and FF in both modes; the top on the two-lane partition from synthesis to GDS, signed off with SIGNOFF PASS (p15-thyme_fbc-route); the hand-off views (`make handoff`) and their check; release 1.0 from a clean checkout (run release-1.0); the H-tree script (`flow/thyme_fbc/htree.tcl`) and one pin-order file for each level; spare cells at both levels, the metal-only fix stage and its rehearsal at both levels, and release 1.1 from a clean checkout (run release-1.1).
+Closed: the specification, interface, design-review and integration documents, with reviews of the changed clock plan and lane count; the reference model and Murphi models; the RTL at two and four lanes and its self-checking testbench; coverage, mutants and a short bench at four lanes in CI; the partition at two lanes from synthesis to GDS, signed off with SIGNOFF PASS (p10-fbc_enc-route) at 53.26% utilization after routing; one clock plan across both levels, with insertion 513.1 ps, a register window of 99.3 ps at SS and a tap spread of 13.5 ps; flat timing across both levels met at SS and FF in both modes; the top on the two-lane partition from synthesis to GDS, signed off with SIGNOFF PASS (p15-thyme_fbc-route); the hand-off views (`make handoff`) and their check; release 1.0 from a clean checkout (run release-1.0); the H-tree script (`flow/thyme_fbc/htree.tcl`) and one pin-order file for each level; spare cells at both levels, the metal-only fix stage and its rehearsal at both levels, release 1.1 from a clean checkout (run release-1.1); and release 1.2's register fix as patches and a metal-only fix on release 1.1's top, signed off from a clean checkout (run release-1.2).
 
-Open (the open-item list `tb/pending` is empty, since release 1.1 is signed off):
+Open (the open-item list `tb/pending` is empty, since release 1.2 is signed off):
 - The eviction inputs carry hold delay cells (1,155 in release 1.0, 882 in release 1.1, 578 of them delay cells). Without derates their registers are clocked level with the register that the eviction budget counts from, but the hold check adds its derates and recovers no common clock path between the two. Closing hold by the clock would widen the register window to about 145 ps against 100 (run p15t-thyme_fbc-cts), so the cells stay as the least cost.
 - The partition's eco route leaves one short at the header register file (p16, p18, release-1.1), which the eco's make rule routes again with every other wire held. Why the incremental route draws that wire is not known.
+- Release 1.2 keeps `pslverr` on a `RING_SIZE` write below 16, so a restore of a saved register image must skip the `RING_SIZE` word of a surface that was never programmed (design review, finding M1). The interface specification says so, and the patched bench's restore case covers it.
+- No mutant of sign-off's draw falls on the lines that release 1.2 changed, so the change is covered by the patched bench's directed cases. Two hand mutants of it (`REVISION` read as 0x103, and `STATUS` writes refused again) each failed the bench (recorded with run release-1.2).
+- Only the two bits of `REVISION` that read 1 have spare gates. A later fix that sets another bit takes one more AND-OR gate and inverter, from cluster 46 or 50, since the AND-OR gates of clusters 47 to 49 are used.
 - The cell counts exceed the estimates (partition about 30,000 at two lanes against 24,000, spine about 39,000 logic cells against 15,000).
 - The locked limits give `cells` as 48,000 for the partition and 30,000 for the top, each twice that level's estimate (24,000 and 15,000), and sign-off's size bar is 1.5 times that figure. The partition's 30,246 synthesized cells (release-1.1) are under its 48,000. The top's 41,563 are above its 30,000 and under the bar of 45,000. The partition's limits carry no port budgets, which the project writes in its own budgets files.
 
@@ -103,7 +133,7 @@ Open (the open-item list `tb/pending` is empty, since release 1.1 is signed off)
 | `signoff/` | sign-off configuration of each level and the locked limits |
 | `scripts/` | landing checks, floorplan check, four-state reset check, scan shift, tap report, flat timing, target, spare drive, hold buffer and bump-map scripts |
 | `doc/` | specification, interface, design review, integration notes, metal-only fixes with spare cells |
-| `eco/` | edit lists of metal-only fixes, with the neutral rehearsal of each level |
+| `eco/` | release 1.2's register change as patches to `rtl/` and `tb/` and its edit list (generated by `flow/thyme_fbc/release_1_2_edits.tcl`), and the neutral rehearsal edits of each level |
 | `runs/` | runs table and run records |
 
 ## Tools
@@ -123,7 +153,9 @@ The flow needs the tools of this machine: OpenROAD-flow-scripts (`$FLOW_HOME`) w
 | `make scan-shift`, `make top-scan-shift` | gate-level shift through every chain of the partition (Icarus, about 4 minutes) and of the top (Verilator, about 6 minutes) |
 | `make taps`, `make flat-timing`, `make targets` | tap arrivals at every corner, flat timing across both levels in sta, and the specification's targets that the signoff command does not measure |
 | `make hold-buffers` | the top's hold buffers sorted by the path that each serves (eviction inputs, spine to partition, partition to spine, inside the spine, other ports), with area, delay cells and SLVT cells per class and one line per buffer in `build/thyme_fbc/reports/hold_buffers.tsv` (`make hold-buffers-catches` shows the sort on a small case and its refusal of a truncated database and of a stray hold name) |
-| `make signoff` | every level to GDS, `signoff run` in full at each level, and the project's own checks (hours, outside CI) |
+| `make signoff` | every level to GDS, release 1.2's fix on the top, `signoff run` in full at each level and on the fix, and the project's own checks on the fixed top (hours, outside CI) |
+| `make release-1.2-sources`, `make release-1.2-synth` | the patched copy of `rtl/` and `tb/` in `build/release_1_2` with its design file, and the netlist synthesized from it, which is the fix's reference for equivalence |
+| `make thyme_fbc-release-1.2`, `make release-1.2-edits` | release 1.2's fix on the top's final database into `build/release_1_2/fix`, and the edit list written again from that database and compared with the committed one |
 | `make fbc_enc-spare-candidates`, `make fbc_enc-spare-eco SPARE_EDITS=FILE` (and `thyme_fbc-`) | the nets near each spare cluster that suit a rehearsal, and a metal-only fix from an edit list in `eco/` on a level's final database, written to the fix's own folder with its slack before and after (notes on metal-only fixes) |
 | `make handoff` | the hand-off views of both levels from their final databases into `build/handoff/`, and a check that the set is whole and agrees with itself (`make handoff-catches` shows that check failing on five bad sets) |
 
