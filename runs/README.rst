@@ -574,6 +574,6 @@ its own under its id.
      - die 243.5 x 299.7 um, partition 96.768 x 144.720 um at 53.74%
      - both levels byte-identical to release 1.1; the fix uses 16 spares and
        reroutes 39 nets with 0 cells added, moved or removed; SIGNOFF PASS at
-       both levels and on the fix, RELEASEROW; flat setup +1.3 ps, hold
+       both levels and on the fix, and with ``--release`` on the fix (31 passed); flat setup +1.3 ps, hold
        +6.9 / +1.4 ps; every target met; hand-off views of the partition,
        pins, budgets, pin order and abstracts equal to release 1.1's

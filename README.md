@@ -32,7 +32,7 @@ Release 1.2, commit `70206fa`, is signed off at both levels and on its fix. It i
 | spare cells | about 1.5% of cells (at least 1%), every site within 25 um of a full cluster | partition 480 (1.44%), 20.6 um; top 789 (1.51%), 18.5 um, 16 of them used by release 1.2's fix | release-1.2 at `70206fa` |
 | coverage | 90% of lines and branches | lines 100%, branches 496 of 497 (`thyme_fbc` bench at two lanes) | `signoff run --only coverage` |
 | mutation check | 26 of 30 and 14 of 20 caught | top 28 and 19, partition 27 and 18 | release-1.2 at `70206fa` |
-| sign-off (`signoff run`) | SIGNOFF PASS at every level | `fbc_enc`: SIGNOFF PASS (28 passed); `thyme_fbc`: SIGNOFF PASS (29 passed); the fix `thyme_fbc_release_1_2`: SIGNOFF PASS (30 passed, FIXRELEASE2 with `--release`); `--release` at both levels in release-1.1 on the same databases | release-1.2 at `70206fa` |
+| sign-off (`signoff run`) | SIGNOFF PASS at every level | `fbc_enc`: SIGNOFF PASS (28 passed); `thyme_fbc`: SIGNOFF PASS (29 passed); the fix `thyme_fbc_release_1_2`: SIGNOFF PASS (30 passed, 31 with `--release`); `--release` at both levels in release-1.1 on the same databases | release-1.2 at `70206fa` |
 
 ## Release 1.2
 
@@ -42,7 +42,7 @@ Release 1.2 is commit `70206fa`, built from a clean checkout with an empty build
 |---|---|---|
 | `fbc_enc` | SIGNOFF PASS, 28 checks passed | not run (release 1.1's, on the same database) |
 | `thyme_fbc`, release 1.1's top | SIGNOFF PASS, 29 checks passed | not run (release 1.1's, on the same database) |
-| `thyme_fbc_release_1_2`, the fix | SIGNOFF PASS, 30 checks passed | FIXRELEASE |
+| `thyme_fbc_release_1_2`, the fix | SIGNOFF PASS, 30 checks passed | SIGNOFF PASS, 31 passed, record 19 of 19 |
 | both levels, flat, on the fix | setup +1.3 ps at SS, hold +6.9 ps at SS and +1.4 ps at FF | |
 
 | figure | release 1.1 (`75bb241`) | release 1.2 (`70206fa`) |
