@@ -152,7 +152,8 @@ passed, and ``--record`` wrote its 17 figures into ``runs/signoff.csv``. The
 partition's and the top's rows of that file came out unchanged.
 
 ``signoff run signoff/thyme_fbc_release_1_2.toml --release`` ran afterwards on
-the same build folder (-j 8): SIGNOFF PASS, 31 checks passed, with the record check passing 19 of 19 items (30 minutes). ``--release`` was not run again at
+the same build folder (-j 8): SIGNOFF PASS, 31 checks passed, with the record
+check passing 19 of 19 items (30 minutes). ``--release`` was not run again at
 ``fbc_enc`` and ``thyme_fbc``, whose databases are release 1.1's, where it
 passed at both levels.
 
