@@ -11,8 +11,9 @@ from pathlib import Path
 
 PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "CORE_ANTENNACELL"}
 PHYSICAL_NAMES = re.compile(r"^(DECAP|FILLER)")
-# repair_timing -hold names each buffer that it inserts hold<N>
-HOLD_BUFFER = re.compile(r"(^|/)hold\d+$")
+# cells added to fix hold: hold repair names them hold<N>, and the eco stages
+# name their delay cells eco_hold_<N>
+HOLD_BUFFER = re.compile(r"(^|/)(hold|eco_hold_)\d+$")
 DUMP_MARK = "TARGETS "
 # spare cells are named spare_c<cluster>_<function>_<k>, with tie cells beside them
 SPARE = re.compile(r"^spare_c(\d+)_([a-z0-9]+)_\d+$")

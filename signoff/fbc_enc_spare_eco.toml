@@ -31,8 +31,8 @@ sdc = ["flow/fbc_enc/func.sdc"]
 name = "shift"
 sdc = ["flow/fbc_enc/shift.sdc"]
 
-# Every partition pin is registered inside. Each side takes 45% of the period
-# and leaves the rest to the spine's wire and repeater.
+# Every partition pin is registered inside. The spine's register, wire and
+# repeater take 45% of the period on each side, and the partition keeps the rest.
 [[timing.port]]
 name = "*"
 input_pct = [0.0, 45.0]

@@ -92,7 +92,9 @@ proc report_hold_endpoints {margin} {
   }
 }
 
-# buffers added by hold repair and their share of the cell area
+# cells added to fix hold and their share of the cell area
+# Hold repair names its cells hold<N>, and the eco stages name their delay
+# cells eco_hold_<N>.
 proc report_hold_buffers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -104,7 +106,7 @@ proc report_hold_buffers {} {
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
     set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set total [expr {$total + $cell_area}]
-    if {[string match hold* [$inst getName]]} {
+    if {[regexp {^(hold|eco_hold_)[0-9]+$} [$inst getName]]} {
       incr count
       set area [expr {$area + $cell_area}]
     }

@@ -13,8 +13,8 @@ set_timing_derate -late 1.10 -cell_delay $register_files
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# every pin is registered inside, so each side takes 45% of the period and the
-# spine keeps the rest for its wire and repeater
+# every pin is registered inside, so the spine's register, wire and repeater
+# take 45% of the period on each side and the partition keeps the rest
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {0.45 * $period}]

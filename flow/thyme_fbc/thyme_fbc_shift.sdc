@@ -8,8 +8,8 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
-# Shift mode: every scan flop takes its scan input, and test_mode holds the
-# reset synchronizers' outputs inactive and opens the clock gates.
+# Shift mode: every scan flop takes its scan input, and scan_en opens every
+# clock gate. test_mode only holds the reset synchronizers' outputs inactive.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
