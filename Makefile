@@ -13,6 +13,7 @@ include flow/thyme_fbc.mk
 include flow/handoff.mk
 include flow/spare_eco.mk
 include flow/release_1_2.mk
+include flow/release_1_3.mk
 include model/model.mk
 
 .PHONY: test bench mutants early floorcheck xcheck scan-shift top-scan-shift taps flat-timing targets hold-buffers hold-buffers-catches synth place signoff handoff

@@ -1,13 +1,17 @@
 #!/usr/bin/env bash
-# usage: scripts/bench_lanes.sh [--work DIR] LANES...
+# usage: scripts/bench_lanes.sh [--work DIR] [--design FILE] [--tests "NAME..."] LANES...
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 work_root=build/tb_lanes
+design=design.json
+tests="workload core_reset"
 counts=()
 while [ $# -gt 0 ]; do
   case $1 in
     --work) work_root=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
+    --tests) tests=$2; shift 2 ;;
     -*) echo "FAIL unknown argument $1" >&2; exit 2 ;;
     *) counts+=("$1"); shift ;;
   esac
@@ -18,7 +22,8 @@ fail() {
   exit 1
 }
 
-[ ${#counts[@]} -gt 0 ] || fail "no lane count given (usage: scripts/bench_lanes.sh [--work DIR] LANES...)"
+[ ${#counts[@]} -gt 0 ] || fail "no lane count given (usage: scripts/bench_lanes.sh [--work DIR] [--design FILE] [--tests \"NAME...\"] LANES...)"
+[ -n "$tests" ] || fail "no test named"
 for lanes in "${counts[@]}"; do
   [[ $lanes =~ ^[1-9][0-9]*$ ]] || fail "lane count '$lanes' is not a positive integer"
 done
@@ -27,24 +32,31 @@ done
 for tool in verilator python3 timeout awk; do
   command -v "$tool" > /dev/null || fail "no $tool"
 done
-for file in design.json signoff/thyme_fbc.toml tb/thyme_fbc_tb.sv tb/cells/ICGx1_ASAP7_75t_R.v; do
+for file in "$design" signoff/thyme_fbc.toml; do
   [ -s "$file" ] || fail "missing $file"
 done
 mkdir -p "$work_root"
 
-# design.json names the RTL, the bench and its runs, and the top's sign-off
-# configuration names the macro models
+# the design file names the RTL, the bench and its runs, and the top's
+# sign-off configuration names the macro models
 sources=$work_root/sources.txt
-python3 - > "$sources" <<'PY' || fail "cannot read design.json or signoff/thyme_fbc.toml"
+DESIGN=$design python3 - > "$sources" <<'PY' || fail "cannot read $design or signoff/thyme_fbc.toml"
 import json
+import os
 import tomllib
+from pathlib import Path
 
-design = json.load(open("design.json"))
+design = json.load(open(os.environ["DESIGN"]))
 bench = design["bench"]
 with open("signoff/thyme_fbc.toml", "rb") as handle:
     macros = tomllib.load(handle).get("macro", [])
 models = [model for macro in macros for model in macro.get("model", [])]
-for path in models + ["tb/cells/ICGx1_ASAP7_75t_R.v"] + design["files"] + bench["files"]:
+benches = [path for path in bench["files"] if Path(path).name == "thyme_fbc_tb.sv"]
+if len(benches) != 1:
+    raise SystemExit(f"the bench files name {len(benches)} thyme_fbc_tb.sv")
+print("bench", benches[0])
+cells = str(Path(benches[0]).parent / "cells/ICGx1_ASAP7_75t_R.v")
+for path in models + [cells] + design["files"] + bench["files"]:
     print("file", path)
 for path in design["inc"] + bench["inc"]:
     print("inc", path)
@@ -62,9 +74,11 @@ options=()
 runs=()
 top=
 period=
+bench_file=
 while read -r kind rest; do
   case $kind in
-    file) [ -s "$rest" ] || fail "missing $rest, named in design.json"; files+=("$rest") ;;
+    bench) bench_file=$rest ;;
+    file) [ -s "$rest" ] || fail "missing $rest, named in $design"; files+=("$rest") ;;
     inc) options+=("-I$rest") ;;
     define) options+=("-D${rest%% *}=${rest#* }") ;;
     top) top=$rest ;;
@@ -73,24 +87,25 @@ while read -r kind rest; do
     *) fail "unread line '$kind $rest' in $sources" ;;
   esac
 done < "$sources"
-[ -n "$top" ] && [ -n "$period" ] || fail "no bench top or clock period in design.json"
+[ -n "$top" ] && [ -n "$period" ] || fail "no bench top or clock period in $design"
 
-# the sustained workload and the core reset run, as the bench lists them
+# the named runs, as the bench lists them, the sustained workload among them
 selected=()
-for test in workload core_reset; do
+for test in $tests; do
   match=
   for plusargs in "${runs[@]}"; do
     if [[ " $plusargs " == *" +test=$test "* ]]; then
       match=$plusargs
     fi
   done
-  [ -n "$match" ] || fail "design.json lists no +test=$test run"
+  [ -n "$match" ] || fail "$design lists no +test=$test run"
   selected+=("$match")
 done
+[[ " $tests " == *" workload "* ]] || fail "the runs must include workload, whose figures are checked"
 
 # the bench's own tolerance on a full-rate interval
-tolerance=$(awk '$1 == "localparam" && $3 == "FULL_RATE_TOLERANCE" { sub(";", "", $5); print $5 }' tb/thyme_fbc_tb.sv)
-[[ $tolerance =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "no FULL_RATE_TOLERANCE in tb/thyme_fbc_tb.sv"
+tolerance=$(awk '$1 == "localparam" && $3 == "FULL_RATE_TOLERANCE" { sub(";", "", $5); print $5 }' "$bench_file")
+[[ $tolerance =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "no FULL_RATE_TOLERANCE in $bench_file"
 
 status=0
 for lanes in "${counts[@]}"; do

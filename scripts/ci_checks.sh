@@ -36,19 +36,21 @@ tools() {
 function_checks() {
   step function model-test make --no-print-directory model-test
   step function reset-xcheck bash scripts/reset_xcheck.sh
-  # the lane count that the package does not default to stays buildable
-  step function bench-lanes-4 bash scripts/bench_lanes.sh 4
   step function signoff-fbc_enc signoff run signoff/fbc_enc.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci_fbc_enc
   step function signoff-thyme_fbc signoff run signoff/thyme_fbc.toml -j "$jobs" --only lock,design,bench,mutants,coverage --out build/signoff/ci_thyme_fbc
 }
 
-# release 1.2: the patches still apply, and the patched bench, its mutants and
+# release 1.3: the patches still apply, and the patched bench, its mutants and
 # coverage pass on the patched RTL
 release_checks() {
-  step release release-1.2-sources make --no-print-directory release-1.2-sources
-  step release reset-xcheck-release-1.2 bash scripts/reset_xcheck.sh build/release_1_2/rtl build/release_1_2/reset_xcheck
-  step release signoff-release-1.2 signoff run signoff/thyme_fbc_release_1_2.toml -j "$threads" \
-    --only lock,design,bench,mutants,coverage --out build/signoff/ci_release_1_2
+  step release release-1.3-sources make --no-print-directory release-1.3-sources
+  step release reset-xcheck-release-1.3 bash scripts/reset_xcheck.sh build/release_1_3/rtl build/release_1_3/reset_xcheck
+  # the lane count that the package does not default to stays buildable and
+  # keeps its rates
+  step release bench-lanes-4 bash scripts/bench_lanes.sh --design build/release_1_3/design.json \
+    --tests "workload raw_one core_reset" --work build/tb_lanes_release_1_3 4
+  step release signoff-release-1.3 signoff run signoff/thyme_fbc_release_1_3.toml -j "$threads" \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_release_1_3
 }
 
 # partition flow through global placement, and constraints before routing
