@@ -51,6 +51,6 @@ head -c "$(($(stat -c %s "$work/case.odb") / 2))" "$work/case.odb" > "$work/trun
 expect_refusal truncated 'openroad could not read'
 
 # a filler cell under a hold buffer's name, outside the cell area
-expect_refusal stray 'the classes hold 8 buffers'
+expect_refusal stray 'the classes hold 9 buffers'
 
 exit "$failed"

@@ -54,7 +54,7 @@ port("clk", "INPUT")
 cell("u_enc0", "case_partition", in_data="to_partition", hdr_data="from_partition")
 
 # spine registers
-cell("reg_a", "SDFHx1_ASAP7_75t_R", CLK="clk", D="ev_held", QN="reg_a_q")
+cell("reg_a", "SDFHx1_ASAP7_75t_R", CLK="clk", D="ev_held", SI="eco_held", QN="reg_a_q")
 cell("reg_b", "SDFHx1_ASAP7_75t_R", CLK="clk", D="hdr_held_n", SI="shift_held", QN="reg_b_q")
 cell("reg_c", "SDFHx1_ASAP7_75t_R", CLK="clk", D="logic_out", SI="bid_held", QN="reg_c_q")
 
@@ -69,6 +69,9 @@ cell("hold5", "HB4xp67_ASAP7_75t_SL", A="reg_b_q", Y="logic_in")
 cell("gate", "NAND2xp5_ASAP7_75t_R", A="logic_in", B="reg_a_q", Y="logic_out")
 cell("hold6", "HB4xp67_ASAP7_75t_R", A="m_axi_bid", Y="bid_held")
 cell("hold7", "HB4xp67_ASAP7_75t_R", A="reg_c_q")
+
+# a delay cell of an eco stage
+cell("eco_hold_1", "HB1xp67_ASAP7_75t_R", A="reg_c_q", Y="eco_held")
 
 if args.stray:
     cell("hold8", "FILLERxp5_ASAP7_75t_R")
