@@ -320,7 +320,7 @@ def flat_clock(table, args):
     wanted = {f"{mode}_{corner}" for mode in ("func", "shift") for corner in ("slow", "fast")}
     if not wanted <= set(runs):
         raise Missing(f"{args.flat_summary} lacks the runs {', '.join(sorted(wanted - set(runs)))}")
-    for key, figure, limit in (("clock_insertion", "clk_insertion_max_ps", 595), ("clock_skew", "clk_arrival_spread_ps", 100)):
+    for key, figure, limit in (("clock_insertion", "clk_insertion_max_ps", 595), ("register_window", "clk_arrival_spread_ps", 100)):
         row = next((row for row in rows if row[:1] == [figure]), None)
         values = dict(zip(runs, row[1:])) if row else {}
         try:
@@ -329,6 +329,19 @@ def flat_clock(table, args):
             table.miss(key, "flat", f"{figure} is not measured in every run of {args.flat_summary}")
             continue
         table.line(key, "flat", f"{worst:.1f} ps", f"at most {limit} ps", worst <= limit, f"{args.flat_summary}, {run}")
+
+    # skew over every clk sink, the register files included
+    earliest = next((row for row in rows if row[:1] == ["clk_insertion_min_ps"]), None)
+    latest = next((row for row in rows if row[:1] == ["clk_insertion_max_ps"]), None)
+    try:
+        spreads = [(float(high) - float(low), run, float(low), float(high))
+                   for run, low, high in zip(runs, earliest[1:], latest[1:], strict=True)]
+    except (TypeError, ValueError):
+        table.miss("clock_skew", "flat", f"clk insertion is not measured in every run of {args.flat_summary}")
+    else:
+        worst, run, low, high = max(spreads)
+        table.line("clock_skew", "flat", f"{worst:.1f} ps", "at most 100 ps", worst <= 100,
+                   f"{args.flat_summary}, {run}, every clk sink from {low:.1f} to {high:.1f} ps")
 
     # The register files are clocked early for their hold time on writes
     # (specification, section Clock tree). One may stand ahead of the register
@@ -414,7 +427,8 @@ def main():
     for level, path, found in ((args.partition, args.partition_odb, partition), (args.top, args.top_odb, top)):
         measure(table, ["spare_cells", "spare_use", "spare_reach"], level, lambda found: spares(table, level, path, found), found)
     measure(table, ["ir_drop"], "VDD VSS", lambda: ir_drop(table, args))
-    measure(table, ["clock_insertion", "clock_skew", "register_file_clock"], "flat", lambda: flat_clock(table, args))
+    measure(table, ["clock_insertion", "register_window", "clock_skew", "register_file_clock"], "flat",
+            lambda: flat_clock(table, args))
     measure(table, ["tap_spread"], "all", lambda: tap_spread(table, args))
 
     return finish(table)
