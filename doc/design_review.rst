@@ -166,8 +166,8 @@ Second review
        whole-surface flush, which the live headers of the other superblocks
        still pointed to.
      - serious
-     - The ring must hold all payload written since the last whole-surface flush
-       began, plus 15 slots. This is a rule for software, stated in the
+     - The ring must hold all payload written since the last completed
+       whole-surface flush began, plus 15 slots. This is a rule for software, stated in the
        specification, section Rings and surface records.
      - none, a rule for software
    * - R2

@@ -283,8 +283,11 @@ two-stage synchronizer in their own domain. The two may overlap in any way.
 The ``ev`` ready outputs, ``m_axi_awvalid``, ``m_axi_wvalid`` and
 ``m_axi_bready`` fall within 2 ``clk`` cycles of ``rst_n`` asserting and stay
 low during a core reset. After it the core reloads all eight surface records
-over the crossing, and the ``ev`` ready outputs rise after about 8 x 7 ``pclk``
-cycles (``STATUS.READY``). ``apb_pready`` is low during an APB reset.
+over the crossing. A record transfer takes at most 6 ``pclk`` plus 6 ``clk``
+cycles, and a commit waits at most one transfer. With no commit meanwhile, the
+``ev`` ready outputs rise at most 8 x (6 ``pclk`` + 6 ``clk``) cycles after
+``rst_n`` is released (``STATUS.READY``). ``apb_pready`` is low during an APB
+reset.
 
 The memory interface's write port must reset with ``rst_n`` and drop every
 open burst and response with it. A slice must resend its open superblock from
@@ -437,8 +440,9 @@ and four lockup latches each) and chain 4 held 1,767. ASAP7's scan flop has only
 output, so a chain may invert overall.
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
-``test_mode`` holds the reset synchronizers' outputs inactive and opens the
-clock gates. ``scan_en`` and ``test_mode`` may change only between shift and
+``scan_en`` is the test enable of every clock gate and opens them all, and
+``test_mode`` only holds the reset synchronizers' outputs inactive. In capture
+(``scan_en`` 0, ``test_mode`` 1) the gates follow their functional enables. ``scan_en`` and ``test_mode`` may change only between shift and
 capture, at least four core cycles before the next active clock edge, and are
 held at 0 in functional operation. ``make top-scan-shift`` loaded, captured and
 unloaded every chain of the routed top with 853,471 bits checked and no

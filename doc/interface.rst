@@ -232,8 +232,10 @@ superblock between them.
 
 ``ev<i>_ready`` falls within 2 ``clk`` cycles of ``rst_n`` asserting. It stays
 low while the core is in reset and until the eight surface records have been
-reloaded after it (``STATUS.READY``), about 8 x 7 ``pclk`` cycles after the
-reset ends. After that it falls whenever the encoder cannot take a beat, for
+reloaded after it (``STATUS.READY``). A record transfer takes at most 6
+``pclk`` plus 6 ``clk`` cycles, and a commit waits at most one transfer. With no
+commit meanwhile, the ``ev`` ready outputs rise at most 8 x (6 ``pclk`` + 6
+``clk``) cycles after ``rst_n`` is released. After that it falls whenever the encoder cannot take a beat, for
 example when the AXI port throttles the encoders.
 
 AXI usage
@@ -280,7 +282,8 @@ Ordering
 W beats follow the order of the AW addresses, and the two beats of a slot are
 never separated by another burst's beats. The combiner issues W beats back to
 back across bursts whenever data is waiting. When a header and payload wait at
-the same time, the header takes the next AW slot.
+the same time, the header takes the next AW slot. The slots of one superblock
+are issued in slot order.
 
 All payload slots of one tracker entry share an ID. Different entries, and
 therefore different superblocks, use different IDs, and the memory may complete
@@ -363,8 +366,8 @@ read 0 and ignore writes.
      - ``RING_SIZE`` s
      - RW
      - 0
-     - [23:0] ring size in 64-byte slots. A write below 16 answers ``pslverr``
-       and keeps the old value.
+     - [23:0] ring size in 64-byte slots. A write whose bits [23:0] are below
+       16 answers ``pslverr`` and keeps the old value.
    * - 0x10C + 0x20s
      - ``HEADER_BASE_LO`` s
      - RW
@@ -415,7 +418,8 @@ states. It is low while the APB domain is in reset, and low while a commit waits
 for the previous record transfer (a commit or a reload) to finish crossing.
 
 ``STATUS`` and the counters are kept on ``clk`` and crossed to ``pclk``
-continuously. A read may lag the core by a few ``pclk`` cycles.
+continuously. A read shows the core's state of at most 12 ``pclk`` plus 12
+``clk`` cycles before the access completes.
 
 Partition pins
 --------------
@@ -678,7 +682,8 @@ Configuration (cfg\_)
 
 ``cfg_force_raw`` is ``CONTROL.FORCE_RAW`` synchronized to ``clk``. Software
 changes it only while all ``BUSY`` bits are 0, and which superblocks are coded
-raw is not defined if it changes at any other time.
+raw is not defined if it changes at any other time. A change applies to every
+superblock whose first line is accepted after the write completes.
 
 Where requests meet
 -------------------
@@ -727,7 +732,8 @@ resource. Each gives the outcome, or states that the order is free.
      - The header goes first. Its W beat follows the W beats of bursts already
        issued. The write-order queue holds four bursts and keeps its last entry
        for a header, so a header can issue while three payload bursts wait for
-       their W beats.
+       their W beats. Counted at the port, up to four payload bursts and one
+       header can have their AW accepted before their last W beat.
    * - a header of an encoder with 62 header writes unanswered
      - The encoder's header issue stalls until a header response returns.
        Payload and other encoders' headers go on.
@@ -749,8 +755,9 @@ resource. Each gives the outcome, or states that the order is free.
        new one can start, for any pair of surfaces. The access then completes
        without an error.
    * - APB commit during a core reset
-     - The access completes without wait states. The core takes the committed
-       record with the reload that follows the reset.
+     - A commit whose setup phase starts one ``pclk`` cycle or more after
+       ``rst_n`` asserts completes without wait states. The core takes the
+       committed record with the reload that follows the reset.
    * - APB commit during the reload after a core reset
      - The commit waits for the transfer in progress and is sent before the
        remaining reloads. The core ends with the last committed record of every

@@ -125,7 +125,8 @@ A line whose surface or superblock index differs from the open superblock's, or
 whose subblock is already in the mask, is a protocol error. The open superblock
 is closed, one protocol error is counted, and the line opens a new superblock.
 Each missing subblock of the closed superblock is coded as 16 zero pixels (the
-constant code 00 00 00 00, size code 3). A superblock closed by a protocol error
+constant code 00 00 00 00, size code 3, and under ``FORCE_RAW``, raw zero
+pixels, size code 63). A superblock closed by a protocol error
 is encoded and written like any other, header included.
 
 A superblock stays open until its sixteenth line or until a line of another
@@ -238,8 +239,9 @@ Spine
    * - write combiner
      - three 64-byte slot buffers for each encoder (the ``wr_`` credits), one
        header register for each encoder outside the credits, header address,
-       arbitration of whole bursts with a waiting header first on AW, AXI
-       registers at the notch
+       arbitration of whole bursts with a waiting header first on AW (at four
+       lanes, while the port has room, the slots of the encoder with the most
+       unwritten work first), AXI registers at the notch
    * - response router
      - B capture at the notch, decode of the ID, a repeater stage for the north
        partitions, payload responses to the partitions and header responses to
@@ -416,6 +418,19 @@ cycles). Because headers do not use the slot credits, one encoder writing raw
 data (33 beats a superblock) keeps its full input rate on the link while the
 other three run at 4:1 (three slots, seven beats each), 54 beats in all.
 
+At four lanes that raw encoder's link carries a slot every four cycles without
+an idle cycle, and its credits leave only 4 cycles of the loop to spare. The
+other encoders send their few slots back to back once a superblock, so a raw
+slot picked in turn behind their bursts would hold its credit too long, and the
+link cycle that it loses is never made up. While the port has room, the
+combiner therefore picks the slots of the encoder with the most work requested
+from the allocator and not yet written, and the other encoders' slots leave one
+write-order entry free for its next slot. Once W has had no idle cycle for a
+superblock time the port binds, and the pick is round robin, so that the
+encoders with little work keep their input rate and the port throttles the raw
+data. At two lanes a link needs a slot only every 8 cycles and the credits
+leave 16 cycles to spare, so the pick is always round robin.
+
 A raw superblock (16 slots) fills a whole payload half. Because the staging read
 is paced by the rows already read out of that half (section Partition), the
 packer refills a half while the write former is still reading it, and an
@@ -454,11 +469,33 @@ to 256 / ``LANES`` and the last to 12.
      - 132.00
      - 132
      - 132.00
+   * - superblock cycles of one raw encoder and of the three others, each of
+       them at 1, 2, 3 or 4 slots (and 7, 8 or 15 at two lanes), the raw
+       encoder on each slice in turn (``+test=raw_one``)
+     - 64
+     - 64.00
+     - 128
+     - 128.00
+   * - superblock cycles of two encoders at 1, 2 or 3 slots beside two raw
+       encoders (``+test=raw_one``)
+     - 64
+     - 64.00
+     - 128
+     - 128.00
+   * - superblock cycles of the two raw encoders in that case, at 1, 2 and 3
+       slots (``+test=raw_one``)
+     - 72.8, 78.2, 84.5
+     - 72.90, 78.20, 84.55
+     - 128
+     - 128.00
 
 The expected interval is the larger of 256 / ``LANES`` and 4 * (2 * slots + 1)
-cycles. A measured interval passes when it lies no more than 0.5 cycles below
-it, and no more than 0.5 cycles above it at full rate or 5% above it where the
-port binds. In the all-raw phase the first 40 superblocks of each slice are not
+cycles. Where two raw encoders share the port with two at s slots, which keep
+full rate, each raw encoder's expected interval is the larger of 256 /
+``LANES`` and 66 * F / (F - 2 * (2 * s + 1)) cycles, F being 256 / ``LANES``.
+These phases of the raw_one run measure superblocks 10 to 50 of each slice. A
+measured interval passes when it lies no more than 0.5 cycles below it, and no more than
+0.5 cycles above it at full rate or 5% above it where the port binds. In the all-raw phase the first 40 superblocks of each slice are not
 measured, since the buffers take about 30 superblocks before the port throttles.
 The ordering latency does not depend on the lane count, and the workload run
 measures 10 cycles at both.
@@ -555,7 +592,7 @@ block, and a ring size of 0 means that the surface is not programmed. The
 allocator grants nothing on it.
 
 Software must size each ring so that it holds all payload written since the last
-whole-surface flush of that surface began, plus 15 slots. The headers that are
+completed whole-surface flush of that surface began, plus 15 slots. The headers that are
 live in memory point to payload written in that time, and a partial flush adds
 payload without freeing any.
 
@@ -608,8 +645,11 @@ Busy count and records
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The spine keeps a busy count for each surface. The count rises by one when a
-superblock opens (``sts_open``, its first line accepted) and falls by one when
-its header's AW issues or at its drop notice (``sts_drop``). The surface stays
+superblock opens (``sts_open``) and falls by one when its header's AW issues or
+at its drop notice (``sts_drop``). A superblock counts as open from the cycle in
+which its first beat is written into staging. While staging is full, up to four
+beats of ``ev0`` or ``ev1``, and six of ``ev2`` or ``ev3``, wait ahead of that
+uncounted. The surface stays
 busy while the count is not zero, and also until each encoder's latest header
 for that surface has its write response. For this the spine numbers the headers
 of each encoder and keeps, for each encoder and surface, the sequence number of
@@ -658,10 +698,11 @@ Clocks and modes
 
 The uncertainty is 27 ps for setup and 8 ps for hold in both modes. The sign-off
 modes are ``func`` and ``shift``. In ``func``, ``scan_en`` and ``test_mode`` are
-static. The top times them over four core cycles, because in test they change
-only between shift and capture, a whole shift period ahead of the next edge, and
-a partition times them at its pins like any other input. In ``shift`` both are
-held at 1 by case analysis, and both clocks run at 100 MHz.
+static. The top and the partition time them over four core cycles (a multicycle
+of 4 for setup and 3 for hold from the pins), because in test they change only
+between shift and capture, a whole shift period ahead of the next edge, which
+the top's scan-shift testbench asserts. In ``shift`` both are held at 1 by case
+analysis, and both clocks run at 100 MHz.
 
 Clock gates are instances of the kit's integrated clock gate behind a wrapper,
 with the test enable on ``scan_en``. A gate is open while its domain's reset is
@@ -699,7 +740,9 @@ While a domain is in reset, no port of that domain accepts a transfer. The
 ``ev`` ready outputs, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready``
 fall within 2 ``clk`` cycles of ``rst_n`` asserting, because the assertion passes
 the first synchronizer at once, and stay low during a core reset.
-``apb_pready`` is low during an APB reset.
+``apb_pready`` is low during an APB reset. ``m_axi_bready`` rises within 6
+``clk`` cycles after ``rst_n`` is released, and ``apb_pready`` within 3 ``pclk``
+cycles after ``presetn`` is released.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -719,10 +762,12 @@ be misaligned.
 
 The APB registers keep their values. After the reset the core sends its mask
 of missing records (all eight) across, and the APB side sends each committed
-record in turn, one transfer of about 7 ``pclk`` cycles each. The ``ev`` ready
-outputs rise only when all eight have arrived, about 8 x 7 ``pclk`` cycles after
-the reset. ``STATUS.READY`` shows this. A commit made while the core is in reset
-completes without wait states, and the core takes the record with the reload.
+record in turn. A record transfer takes at most 6 ``pclk`` plus 6 ``clk``
+cycles, and a commit waits at most one transfer. With no commit meanwhile, the
+``ev`` ready outputs rise at most 8 x (6 ``pclk`` + 6 ``clk``) cycles after
+``rst_n`` is released. ``STATUS.READY`` shows this. A commit whose setup phase
+starts one ``pclk`` cycle or more after ``rst_n`` asserts completes without wait
+states, and the core takes the record with the reload.
 Payload written before the reset without its header is left unreferenced in the
 ring.
 
@@ -789,7 +834,9 @@ crossing sets the length, and 4 cycles are margin.
      - 3
 
 ``presetn`` must be asserted for at least 4 ``pclk`` cycles (40 ns), one cycle
-of which is margin. The two resets may overlap in any way.
+of which is margin. The two resets may overlap in any way. At other clock
+periods ``rst_n`` must also last one ``pclk`` period plus 4 ``clk`` cycles, and
+``presetn`` 3 ``pclk`` cycles plus 5 ``clk`` cycles.
 
 Of these minimums the design as built uses 2 ``clk`` cycles of ``rst_n`` (with
 ``pclk`` running) and 2 ``pclk`` cycles of ``presetn``, and the rest is margin.
@@ -847,7 +894,7 @@ clock-to-output and 55 ps for the tap spread (20 ps) and 5% OCV on the clock
 paths after the bar (about 35 ps), the spine needs about 280 ps.
 
 The budget in force is 400 ps (45% of the period) as input and output delay on
-every partition pin, in both directions. The spine's share of each hop is then
+every partition pin but the scan inputs, in both directions. The spine's share of each hop is then
 400 ps, 120 ps more than its estimate, and the partition keeps 462 ps for a path
 from the pin to its register, which needs far less. The first estimate gave the
 partition pins the eviction ports' 490 ps and 445 ps, which would give the
@@ -862,22 +909,36 @@ keeps the constraints the same for all links.
      - input delay
      - output delay
      - inside the partition
-   * - every input in ``func`` (the links, ``rst_n``, ``test_mode``,
-       ``scan_en``, ``scan_in``)
+   * - the links and ``rst_n`` in ``func``
      - 400 ps
      -
      - 462 ps
+   * - ``scan_en`` and ``test_mode`` in ``func``, over four cycles
+     - 400 ps
+     -
+     - 3.13 ns
+   * - ``scan_in`` in ``func``
+     - 594.5 ps
+     -
+     - 267.5 ps
    * - every output in ``func`` (the links, ``scan_out``)
      -
      - 400 ps
      - 462 ps
-   * - every pin in ``shift``
+   * - every pin in ``shift`` but ``scan_in``
      - 4.5 ns
      - 4.5 ns
      - 5.47 ns
+   * - ``scan_in`` in ``shift``
+     - 5.15 ns
+     -
+     - 4.82 ns
 
-``rst_n`` is timed as recovery at the reset synchronizer. In ``shift``,
-``scan_en`` and ``test_mode`` are held at 1 by case analysis. The minimum input
+``rst_n`` is timed as recovery at the reset synchronizer. Each scan input is
+driven by a lockup latch in the spine, which passes its bit only after the
+falling edge, so its input delay is half the period plus 150 ps for the latch
+and its short wire. In ``shift``, ``scan_en`` and ``test_mode`` are held at 1 by
+case analysis. The minimum input
 and output delays are 0 on all pins, inputs are driven by a BUFx4 cell and
 outputs carry 10 fF. Hold across these hops is timed flat, with both taps and
 OCV.
@@ -1181,6 +1242,13 @@ their own and holds each to at most 150 ps ahead of the window, or inside it,
 and never after it. At FF the latest register file lies 0.8 ps inside the
 window, which starts at a flop of another partition, and the window is the same
 with it (run p15-thyme_fbc-route).
+
+The requirement's clock skew of at most 100 ps is therefore met over the
+registers and latches but not over every ``clk`` sink. With the register files
+the arrivals spread over 146.7 ps at SS in flat timing (run release-1.3), and
+the target script reports that figure as ``clock_skew``, which stands on the
+open-item list. Bringing the register files within 100 ps of the latest flop
+needs a new partition clock tree.
 
 Spine tree
 ~~~~~~~~~~
