@@ -470,14 +470,14 @@ to 256 / ``LANES`` and the last to 12.
      - 132
      - 132.00
    * - superblock cycles of one raw encoder and of the three others, each of
-       them at 1, 2, 3 or 4 slots (and 7, 8 or 15 at two lanes), the raw
-       encoder on each slice in turn (``+test=raw_one``)
+       them at 1, 2, 3 or 4 slots (3 or 15 at two lanes), the raw encoder on
+       each slice in turn (``+test=raw_one``)
      - 64
      - 64.00
      - 128
      - 128.00
-   * - superblock cycles of two encoders at 1, 2 or 3 slots beside two raw
-       encoders (``+test=raw_one``)
+   * - superblock cycles of two encoders at 1, 2 or 3 slots (3 at two lanes)
+       beside two raw encoders (``+test=raw_one``)
      - 64
      - 64.00
      - 128

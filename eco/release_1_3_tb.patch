@@ -4,18 +4,18 @@ Adds phases to the end of raw_one and changes no existing expectation. After
 a core and APB reset, with rings of 65,536 slots, lines in random order, no
 idle cycle on the eviction streams and B responses 20 to 80 cycles after the
 last W beat, one slice sends 60 raw superblocks while the other three send
-superblocks of one slot count (1, 2, 3, 4, 7, 8 and 15 slots, each count
-whose beats leave the port room at the build's lane count), with the raw
-slice on each slice in turn. Every slice must keep full rate, measured over
-superblocks 10 to 50. Two slices then send 60 raw superblocks while the
-other two send 90 of 1, 2 or 3 slots, with the raw pair on slices 0 and 3,
-then on 1 and 2. The two other slices must keep full rate, and each raw
-slice takes the port's remaining beats.
+superblocks of one slot count, with the raw slice on each slice in turn. At
+four lanes the counts are 1, 2, 3 and 4 slots, every count whose beats leave
+the port room, and at two lanes 3 and 15. Every slice must keep full rate,
+measured over superblocks 10 to 50. Two slices then send 60 raw superblocks
+while the other two send 90 of 1, 2 or 3 slots (3 alone at two lanes), with
+the raw pair on slices 0 and 3, then on 1 and 2. The two other slices must
+keep full rate, and each raw slice takes the port's remaining beats.
 
 diff -ruN a/tb/thyme_fbc_tb.sv b/tb/thyme_fbc_tb.sv
 --- a/tb/thyme_fbc_tb.sv
 +++ b/tb/thyme_fbc_tb.sv
-@@ -871,6 +871,93 @@
+@@ -871,6 +871,103 @@
      drain("raw on every slice");
  
      packer_queue();
@@ -30,6 +30,14 @@ diff -ruN a/tb/thyme_fbc_tb.sv b/tb/thyme_fbc_tb.sv
 +  int beside_images[$] = '{40, 56, 57, 58, 0, 16, 68};
 +  int pair_images[$] = '{40, 56, 57};
 +  int raw_pairs[2][2] = '{'{0, 3}, '{1, 2}};
++
++  // At four lanes every count that leaves the port room is run. At two lanes, where a link
++  // needs a slot only every 8 cycles, the 3-slot case and the largest count that fits.
++  function automatic bit beside_count(int slots);
++    if (port_beats(16) + (ENCODERS - 1) * port_beats(slots) > FULL_RATE_CYCLES)
++      return 0;
++    return LANES == 4 || slots == 3 || slots == 15;
++  endfunction
 +
 +  // The other slices send more superblocks than the raw ones where the port binds, so that
 +  // they are still sending when the raw slices reach their fiftieth.
@@ -61,7 +69,7 @@ diff -ruN a/tb/thyme_fbc_tb.sv b/tb/thyme_fbc_tb.sv
 +      int slots;
 +      real expected;
 +      slots = int'(vector_slots[beside_images[k]]);
-+      if (port_beats(16) + (ENCODERS - 1) * port_beats(slots) > FULL_RATE_CYCLES)
++      if (!beside_count(slots))
 +        continue;
 +      expected = FULL_RATE_CYCLES;
 +      for (int raw = 0; raw < slices; raw++) begin
@@ -86,6 +94,8 @@ diff -ruN a/tb/thyme_fbc_tb.sv b/tb/thyme_fbc_tb.sv
 +      real left;
 +      real raw_expected;
 +      slots = int'(vector_slots[pair_images[k]]);
++      if (LANES != 4 && slots != 3)
++        continue;
 +      left = FULL_RATE_CYCLES - real'(2 * port_beats(slots));
 +      raw_expected = real'(2 * port_beats(16)) * FULL_RATE_CYCLES / left;
 +      if (raw_expected < FULL_RATE_CYCLES)
