@@ -49,8 +49,8 @@ release_checks() {
   # keeps its rates
   step release bench-lanes-4 bash scripts/bench_lanes.sh --design build/release_1_3/design.json \
     --tests "workload raw_one core_reset" --work build/tb_lanes_release_1_3 4
-  step release signoff-release-1.3 signoff run signoff/thyme_fbc_release_1_3.toml -j "$threads" \
-    --only lock,design,bench,mutants,coverage --out build/signoff/ci_release_1_3
+  step release signoff-fix signoff run signoff/thyme_fbc_release_1_2.toml -j "$threads" \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_release_1_2
 }
 
 # partition flow through global placement, and constraints before routing

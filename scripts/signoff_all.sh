@@ -54,10 +54,10 @@ wait $partition
 # The top and the fix are signed off side by side, with half the jobs each.
 fix=build/release_1_2/fix
 release=build/release_1_3
-fix_signoff=build/signoff/thyme_fbc_release_1_3
+fix_signoff=build/signoff/thyme_fbc_release_1_2
 step signoff-thyme_fbc signoff run signoff/thyme_fbc.toml -j $((jobs / 2)) --record --out build/signoff/thyme_fbc &
 top=$!
-step signoff-release-1.3 signoff run signoff/thyme_fbc_release_1_3.toml -j $((jobs / 2)) --record --out $fix_signoff &
+step signoff-fix signoff run signoff/thyme_fbc_release_1_2.toml -j $((jobs / 2)) --record --out $fix_signoff &
 fix_job=$!
 
 # the project's checks on the fixed top

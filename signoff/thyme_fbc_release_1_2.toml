@@ -1,17 +1,18 @@
 include = ["signoff/thyme_fbc.limits.toml", "signoff/thyme_fbc_bumps.toml"]
 design = "$release/design.json"
 
-# Release 1.2: release 1.1's top with the register fix of eco/release_1_2.edits
-# on its final database. The bench, mutants and equivalence take the patched
-# copy of the sources that make release-1.2-sources writes, and the netlist
-# synthesized from it.
+# Release 1.1's top with the register fix of eco/release_1_2.edits on its
+# final database, which is the layout of releases 1.2 and 1.3. The bench,
+# mutants and equivalence take the copy of the sources that make
+# release-1.3-sources patches with both releases' changes, and the two-lane
+# netlist that make release-1.3-synth synthesizes from it.
 [vars]
-release = "build/release_1_2"
+release = "build/release_1_3"
 start = "build/thyme_fbc"
 fix = "build/release_1_2/fix"
 views = "build/thyme_fbc/views"
 partition_gds = "build/fbc_enc/6_final.gds"
-synth = "build/release_1_2/synth/1_synth.v"
+synth = "build/release_1_3/synth/1_synth.v"
 
 [files]
 synth = "$synth"
