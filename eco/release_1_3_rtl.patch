@@ -8,8 +8,9 @@ it. Once W has had no idle cycle for a superblock time, the pick is round
 robin, as before. The allocator's request pulses and slot counts are wired
 into the combiner for the count.
 
-At two lanes the pick is round robin as before, and the netlist is release
-1.2's.
+At two lanes the pick is round robin as before, and the new inputs are left
+unread, so the logic is release 1.2's. Sign-off's equivalence holds release
+1.2's fixed netlist to the netlist synthesized from these sources.
 
 diff -ruN a/rtl/fbc_write_combiner.sv b/rtl/fbc_write_combiner.sv
 --- a/rtl/fbc_write_combiner.sv
