@@ -526,3 +526,68 @@ The review could not judge the fix's full sign-off, the clock after the fix
 doubled spacing in the route), the testbench patch or flat timing. The
 release run's clock slew, tap report and flat timing measure the clock after
 the fix.
+
+Four-lane pick review
+---------------------
+
+Release 1.3 changes the write combiner's pick at four lanes (specification,
+section Throughput). The review read the requirements, the specification's
+sections Throughput and Spine, the interface's AXI ordering and the RTL and
+testbench patches, and ran the four-lane bench on release 1.2's and release
+1.3's sources with cases of its own: one raw slice beside slices at 1 to 8
+slots, two raw slices beside slices at 4 to 7, ``awready`` low 50 to 80% of the
+cycles, ``wready`` low 40 and 50%, and the bench's stall, re-flush, protocol
+error, wrap, reprogramming and core reset runs. Its cases were scratch work and
+are not kept in the repository, except where a row names the bench run that
+now covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Slice 0 raw and slices 1 to 3 at 3 slots, with ``awready`` low 60% of
+       the cycles. W went idle while a stalled AW held the next burst, each
+       such cycle showed room, and the raw slice kept its priority: slice 3
+       took 122.90 cycles a superblock, where release 1.2 keeps 64.00.
+     - serious
+     - A cycle shows room only when W has nothing to send and no address
+       waits. The slices at 3 slots then keep 64.00 to 64.28 at 50 to 70%.
+       At 80% they take 79.5 (release 1.2: 75.1), where the port cannot give
+       them full rate in either release.
+     - the ``awready`` phase of ``+test=raw_one`` at four lanes
+   * - P2
+     - One raw slice beside three at 5 slots leaves the port 2 beats short a
+       superblock. The slices at 5 slots keep 64.00, and the raw slice takes
+       75.03 cycles against the 68.13 that the port's remaining beats would
+       allow (release 1.2: 84.97).
+     - minor
+     - None in this release. No requirement gives a figure for raw data where
+       the port binds, and the slices at 2:1 or better keep full rate.
+     - none
+   * - P3
+     - The phase with the other slices at 1 slot passes on release 1.2's RTL
+       too, so it does not tell the releases apart.
+     - minor
+     - None. It stays as a check that the pick leaves that case at full rate.
+     - ``+test=raw_one``
+   * - P4
+     - Under the ``stalls`` run the ordering latency reached 19 cycles in both
+       releases, because a header waits for a write-order entry while
+       ``wready`` is low. The specification's "payload traffic adds at most one
+       cycle" holds only without W stalls.
+     - minor
+     - None in this release. The requirement bounds the latency without
+       contention, and the workload run measures 10 cycles.
+     - none
+
+The review did not run the two-lane bench, the equivalence of the two-lane
+netlists, synthesis or timing of the four-lane pick at 889 ps, a favoured
+encoder whose grant is held back by a ring half with open writes, or resets
+and protocol errors injected into the side-by-side traffic itself.
+

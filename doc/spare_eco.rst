@@ -202,7 +202,12 @@ own synthesis rule, and that netlist is the reference for equivalence.
 ``make thyme_fbc-release-1.2`` runs the fix stage above with the committed
 edit list into ``build/release_1_2/fix``. ``make release-1.2-edits`` writes the
 list again from the top's final database and fails where it differs from the
-committed one. ``signoff/thyme_fbc_release_1_2.toml`` signs the fix off.
+committed one. ``signoff/thyme_fbc_release_1_2.toml`` signs the fix off. From
+release 1.3 it takes the copy in ``build/release_1_3`` (``make
+release-1.3-sources``), patched with release 1.2's and release 1.3's changes,
+and its netlist (``make release-1.3-synth``), since release 1.3 keeps this
+layout. Release 1.2's own sign-off of the fix, against its patches alone, runs
+at commit ``70206fa``.
 
 Mapping
 ~~~~~~~

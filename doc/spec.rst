@@ -425,10 +425,11 @@ slot picked in turn behind their bursts would hold its credit too long, and the
 link cycle that it loses is never made up. While the port has room, the
 combiner therefore picks the slots of the encoder with the most work requested
 from the allocator and not yet written, and the other encoders' slots leave one
-write-order entry free for its next slot. Once W has had no idle cycle for a
-superblock time the port binds, and the pick is round robin, so that the
-encoders with little work keep their input rate and the port throttles the raw
-data. At two lanes a link needs a slot only every 8 cycles and the credits
+write-order entry free for its next slot. A cycle shows room only when W has
+nothing to send and no address waits, so a stalled AW counts as binding. Once
+the port has shown no room for a superblock time it binds, and the pick is
+round robin, so that the encoders with little work keep their input rate and
+the port throttles the raw data. At two lanes a link needs a slot only every 8 cycles and the credits
 leave 16 cycles to spare, so the pick is always round robin.
 
 A raw superblock (16 slots) fills a whole payload half. Because the staging read
@@ -473,7 +474,7 @@ to 256 / ``LANES`` and the last to 12.
        them at 1, 2, 3 or 4 slots (3 or 15 at two lanes), the raw encoder on
        each slice in turn (``+test=raw_one``)
      - 64
-     - 64.00
+     - 64.00 to 64.05
      - 128
      - 128.00
    * - superblock cycles of two encoders at 1, 2 or 3 slots (3 at two lanes)
@@ -485,7 +486,13 @@ to 256 / ``LANES`` and the last to 12.
    * - superblock cycles of the two raw encoders in that case, at 1, 2 and 3
        slots (``+test=raw_one``)
      - 72.8, 78.2, 84.5
-     - 72.90, 78.20, 84.55
+     - 72.90, 78.17, 84.53
+     - 128
+     - 128.00
+   * - superblock cycles of three encoders at 3 slots beside a raw encoder,
+       ``awready`` low 60% of the cycles (``+test=raw_one``)
+     - 64
+     - 64.00
      - 128
      - 128.00
 
@@ -2017,6 +2024,13 @@ stand as patches in ``eco/`` that make applies to a copy. The fix and its
 mapping onto spare cells are given in Metal-only fixes with spare cells,
 section Release 1.2 register fix.
 
+Release 1.3 keeps release 1.2's layout. Its RTL change is the write
+combiner's pick order at four lanes (section Throughput), and at two lanes the
+logic is release 1.2's, so ``REVISION`` still reads 0x00000102. The change
+stands as a second pair of patches in ``eco/``, applied after release 1.2's,
+and sign-off's equivalence holds the fixed top's netlist to the netlist
+synthesized from the patched sources.
+
 A later change to the RTL needs a reason from a report, a review or a failing
 test, and the run record that gives it. Changes to constraints and flow scripts
 continue under the same rule for the outline, which stays fixed.
@@ -2061,12 +2075,25 @@ continue under the same rule for the outline, which stays fixed.
        and the lane count sets the size. Two lanes give 30,253 cells, the count
        nearest the estimate.
      - p10-fbc_enc-route
+   * - At four lanes, while the port has room, the write combiner picks the
+       slots of the encoder with the most work requested and not yet written,
+       and the other encoders' slots leave one write-order entry free for it
+       (release 1.3, as a patch).
+     - At four lanes a raw slice beside three slices at 2 to 4 slots took 66.7
+       to 77.6 cycles a superblock against 64, because its slots waited behind
+       their bursts longer than its credits cover.
+     - release-1.3
 
 Open items
 ----------
 
 The following stand open.
 
+- The clock skew over every ``clk`` sink is 146.7 ps at SS against the
+  requirement's 100 ps (run release-1.3), because the register files are
+  clocked ahead of the flops for their write hold (section Clock budget). The
+  registers and latches alone lie within 79.6 ps. The item stands on the
+  open-item list (``tb/pending``).
 - Release 1.2 keeps ``pslverr`` on a ``RING_SIZE`` write below 16, so software
   that restores a saved register image must skip the ``RING_SIZE`` word of a
   surface that was never programmed (interface specification, section

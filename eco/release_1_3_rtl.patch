@@ -4,8 +4,9 @@ At four lanes the combiner picks payload bursts by the work that each
 encoder has requested from the slot allocator and not yet written. While
 the port has room, the slots of the encoder with the most such work go
 first, and the slots of other encoders leave one write-order entry free for
-it. Once W has had no idle cycle for a superblock time, the pick is round
-robin, as before. The allocator's request pulses and slot counts are wired
+it. A cycle shows room only when W has nothing to send and no address
+waits. Once the port has shown no room for a superblock time, the pick is
+round robin, as before. The allocator's request pulses and slot counts are wired
 into the combiner for the count.
 
 At two lanes the pick is round robin as before, and the new inputs are left
@@ -26,7 +27,7 @@ diff -ruN a/rtl/fbc_write_combiner.sv b/rtl/fbc_write_combiner.sv
    // header links
    input  logic [ENCODERS-1:0]                   hdr_valid,
    input  logic [ENCODERS-1:0][BEAT_W-1:0]       hdr_data,
-@@ -223,15 +227,77 @@
+@@ -223,15 +227,79 @@
    end
  
    // round robin, a waiting header first
@@ -51,7 +52,7 @@ diff -ruN a/rtl/fbc_write_combiner.sv b/rtl/fbc_write_combiner.sv
 +    // cover only a few cycles of waiting. While the port has room, the slots
 +    // of the encoder with the most work requested and not yet written go
 +    // first, and other slots leave an order entry free for its next one.
-+    // Once W has had no idle cycle for a superblock time the port binds, and
++    // Once the port has shown no room for a superblock time it binds, and
 +    // plain round robin keeps the encoders with little work at their input
 +    // rate. These counts steer the order alone, never the data written.
 +    for (genvar e = 0; e < ENCODERS; e++) begin : g_work
@@ -68,8 +69,10 @@ diff -ruN a/rtl/fbc_write_combiner.sv b/rtl/fbc_write_combiner.sv
 +      end
 +    end
 +
++    // Only W idle with no address waiting shows room. Bursts whose W beats ran
++    // ahead of a stalled AW leave W idle while AW binds.
 +    always_ff @(posedge clk) begin
-+      if (!rst_n || (data_load && !head_valid)) begin
++      if (!rst_n || (data_load && !head_valid && !awvalid)) begin
 +        busy_run <= '0;
 +      end else if (!busy_run[RUN_W-1]) begin
 +        busy_run <= busy_run + 1'b1;
@@ -112,7 +115,7 @@ diff -ruN a/rtl/fbc_write_combiner.sv b/rtl/fbc_write_combiner.sv
        end
      end
    end
-@@ -295,7 +361,6 @@
+@@ -295,7 +363,6 @@
    assign head_valid = order_count != '0;
    assign head_last = head.header | beat;
    // the last order entry is kept for a header, so a header never waits for payload data to drain

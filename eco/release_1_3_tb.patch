@@ -10,12 +10,14 @@ the port room, and at two lanes 3 and 15. Every slice must keep full rate,
 measured over superblocks 10 to 50. Two slices then send 60 raw superblocks
 while the other two send 90 of 1, 2 or 3 slots (3 alone at two lanes), with
 the raw pair on slices 0 and 3, then on 1 and 2. The two other slices must
-keep full rate, and each raw slice takes the port's remaining beats.
+keep full rate, and each raw slice takes the port's remaining beats. Last,
+with awready low 60% of the cycles, slice 0 sends 60 raw superblocks beside
+90 of 3 slots on each other slice, and those three must keep full rate.
 
 diff -ruN a/tb/thyme_fbc_tb.sv b/tb/thyme_fbc_tb.sv
 --- a/tb/thyme_fbc_tb.sv
 +++ b/tb/thyme_fbc_tb.sv
-@@ -871,6 +871,103 @@
+@@ -871,6 +871,120 @@
      drain("raw on every slice");
  
      packer_queue();
@@ -59,7 +61,7 @@ diff -ruN a/tb/thyme_fbc_tb.sv b/tb/thyme_fbc_tb.sv
 +  task automatic raw_beside();
 +    int phase;
 +    int base[4];
-+    cycle_limit = cycle + superblock_time(70 * 4 * beside_images.size() + 120 * 2 * pair_images.size() + 200);
++    cycle_limit = cycle + superblock_time(70 * 4 * beside_images.size() + 120 * 2 * pair_images.size() + 400);
 +    u_axi.configure(0, 0, 20, 80, 0, random_next());
 +    slices_configure(0, 0);
 +    bring_up(65536);
@@ -115,6 +117,23 @@ diff -ruN a/tb/thyme_fbc_tb.sv b/tb/thyme_fbc_tb.sv
 +        drain($sformatf("slices %0d and %0d raw beside %0d-slot superblocks", raw_pairs[p][0], raw_pairs[p][1], slots));
 +        phase++;
 +      end
++    end
++
++    // With awready low 60% of the cycles the address channel binds, and the slices at
++    // 3 slots must still keep full rate beside the raw one.
++    u_axi.configure(60, 0, 20, 80, 0, random_next());
++    begin
++      bit raw_slice[4];
++      raw_slice = '{1'b1, 1'b0, 1'b0, 1'b0};
++      beside_phase(raw_slice, 57, 90, 'h10000 + 128 * phase, base);
++      for (int i = 0; i < slices; i++) begin
++        $display("raw_one: slice 0 raw, the others at 3 slots, awready stalled, slice %0d takes %0.2f cycles per superblock",
++                 i, beside_interval(i, base));
++        if (!raw_slice[i])
++          check_interval($sformatf("superblocks of slice %0d at 3 slots beside a raw slice with awready stalled", i),
++                         beside_interval(i, base), FULL_RATE_CYCLES);
++      end
++      drain("raw slice beside 3-slot superblocks with awready stalled");
 +    end
    endtask
  
