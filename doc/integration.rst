@@ -10,17 +10,21 @@ queue sits. Software programs it over APB on its east edge. It is built in
 ASAP7 for 1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C) and timed
 at TT and FF as well.
 
-Both levels are signed off. Release 1.2 is commit ``70206fa``, built from a
-clean checkout by ``make signoff`` (run release-1.2). It is release 1.1
-(``75bb241``) with a metal-only fix of the APB register block at the top,
-made with 16 spare cells on release 1.1's final top database, and with the
-same partitions, pins, budgets, pin order, abstracts and outline. It gave
-SIGNOFF PASS at ``fbc_enc``, at ``thyme_fbc`` and on the fix, and with
-``--release`` on the fix, with flat timing across both levels and every target
-of the specification met on the fixed top. The hand-off views are written
-from the partition's and the fixed top's final databases by ``make signoff``,
-or by ``make handoff`` with the fix's database as shown in section Hand-off
-views. Section Sign-off status lists what is open.
+Both levels are signed off. Release 1.3 is commit ``b972e24``, built from a
+clean checkout by ``make signoff`` (run release-1.3). Its layout is release
+1.2's: release 1.1's partitions and top (``75bb241``) with a metal-only fix of
+the APB register block at the top, made with 16 spare cells, and with the
+same pins, budgets, pin order, abstracts and outline. Release 1.3 changes only
+the write combiner's pick at four lanes, which the two-lane build does not
+contain, and the project's own checks and documents. It gave SIGNOFF PASS at
+``fbc_enc``, at ``thyme_fbc`` and on the fix, with flat timing across both
+levels met on the fixed top. ``--release`` on the fix ran in release 1.2, on
+the same layout against release 1.2's sources. One target of
+the requirements is missed: the clock skew over every ``clk`` sink is 146.7 ps
+at SS against 100 ps, because the register files are clocked early on purpose
+(section Sign-off status). The hand-off views are written from the
+partition's and the fixed top's final databases by ``make signoff``, or by
+``make handoff`` with the fix's database as shown in section Hand-off views.
 
 Instantiation and parameters
 ----------------------------
@@ -69,7 +73,8 @@ software tells the releases apart by a read of that address. Software that
 restores a saved image of the registers must skip the ``RING_SIZE`` word of a
 surface that was never programmed, which reads 0 and whose write is still
 refused (interface specification, section Register map). The ports, pins,
-budgets and outline are those of release 1.1.
+budgets and outline are those of release 1.1. Release 1.3 keeps this
+hardware at two lanes, and ``REVISION`` still reads 0x00000102.
 
 Ports and budgets
 -----------------
@@ -582,11 +587,12 @@ fault at a time into a copy of the set and confirms that the check refuses each.
 Sign-off status
 ---------------
 
-The table gives release 1.2, which is the signed-off hand-off and replaces
-release 1.1. Against release 1.1's set, the partition's views, the pin tables,
-the budgets files, the pin-order files and both abstracts are equal (record of
-run release-1.2). The top's netlist, parasitics, layout and SDCs come from the
-fixed database, so the chip must read every top view of this set together.
+The table gives release 1.3, which is the signed-off hand-off and replaces
+release 1.2 with the same layout. Against release 1.1's set, the partition's
+views, the pin tables, the budgets files, the pin-order files and both
+abstracts are equal (record of run release-1.2). The top's netlist,
+parasitics, layout and SDCs come from the fixed database, so the chip must
+read every top view of this set together.
 
 .. list-table::
    :header-rows: 1
@@ -597,22 +603,24 @@ fixed database, so the chip must read every top view of this set together.
      - verdict
      - open
    * - ``fbc_enc``, two lanes
-     - release-1.2 (as release-1.1)
+     - release-1.3
      - SIGNOFF PASS
      - none
    * - ``thyme_fbc``, release 1.1's top
-     - release-1.2 (as release-1.1)
+     - release-1.3
      - SIGNOFF PASS
      - none
-   * - ``thyme_fbc`` with the fix (``thyme_fbc_release_1_2``)
-     - release-1.2
-     - SIGNOFF PASS, and with ``--release``
+   * - ``thyme_fbc`` with the fix (``thyme_fbc_release_1_2``), on release
+       1.3's sources
+     - release-1.3
+     - SIGNOFF PASS (``--release`` in release-1.2)
      - none
    * - both levels, flat, on the fixed top
-     - release-1.2
+     - release-1.3
      - met
-     - none: setup +1.3 ps at SS, hold +6.9 ps at SS and +1.4 ps at FF,
-       insertion 494.4 ps and register window 79.6 ps at SS
+     - the clock skew over every ``clk`` sink, 146.7 ps at SS against
+       100 ps. Setup +1.3 ps at SS, hold +6.9 ps at SS and +1.4 ps at FF,
+       insertion 494.4 ps and register window 79.6 ps at SS are met.
 
 The fix's full run passed slack (setup +5.3 ps at SS, hold +4.0 ps at FF),
 frozen (no change to base layers, pins, pin order or outline), the goals (no
@@ -621,7 +629,7 @@ clocks, IR drop, macros, DRC on its sample, LVS, gate-level simulation of the
 patched bench on the fixed netlist, power, mutants, RTL comparison with the
 patched RTL and equivalence with its synthesized netlist. ``--release`` at
 ``fbc_enc`` and ``thyme_fbc`` ran in release-1.1 on the same databases. The
-pending list is empty.
+open-item list (``tb/pending``) holds the clock skew alone.
 
 The following are not settled by anything in the repository and stay open for
 the chip team:

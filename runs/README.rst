@@ -577,3 +577,22 @@ its own under its id.
        both levels and on the fix, and with ``--release`` on the fix (31 passed); flat setup +1.3 ps, hold
        +6.9 / +1.4 ps; every target met; hand-off views of the partition,
        pins, budgets, pin order and abstracts equal to release 1.1's
+   * - release-1.3
+     - 2026-12-28
+     - both
+     - clean-checkout build of ``b972e24`` on a new machine: both levels to
+       GDS, release 1.2's fix on the top, release 1.3's sources and netlist,
+       sign-off at both levels and on the fix, the project's checks on the
+       fixed top and ``make handoff``
+     - +5.3
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - die 243.5 x 299.7 um, partition 96.768 x 144.720 um at 53.74%
+     - every recorded figure equal to release 1.2's but the fix's netlist
+       size; equiv of the fixed netlist with release 1.3's two-lane netlist
+       passes; SIGNOFF PASS at both levels and on the fix (28, 29 and 30
+       passed); hold cells counted with the eco stages'; clock skew over every
+       ``clk`` sink 146.7 ps at SS, open; flat setup +1.3 ps, hold +6.9 / +1.4 ps; scan shift, taps,
+       targets and hand-off pass; ``--release`` not run

@@ -46,6 +46,6 @@ thyme_fbc_release_1_2,period_ns,0.889
 thyme_fbc_release_1_2,power_mw,232.644
 thyme_fbc_release_1_2,setup_slack_ns,0.005322
 thyme_fbc_release_1_2,superblock_rate_ratio,1
-thyme_fbc_release_1_2,synth_cells,41345
+thyme_fbc_release_1_2,synth_cells,41451
 thyme_fbc_release_1_2,timed_endpoints,77991
 thyme_fbc_release_1_2,wire_length_um,608561
