@@ -577,14 +577,16 @@ now covers them.
      - None. It stays as a check that the pick leaves that case at full rate.
      - ``+test=raw_one``
    * - P4
-     - Under the ``stalls`` run the ordering latency reached 19 cycles in both
-       releases, because a header waits for a write-order entry while
-       ``wready`` is low. The specification's "payload traffic adds at most one
-       cycle" holds only without W stalls.
+     - Under the ``stalls`` run the ordering latency reached 19 cycles at four
+       lanes with the pick (10 on release 1.2's RTL) and 17 at two lanes in
+       every release, because a header waits for the header link's credit and
+       for a write-order entry while ``wready`` is low. The specification gave
+       the one cycle that payload traffic adds without that condition.
      - minor
-     - None in this release. The requirement bounds the latency without
-       contention, and the workload run measures 10 cycles.
-     - none
+     - The specification, section Ordering latency, limits the one cycle to
+       cycles with ``wready`` high and counts the waits behind W stalls as
+       contention, which the requirement's bound leaves out. No RTL change.
+     - ``+test=stalls`` (reports the latency, no check)
 
 The review did not run the two-lane bench, the equivalence of the two-lane
 netlists, synthesis or timing of the four-lane pick at 889 ps, a favoured

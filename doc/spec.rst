@@ -542,10 +542,15 @@ Without contention the path takes 10 cycles for a north partition.
 
 A south partition has no repeaters and takes 8 cycles. Because a header bypasses
 the slot credits and wins the next AW slot, payload traffic adds at most one
-cycle. Its W beat follows the beats already committed, which AXI allows. The
-workload run reports the largest latency less the cycles in which
-``m_axi_awready`` was low or the AW channel carried another burst, and measures
-10 cycles.
+cycle while ``m_axi_wready`` is high. Its W beat follows the beats already
+committed, which AXI allows. While W is stalled, a header can also wait for the
+W beats of earlier bursts, both for the header link's credit, which returns once
+the encoder's previous header beat has left, and for a write-order entry. Those
+cycles are contention. The workload run reports the largest latency less the
+cycles in which ``m_axi_awready`` was low or the AW channel carried another
+burst, and measures 10 cycles. By the same count the stalls run, in which W
+stalls too, reaches 17 cycles at two lanes and 19 at four lanes with release
+1.3's slot pick.
 
 Tracker depth
 -------------

@@ -138,7 +138,6 @@ Closed: the specification, interface, design-review and integration documents, w
 Open (the open-item list `tb/pending` holds the clock skew alone):
 - The clock skew over every `clk` sink is 146.7 ps at SS against the requirements' 100 ps (run release-1.3), since the register files are clocked ahead of the flops for the hold of their write inputs (specification, section Clock budget). The registers and latches lie within 79.6 ps. Bringing the register files within 100 ps of the latest flop needs a new partition clock tree, which this release does not build.
 - At four lanes, where one raw slice beside three slices at 5 slots leaves the port 2 beats short a superblock, the raw slice takes 75.03 cycles against the 68.13 that the port's remaining beats allow, while the others keep full rate. With `awready` low 80% of the cycles, slices at 3 slots beside a raw one take 79.5 cycles (release 1.2: 75.1), where neither release can give them full rate. The four-lane pick has not been synthesized or timed (design review, section Four-lane pick review).
-- Under `wready` stalls the ordering latency reaches 19 cycles in releases 1.2 and 1.3, so the specification's one cycle that payload traffic adds holds only without W stalls (design review, finding P4).
 - The eviction inputs carry hold delay cells (1,155 in release 1.0, 882 in release 1.1, 578 of them delay cells, and the same 882 in release 1.3, where the eco stages' cells are counted too). Without derates their registers are clocked level with the register that the eviction budget counts from, but the hold check adds its derates and recovers no common clock path between the two. Closing hold by the clock would widen the register window to about 145 ps against 100 (run p15t-thyme_fbc-cts), so the cells stay as the least cost.
 - The partition's eco route leaves one short at the header register file (p16, p18, release-1.1), which the eco's make rule routes again with every other wire held. Why the incremental route draws that wire is not known.
 - Release 1.2 keeps `pslverr` on a `RING_SIZE` write below 16, so a restore of a saved register image must skip the `RING_SIZE` word of a surface that was never programmed (design review, finding M1). The interface specification says so, and the patched bench's restore case covers it.
